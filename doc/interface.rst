@@ -9,6 +9,8 @@ the PCS. A sync master (north) supplies time corrections and the cycle start and
 timestamp records. This document gives what is seen at the ports and at the
 configuration registers, fully enough to verify the block from.
 
+The block is built with ``NUM_QUEUES`` = 20 output queues (queue numbers 0 to 19).
+
 Conventions
 -----------
 
@@ -156,7 +158,8 @@ buffer holds 2048 words, and a maximum frame takes 536 words (two status words a
 good or dropped, one R_RDY is owed. An owed R_RDY is released when the free space, less
 the frame itself, still holds ``(BB_CREDIT - owed + 1)`` maximum frames, where ``owed``
 counts the frames received and not yet answered. Otherwise it is released when reading
-frees that space. At an empty buffer every R_RDY is released at the frame's EOF.
+frees that space. At an otherwise empty buffer the R_RDY of any frame of up to 440 words,
+a minimum frame among them, is released at the frame's EOF.
 
 The transmit side sends released R_RDYs in the gaps between frames, before any Idle of
 the gap, and never inside a frame. A gap holds at least six words and at least two Idles

@@ -1,6 +1,6 @@
 // Top level of one 4GFC time-triggered Fibre Channel switch port.
 module fc_port #(
-    parameter NUM_QUEUES = 16
+    parameter NUM_QUEUES = 20            // 4 to 20; set from the trial synthesis
 ) (
     // CLOCKS AND CONTROL
     input  wire        core_clk,
