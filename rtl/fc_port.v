@@ -408,6 +408,7 @@ module fc_port #(
         .tick_gray        (tick_gray),
         .cyc_toggle       (cyc_toggle),
         .cyc_tick         (cyc_tick),
+        .rx_in_reset      (rx_in_reset_req),
         .rx_ts_req        (rx_ts_req),
         .rx_ts_tick       (rx_ts_tick),
         .rx_ts_id         (rx_ts_id),

@@ -18,6 +18,7 @@ module time_base (
     output wire [23:0] cyc_tick,
 
     // RECEIVE TIMESTAMPS
+    input  wire        rx_in_reset,
     input  wire        rx_ts_req,
     input  wire [23:0] rx_ts_tick,
     input  wire [15:0] rx_ts_id,
@@ -129,7 +130,9 @@ module time_base (
     reg  [27:0] rx_age_ns_q;
     reg  [15:0] rx_id_q;
 
-    wire rx_take = rx_req_sync ^ rx_ack_q;
+    // The request toggle falls when rx is reset, so while rx is stopped the acknowledge
+    // follows the request without a record.
+    wire rx_take = (rx_req_sync ^ rx_ack_q) & ~rx_in_reset;
 
     // The age is taken against the tick two cycles on, when the time it is subtracted from
     // is read, so that both ends of the subtraction belong to one cycle.
@@ -144,6 +147,8 @@ module time_base (
         end else begin
             rx_age_valid_q    <= rx_take;
             rx_age_ns_valid_q <= rx_age_valid_q;
+            if (rx_in_reset)
+                rx_ack_q <= rx_req_sync;
             if (rx_take) begin
                 rx_ack_q       <= rx_req_sync;
                 rx_age_ticks_q <= tick_q - rx_ts_tick + 24'd2;
