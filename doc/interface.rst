@@ -281,7 +281,10 @@ the tick as the start of a new schedule cycle.
 
 A record is a one-cycle pulse on ``sync_rec_valid`` with ``sync_rec_tx``,
 ``sync_rec_time`` and ``sync_rec_id``. For a received sync frame the time is the local
-time at the frame's arrival tick. For a transmitted one it is the value written into the
+time at which the time base takes the record, less 10 ns for each tick since the frame's
+arrival tick. The time base takes it within 16 ticks after the frame's EOF, so it equals
+the local time at the arrival tick unless a correction falls between the arrival and the
+record, which then moves the record by its amount. For a transmitted one it is the value written into the
 frame. A record that finds the previous one of the same kind not yet made is lost and
 counted (``TIME_RECORDS_LOST``).
 
@@ -441,10 +444,12 @@ Latency
 These bounds hold at the ports and are what the testbench measures. Each includes the
 internal limit named with it.
 
-* Policing: the prefix beat of a passed frame leaves on ``fab_out`` at most 32 core
+* Policing: the prefix beat of a passed frame leaves on ``fab_out`` at most 36 core
   cycles after the frame's EOF word is at ``rx_data``, while ``fab_out`` is idle and holds
-  credit. This includes the limit of 8 core cycles from the last header word read from
-  the ingress buffer to the decision.
+  credit. This is 6 core cycles to commit the frame on the rx side, 3 to synchronize the
+  count, 3 to read the frame's first line, up to 3 to the next lookup slot, 11 for the
+  lookup, whose decision comes before the last header word is read (within the limit of
+  8 core cycles from that read), and 3 to the port register, plus a margin of 7.
 * Schedule: when a gate opens at tick ``T`` (``cycle start + OFFSET``), a minimum frame
   waiting in that queue on an idle link sends its SOF on ``tx_data`` no earlier than the
   ``time_clk`` edge that starts tick ``T`` and at most 40 ``tx_clk`` cycles after it. This

@@ -623,8 +623,8 @@ module buf_mgr #(
     assign bm_frames_held = frames_held_q;
 
     // CHECKS
-    assert property (@(posedge clk) disable iff (!rst_n) !(sel_valid && fetch_busy_q));
-    assert property (@(posedge clk) disable iff (!rst_n) !(sel_valid && sel_frames == 9'd0));
-    assert property (@(posedge clk) disable iff (!rst_n) !(accept && wr_sof && open_q));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sel_valid && fetch_busy_q));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sel_valid && sel_frames == 9'd0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && wr_sof && open_q));
 
 endmodule

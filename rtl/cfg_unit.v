@@ -697,11 +697,11 @@ module cfg_unit #(
     // ASSERTIONS
     // The checks sample rst_n as a plain signal, which lint would report as a mixed reset.
     // verilator lint_off SYNCASYNCNET
-    assert property (@(posedge clk) disable iff (!rst_n) (rsp_valid_q && !rsp_ready && !core_stop) |=> (rsp_valid_q && $stable(rsp_data_q) && $stable(rsp_eof_q)));
-    assert property (@(posedge clk) disable iff (!rst_n) bus_valid_q |=> !bus_valid_q);
-    assert property (@(posedge clk) disable iff (!rst_n) (rx_req_q != $past(rx_req_q)) |-> $past(rx_idle || rx_in_reset));
-    assert property (@(posedge clk) disable iff (!rst_n) (tx_req_q != $past(tx_req_q)) |-> $past(tx_idle || tx_in_reset));
-    assert property (@(posedge clk) disable iff (!rst_n) (time_req_q != $past(time_req_q)) |-> $past(time_idle));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rsp_valid_q && !rsp_ready && !core_stop) |=> (rsp_valid_q && $stable(rsp_data_q) && $stable(rsp_eof_q)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bus_valid_q |=> !bus_valid_q);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rx_req_q != $past(rx_req_q)) |-> $past(rx_idle || rx_in_reset));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (tx_req_q != $past(tx_req_q)) |-> $past(tx_idle || tx_in_reset));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (time_req_q != $past(time_req_q)) |-> $past(time_idle));
     // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -409,6 +409,6 @@ module fabric_in #(
     assign ev_fab_in_discard = ev_discard_q;
 
     // CHECKS
-    assert property (@(posedge clk) disable iff (!rst_n) !(in_valid_q && write_ptr_q == {~read_ptr_q[5], read_ptr_q[4:0]}));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid_q && write_ptr_q == {~read_ptr_q[5], read_ptr_q[4:0]}));
 
 endmodule

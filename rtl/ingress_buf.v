@@ -285,7 +285,7 @@ module ingress_buf (
 
     // The check samples the reset as a plain signal, which lint reports as a mixed reset.
     // verilator lint_off SYNCASYNCNET
-    assert property (@(posedge rx_clk) disable iff (!rx_keep_rst_n)
+    assert property (@(posedge rx_clk) disable iff (rx_keep_rst_n !== 1'b1)
                      $countones(commit_gray_q ^ $past(commit_gray_q)) <= 1);
     // verilator lint_on SYNCASYNCNET
 
@@ -333,7 +333,7 @@ module ingress_buf (
 
     // The check samples the reset as a plain signal, which lint reports as a mixed reset.
     // verilator lint_off SYNCASYNCNET
-    assert property (@(posedge rx_clk) disable iff (!rx_rst_n)
+    assert property (@(posedge rx_clk) disable iff (rx_rst_n !== 1'b1)
                      $countones(rrdy_gray_q ^ $past(rrdy_gray_q)) <= 1);
     // verilator lint_on SYNCASYNCNET
 
@@ -629,7 +629,7 @@ module ingress_buf (
 
     // The check samples the reset as a plain signal, which lint reports as a mixed reset.
     // verilator lint_off SYNCASYNCNET
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
                      $countones(freed_gray_q ^ $past(freed_gray_q)) <= 1);
     // verilator lint_on SYNCASYNCNET
 

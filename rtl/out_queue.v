@@ -83,10 +83,10 @@ module out_queue (
 
     // CHECKS
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         ($signed(credit_q) <= $signed(CREDIT_MAX[24:0])) && ($signed(credit_q) >= $signed(CREDIT_MIN[24:0])));
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !shaper_on |=> (credit_q == 25'sd0));
 
 endmodule

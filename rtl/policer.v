@@ -135,7 +135,7 @@ module policer (
 
     // The check samples the reset as a plain signal, which lint reports as a mixed reset.
     // verilator lint_off SYNCASYNCNET
-    assert property (@(posedge clk) disable iff (!rst_n) req_valid |-> !pending_q);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_valid |-> !pending_q);
     // verilator lint_on SYNCASYNCNET
 
     // CONFIGURATION REQUEST

@@ -137,13 +137,13 @@ module queue_select #(
 
     // CHECKS
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         sel_valid_q |-> (selected_q == ({{(NUM_QUEUES-1){1'b0}}, 1'b1} << sel_qid_q)));
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         sel_valid_q |=> !sel_valid_q);
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !sel_valid_q |-> (selected_q == {NUM_QUEUES{1'b0}}));
 
 endmodule

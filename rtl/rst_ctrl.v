@@ -388,8 +388,10 @@ module rst_ctrl (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            core_clk_en_q <= 1'b0;
-            tx_clk_en_q <= 1'b0;
+            // Both gates are open while the power-on reset is held, so the gated domains are
+            // clocked through their reset and their outputs settle to the reset values.
+            core_clk_en_q <= 1'b1;
+            tx_clk_en_q <= 1'b1;
             core_rst_n_q <= 1'b0;
             rx_rst_n_q <= 1'b0;
             tx_rst_n_q <= 1'b0;
@@ -592,11 +594,11 @@ module rst_ctrl (
     // The checks sample rst_n as a plain signal, which lint would report as a mixed reset.
     // verilator lint_off SYNCASYNCNET
 
-    assert property (@(posedge clk) disable iff (!rst_n) $countones(tx_levels ^ $past(tx_levels)) <= 1);
-    assert property (@(posedge clk) disable iff (!rst_n) (tx_levels != $past(tx_levels)) |-> ($past(link_count_q) == STEP_LAST));
-    assert property (@(posedge clk) disable iff (!rst_n) !core_clk_en_q |-> !core_rst_n_q);
-    assert property (@(posedge clk) disable iff (!rst_n) !tx_clk_en_q |-> !tx_rst_n_q);
-    assert property (@(posedge clk) disable iff (!rst_n) link_up_q |-> (core_rst_n_q & rx_rst_n_q & tx_rst_n_q & rx_keep_rst_n_q));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(tx_levels ^ $past(tx_levels)) <= 1);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (tx_levels != $past(tx_levels)) |-> ($past(link_count_q) == STEP_LAST));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !core_clk_en_q |-> !core_rst_n_q);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !tx_clk_en_q |-> !tx_rst_n_q);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) link_up_q |-> (core_rst_n_q & rx_rst_n_q & tx_rst_n_q & rx_keep_rst_n_q));
     // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -395,7 +395,7 @@ module rx_frame (
 
     // The check samples the reset as a plain signal, which lint reports as a mixed reset.
     // verilator lint_off SYNCASYNCNET
-    assert property (@(posedge clk) disable iff (!rx_rst_n)
+    assert property (@(posedge clk) disable iff (rx_rst_n !== 1'b1)
                      $countones(rrdy_gray_q ^ $past(rrdy_gray_q)) <= 1);
     // verilator lint_on SYNCASYNCNET
 

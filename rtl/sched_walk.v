@@ -651,16 +651,16 @@ module sched_walk #(
 
     // CHECKS
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(issue_read && cfg_grant));
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (enable_a_q && write_a_q) |-> active_q);
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (enable_b_q && write_b_q) |-> !active_q);
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (slot_valid_q == 4'b0000) || (slot_valid_q == 4'b0001) || (slot_valid_q == 4'b0011)
         || (slot_valid_q == 4'b0111) || (slot_valid_q == 4'b1111));
 

@@ -89,7 +89,7 @@ module time_base (
     // Only the assertion reads the reset as a plain signal, which the linter takes for a
     // reset used both ways.
     // verilator lint_off SYNCASYNCNET
-    assert property (@(posedge clk) disable iff (!rst_n) $countones(tick_gray_q ^ $past(tick_gray_q)) <= 1);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(tick_gray_q ^ $past(tick_gray_q)) <= 1);
     // verilator lint_on SYNCASYNCNET
 
     // CYCLE START

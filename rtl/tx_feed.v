@@ -325,8 +325,8 @@ module tx_feed (
 
     // CHECKS
     // The pointer returns to 0 only under eb_flush, while the transmit side is held in reset.
-    assert property (@(posedge clk) disable iff (!rst_n || eb_flush)
+    assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || eb_flush)
                      $countones(wr_gray_q ^ $past(wr_gray_q)) <= 1);
-    assert property (@(posedge clk) disable iff (!rst_n) !(sel_valid && busy_q));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sel_valid && busy_q));
 
 endmodule

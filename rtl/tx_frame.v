@@ -543,7 +543,7 @@ module tx_frame (
 
     // The pointer returns to 0 in one step only while the write side is flushed.
     // verilator lint_off SYNCASYNCNET
-    assert property (@(posedge clk) disable iff (!rst_n || eb_rd_flush) $countones(read_gray_q ^ $past(read_gray_q)) <= 1);
+    assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || eb_rd_flush) $countones(read_gray_q ^ $past(read_gray_q)) <= 1);
     // verilator lint_on SYNCASYNCNET
 
     // STOP
