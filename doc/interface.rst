@@ -242,22 +242,29 @@ Window gate and guard band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The active schedule gives each queue a gate that is open or closed and, when open, the
-tick at which it closes. The wire time of the head frame is
-``GUARD_WORDS + 3 + LENGTH/4 + 6`` ticks (one tick is longer than one word, so this
-bounds the time from selection to the last word of the EOF). A frame is eligible only
-while that many ticks remain before the gate closes. The close tick is taken from the
-next two entries; a gate still open at the end of the second entry is taken to close
-there. With no schedule loaded (``SCHED_COUNT`` of the active table 0) every gate is
-open and no guard band applies. ``GUARD_WORDS`` (default 24) covers the transmit
-latency below and must not be set lower.
+tick at which it closes. With ``W = LENGTH/4``, the wire time of the head frame is
+
+  ``W + 19 + max(GUARD_WORDS, min(W, 128) + 4)`` ticks.
+
+One tick is longer than one word, so this bounds the time from the selection to the last
+word of the EOF in both cases that the transmit path has: behind a previous frame, where
+the tail of that frame and the gap come first, and on an idle link, where the SOF waits
+until the frame or 128 words of it are in the elastic buffer. The 19 ticks cover the CRC,
+the EOF, the gap, the pipeline and the time request of a sync frame. A frame is eligible
+only while that many ticks remain before the gate closes. The close tick is the start of
+the next entry when the gate is closed there, and otherwise the start of the entry after
+it, where the gate is taken to close even if it stays open. With no schedule loaded
+(``SCHED_COUNT`` of the active table 0) every gate is open and no guard band applies.
+``GUARD_WORDS`` (default 24) covers the tail of a previous frame and must not be set
+lower.
 
 Transmit
 --------
 
 A selected frame is read from the frame buffer into the transmit elastic buffer (512
 words). A new selection is taken only when fewer than ``GUARD_WORDS - 8`` words of the
-previous frame remain to be sent, so the time from selection to the SOF on the wire is
-bounded by ``GUARD_WORDS`` words. The transmit side starts a frame once the whole
+previous frame remain to be sent, so the previous frame delays the SOF of the selected one
+by at most ``GUARD_WORDS`` words. The transmit side starts a frame once the whole
 frame, or 128 words of it, is in the elastic buffer, so it never runs dry while the core
 domain runs. It sends SOF, the header and payload, the CRC computed by the block, and
 the EOF from the frame's status. Between frames it sends R_RDYs and Idles.

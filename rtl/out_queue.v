@@ -61,7 +61,16 @@ module out_queue (
 
     // GUARD BAND
 
-    wire [10:0] wire_ticks = {3'd0, guard_words} + {1'b0, head_length[11:2]} + 11'd9;
+    // The wire time covers the selection edge to the EOF launch on tx_data, with W = LENGTH/4.
+    // Behind a previous frame that is 0.94 W + 28.2 ticks at most, which GUARD_WORDS + 9 + W
+    // covers. On an idle link the SOF also waits for min(W, 128) words to reach the elastic
+    // buffer, 0.78 min(W, 128) + 0.94 W + 12.4 ticks. A sync frame's time request adds up to
+    // 10 ticks to either, so the bound is W + 19 + max(GUARD_WORDS, min(W, 128) + 4).
+    wire [9:0]  head_words = head_length[11:2];
+    wire [7:0]  start_words = (head_words > 10'd128) ? 8'd128 : head_words[7:0];
+    wire [8:0]  start_ticks = {1'b0, start_words} + 9'd4;
+    wire [8:0]  lead_ticks = ({1'b0, guard_words} > start_ticks) ? {1'b0, guard_words} : start_ticks;
+    wire [10:0] wire_ticks = {1'b0, head_words} + {2'd0, lead_ticks} + 11'd19;
     wire        ticks_negative = close_ticks[23];
     wire        frame_fits = !ticks_negative && (close_ticks[22:0] >= {12'd0, wire_ticks});
 

@@ -44,6 +44,14 @@ module sched_walk #(
     // adds one core cycle (24.9 ns).
     localparam [23:0] LEAD = 24'd3;
 
+    // The guard band must count the ticks left at the selection edge. That edge comes 6 core
+    // cycles after the first synchronizer flop samples the tick (then tick_q, close_q, the
+    // left_*_q registers, the flag and sel_valid), so up to 57.1 ns after the tick began. The
+    // close compare is therefore made against tick_q plus CLOSE_LEAD = 6, which leaves at least
+    // 2.9 ns more than the wire time at the selection. A metastable sample only moves a tick
+    // that began inside the sampling window, so it does not lengthen this bound.
+    localparam [23:0] CLOSE_LEAD = 24'd6;
+
     // Slot record
     localparam START_LSB   = 0;
     localparam GATES_LSB   = 24;
@@ -100,16 +108,19 @@ module sched_walk #(
 
     reg [23:0] tick_q;
     reg [23:0] now_q;
+    reg [23:0] close_q;                 // tick of the latest selection that can use the flags
     reg [2:0]  startup_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tick_q <= 24'd0;
             now_q <= 24'd0;
+            close_q <= 24'd0;
             startup_q <= 3'd0;
         end else begin
             tick_q <= tick_binary;
             now_q <= tick_q + LEAD;
+            close_q <= tick_q + CLOSE_LEAD;
             if (startup_q != 3'd5)
                 startup_q <= startup_q + 3'd1;
         end
@@ -344,12 +355,12 @@ module sched_walk #(
     // SLOTS
 
     // The ticks left to the starts of the next two entries are registered with the slots they
-    // belong to, against the tick of the same cycle, so that the guard band compare in each
-    // queue starts from a register.
-    wire [23:0] left_stay1 = slot1_start - now_q;
-    wire [23:0] left_stay2 = slot2_start - now_q;
-    wire [23:0] left_stay3 = slot3[START_LSB +: 24] - now_q;
-    wire [23:0] left_landing = landing[F_BASE_LSB +: 24] + landing_step - now_q;
+    // belong to, so that the guard band compare in each queue starts from a register. They are
+    // taken against close_q, not now_q, because now_q is already stale by the selection edge.
+    wire [23:0] left_stay1 = slot1_start - close_q;
+    wire [23:0] left_stay2 = slot2_start - close_q;
+    wire [23:0] left_stay3 = slot3[START_LSB +: 24] - close_q;
+    wire [23:0] left_landing = landing[F_BASE_LSB +: 24] + landing_step - close_q;
 
     reg [SLOT_BITS-1:0] slot_next [0:3];
     reg [3:0]           slot_valid_next;
