@@ -9,7 +9,7 @@ package fc_port_model_pkg;
   localparam bit [31:0] LRR_WORD   = 32'hBC35BF49;
   localparam bit [3:0]  K_ORDERED  = 4'b1000;
 
-  localparam int NUM_QUEUES      = 16;
+  localparam int NUM_QUEUES      = 20;
   localparam int BB_CREDIT       = 3;
   localparam int FABRIC_CREDITS  = 32;
   localparam int MAX_LENGTH      = 2136;
@@ -93,12 +93,14 @@ package fc_port_model_pkg;
     bit ignore_credit = 0;
     bit optional = 0;               // may be lost to a reset
     bit config_frame = 0;
+    bit expect_discard = 0;         // fab_in: discarded by a full frame buffer
     // bookkeeping
     realtime sof_time;
     realtime eof_time;
     realtime deliver_time;
     longint sof_tick;
     longint record_time = -1;       // receive record of a sync frame
+    longint record_tick = -1;       // bench tick in which the record left the port
     longint exact_tick = -1;        // arrival tick read from the prefix
 
     function int length();

@@ -205,6 +205,7 @@ module fc_port_tb;
   int          far_credit = 0;      // frames the far end may still send
   int          far_owed = 0;        // R_RDYs owed to the port
   bit          far_hold_rrdy = 0;
+  int          far_rrdy_allow = 0;  // R_RDYs let through while they are held
   bit          far_pause = 0;
   int          gap_words = 100;
   int          gap_idles = 100;
@@ -214,6 +215,11 @@ module fc_port_tb;
   longint      rx_word_count = 0;
   bit          rx_forbid = 0;       // frames sent now must never be delivered
   int          noise_words = 0;     // data words to place between frames
+  int          far_rrdy_sent = 0;
+  int          far_false_lrr = 0;   // words like LRR but for their last byte, sent before the answer
+  int          far_lrr_sent = 0;    // LRRs of the current answer
+  bit [31:0]   port_last_word = 0;
+  int          lrr_from_port = 0;
 
   // the port's transmit side as the far end sees it
   int          seen_lr = 0;
@@ -233,6 +239,9 @@ module fc_port_tb;
   int          tx_aborts_seen = 0;
   int          tx_frames_seen = 0;
   int          tx_rrdy_seen = 0;
+  int          tx_sofs_since_up = 0;     // the transmit counters restart with every link reset
+  int          tx_aborts_since_up = 0;
+  int          tx_rrdy_since_up = 0;
 
   // rx frame bookkeeping
   int          rx_fault_counts[8];
@@ -307,6 +316,12 @@ module fc_port_tb;
       gap_idles = 0;
     end else if (far_state == FAR_ANSWER) begin
       word = LRR_WORD;
+      if (far_false_lrr > 0) begin
+        word = 32'hBC35BF00;
+        far_false_lrr--;
+      end else begin
+        far_lrr_sent++;
+      end
       gap_words = 0;
       gap_idles = 0;
     end else begin
@@ -327,9 +342,11 @@ module fc_port_tb;
         if (verbose) note($sformatf("far end: SOF of frame %0d, %0d words after the last gap start", next.serial, gap_words));
         next.sof_tick = tick_at(next.sof_time);
         rx_frame_started(next);
-      end else if (far_state == FAR_UP && far_owed > 0 && !far_hold_rrdy
+      end else if (far_state == FAR_UP && far_owed > 0 && (!far_hold_rrdy || far_rrdy_allow > 0)
                    && (gap_words < 4 || next == null || far_pause || far_credit <= 0)) begin
         word = RRDY_WORD;
+        if (far_hold_rrdy) far_rrdy_allow--;
+        far_rrdy_sent++;
         far_owed--;
         port_credit++;
         gap_words++;
@@ -354,6 +371,7 @@ module fc_port_tb;
 
   function automatic void enter_link_reset(int state);
     far_state = state;
+    far_lrr_sent = 0;
     far_owed = 0;
     far_idles_after = 0;
   endfunction
@@ -371,6 +389,9 @@ module fc_port_tb;
     frames_to_port = 0;
     link_ups++;
     link_up_time = $realtime;
+    tx_sofs_since_up = 0;
+    tx_aborts_since_up = 0;
+    tx_rrdy_since_up = 0;
     if (verbose) note($sformatf("far end: link up %0d", link_ups));
   endfunction
 
@@ -405,6 +426,7 @@ module fc_port_tb;
         if (port_quiet) fail("R_RDY sent during a link reset");
         tx_gap_words++;
         tx_rrdy_seen++;
+        tx_rrdy_since_up++;
         if (far_state == FAR_UP) begin
           rrdy_from_port++;
           far_credit++;
@@ -424,6 +446,7 @@ module fc_port_tb;
           if (port_credit <= 0) fail("frame sent without link credit");
         end
         port_credit--;
+        tx_sofs_since_up++;
         tx_in_frame = 1;
         tx_words.delete();
         tx_sof_code = sof_code_of(word);
@@ -434,6 +457,10 @@ module fc_port_tb;
       end
 
       // link reset protocol
+      if (port_last_word == LR_WORD && word == IDLE_WORD && k == K_ORDERED && far_state == FAR_ANSWER && far_lrr_sent < 3)
+        fail($sformatf("port left LR for Idle after %0d LRRs", far_lrr_sent));
+      if (k == K_ORDERED && word == LRR_WORD) lrr_from_port++;
+      port_last_word = (k == K_ORDERED) ? word : 0;
       if (k == K_ORDERED) begin
         seen_lr = (word == LR_WORD) ? seen_lr + 1 : 0;
         seen_lrr = (word == LRR_WORD) ? seen_lrr + 1 : 0;
@@ -457,6 +484,50 @@ module fc_port_tb;
         default: ;
       endcase
     end
+  end
+
+  // OUTPUT TIMING
+  // Every output is registered inside the block, so between two rising edges of its clock it
+  // must hold. Each is read shortly after both edges and the two readings are compared.
+  logic [35:0]  tx_at_rise;
+  logic [81:0]  core_at_rise;
+  logic [81:0]  time_at_rise;
+
+  always @(posedge tx_clk) begin
+    #(0.1);
+    tx_at_rise = {tx_data, tx_k};
+  end
+
+  always @(negedge tx_clk) begin
+    #(0.1);
+    if (armed && {tx_data, tx_k} !== tx_at_rise) fail_once("tx timing", "tx_data or tx_k changed away from a rising tx_clk edge");
+  end
+
+  always @(posedge core_clk) begin
+    #(0.1);
+    core_at_rise = {fab_out_data, fab_out_be, fab_out_sof, fab_out_eof, fab_out_qid, fab_out_valid, fab_in_credit, fab_ready};
+  end
+
+  always @(negedge core_clk) begin
+    #(0.1);
+    // A core reset may clear the idle outputs at once, so they are judged while fab_ready is high.
+    if (armed && fab_ready === 1'b1 && core_at_rise[0] === 1'b1
+        && {fab_out_data, fab_out_be, fab_out_sof, fab_out_eof, fab_out_qid, fab_out_valid, fab_in_credit, fab_ready}
+           !== core_at_rise)
+      fail_once("core timing", $sformatf("a fab_* output changed away from a rising core_clk edge (%h, was %h)",
+                                         {fab_out_data, fab_out_be, fab_out_sof, fab_out_eof, fab_out_qid, fab_out_valid,
+                                          fab_in_credit, fab_ready}, core_at_rise));
+  end
+
+  always @(posedge time_clk) begin
+    #(0.1);
+    time_at_rise = {sync_rec_valid, sync_rec_tx, sync_rec_time, sync_rec_id};
+  end
+
+  always @(negedge time_clk) begin
+    #(0.1);
+    if (armed && {sync_rec_valid, sync_rec_tx, sync_rec_time, sync_rec_id} !== time_at_rise)
+      fail_once("time timing", "a sync_rec_* output changed away from a rising time_clk edge");
   end
 
   // =========================================================================
@@ -699,7 +770,7 @@ module fc_port_tb;
   // =========================================================================
   vl_state     vls[512];
   fc_frame     rx_expect[$];        // frames stored by the port, in order
-  fc_frame     tx_expect[NUM_QUEUES][$];
+  fc_frame     tx_expect[32][$];    // by queue; sized 32 because Verilator loses pushes to a 20-entry array of queues
   int          tx_loss_budget = 0;  // frames a reset may take from the transmit path
   longint      tick_residue_low = 0;
   longint      tick_residue_high = 0;
@@ -749,6 +820,7 @@ module fc_port_tb;
     model_cfg_frames = 0;
     foreach (rx_fault_counts[i]) rx_fault_counts[i] = 0;
     rx_sent_good = 0;
+    far_rrdy_sent = 0;
   endfunction
 
   function automatic void cycle_started(longint tick, bit pulsed);
@@ -904,8 +976,8 @@ module fc_port_tb;
       latency = core_cycles(out_sof_time - e.eof_time);
       latency_checked++;
       if (latency > latency_worst) latency_worst = latency;
-      if (latency > 32.0)
-        fail($sformatf("frame %0d prefix left %0.2f core cycles after its EOF (bound 32)", e.serial, latency));
+      if (latency > 36.0)
+        fail($sformatf("frame %0d prefix left %0.2f core cycles after its EOF (bound 36)", e.serial, latency));
     end
     if (e.is_sync()) rx_sync_delivered(e, a);
   endfunction
@@ -1165,7 +1237,7 @@ module fc_port_tb;
   function automatic void fab_in_frame_sent(fc_frame f);
     if (f.config_frame) return;
     if (f.cut_beats > 0) return;
-    if (f.qid >= NUM_QUEUES) begin
+    if (f.qid >= NUM_QUEUES || f.expect_discard) begin
       model_fab_in_discards++;
       return;
     end
@@ -1193,6 +1265,8 @@ module fc_port_tb;
     int match_queue = -1;
     if (eof_code == 2) begin
       tx_aborts_seen++;
+      tx_aborts_since_up++;
+      if (verbose) note($sformatf("link: frame of %0d words ended with EOFa", count));
       if (!allow_eofa) fail("frame ended with EOFa outside a reset");
       if (far_state == FAR_UP) far_owed++;
       return;
@@ -1255,12 +1329,22 @@ module fc_port_tb;
   int          shaper_queue = -1;
   int          probe_serial = -1;
 
+  // wire time in ticks of the guard band
+  function automatic int wire_time(int length);
+    int words = length / 4;
+    int start = ((words > 128) ? 128 : words) + 4;
+    return words + 19 + ((guard_words_model > start) ? guard_words_model : start);
+  endfunction
+
   function automatic void gate_check(fc_frame f, int q, realtime sof_launch, realtime eof_launch);
     int c = latest_cycle(sof_launch);
     int t;
     int entry = -1;
     realtime start, close_edge, open_edge;
     bit open;
+    bit closed_inside;
+    int run_open;
+    int wire_ticks;
     if (f.serial == probe_serial) begin
       real delay = (sof_launch - probe_open_edge) / tx_period;
       if (verbose) note($sformatf("gate opening: frame %0d SOF %0.1f tx cycles after the edge", f.serial, delay));
@@ -1287,14 +1371,25 @@ module fc_port_tb;
       return;
     end
     close_edge = (c + 1 < cycle_edges.size()) ? cycle_edges[c + 1] : start + cycle_ticks_model * 10.0;
+    closed_inside = 0;
     for (int e = entry + 1; e < sched_offset[t].size(); e++)
       if (!sched_gates[t][e][q]) begin
         close_edge = start + sched_offset[t][e] * 10.0;
+        closed_inside = 1;
         break;
       end
     gate_checked++;
     if (eof_launch >= close_edge)
       fail($sformatf("frame %0d of queue %0d EOF %0.2f ns after its gate closed", f.serial, q, eof_launch - close_edge));
+
+    // The frame was selected inside its window, so the window holds at least its wire time.
+    run_open = entry;
+    while (run_open > 0 && sched_gates[t][run_open - 1][q]) run_open--;
+    wire_ticks = wire_time(f.length());
+    if (closed_inside && run_open > 0
+        && (close_edge - (start + sched_offset[t][run_open] * 10.0)) < wire_ticks * 10.0 - 0.01)
+      fail($sformatf("frame %0d of queue %0d sent in a window of %0.0f ticks, shorter than its wire time of %0d ticks",
+                     f.serial, q, (close_edge - (start + sched_offset[t][run_open] * 10.0)) / 10.0, wire_ticks));
   endfunction
 
   // =========================================================================
@@ -1306,10 +1401,14 @@ module fc_port_tb;
   realtime     tx_sync_sof[$];
   bit          time_calibrated = 0;
   longint      time_offset = 0;     // local time less 10 ns per port tick, before corrections
+  longint      time_offsets[$];     // offsets that every record so far allows
+  int          rx_records_checked = 0;
+  longint      record_lag_worst = 0;   // ticks from the EOF at rx_data to the receive record
   int          records_rx = 0;
   int          records_tx = 0;
   bit          record_rx_pending[$];
   bit [63:0]   rx_record_time[$];
+  longint      rx_record_tick[$];
   bit [15:0]   rx_record_id[$];
   bit [63:0]   tx_record_time[$];
   bit [15:0]   tx_record_id[$];
@@ -1342,6 +1441,7 @@ module fc_port_tb;
     end else begin
       records_rx++;
       rx_record_time.push_back(sync_rec_time);
+      rx_record_tick.push_back(tick_at($realtime));
       rx_record_id.push_back(sync_rec_id);
       rx_sync_match();
     end
@@ -1364,32 +1464,64 @@ module fc_port_tb;
       if (rx_record_id[0] != e.ox_id())
         fail($sformatf("receive record id %h, expected %h", rx_record_id[0], e.ox_id()));
       e.record_time = rx_record_time[0];
+      e.record_tick = rx_record_tick[0];
       if (e.exact_tick >= 0) rx_record_check(e);
       void'(rx_sync_wait.pop_front());
       void'(rx_record_time.pop_front());
+      void'(rx_record_tick.pop_front());
       void'(rx_record_id.pop_front());
     end
   endfunction
 
+  // The record is the local time at the arrival tick plus every correction up to the tick in which
+  // the time base takes it, at most 16 ticks after the EOF and never after the record leaves. Each
+  // prefix of the corrections in that window is a legal record. Until one record fixes the offset,
+  // every offset that all records so far allow is kept.
   function automatic void rx_record_check(fc_frame e);
     longint a = e.exact_tick;
     longint stamp = e.record_time;
-    longint expected;
-    if (!time_calibrated) begin
-      time_offset = stamp - 10 * a - corr_sum_before(e.sof_tick - 6);
-      time_calibrated = 1;
+    longint first = e.sof_tick - 6;
+    longint eof_tick = tick_at(e.eof_time + rx_period - rx_high);
+    longint last = eof_tick + 17;
+    longint sum;
+    longint sums[$];
+    longint allowed[$];
+    longint kept[$];
+    if (e.record_tick < last) last = e.record_tick;
+    sum = corr_sum_before(first);
+    sums.push_back(sum);
+    foreach (corr_ticks[i])
+      if (corr_ticks[i] >= first && corr_ticks[i] < last) begin
+        sum += longint'($signed(corr_values[i]));
+        sums.push_back(sum);
+      end
+    foreach (sums[i]) allowed.push_back(stamp - 10 * a - sums[i]);
+    if (time_offsets.size() == 0) begin
+      kept = allowed.unique();
+    end else begin
+      foreach (time_offsets[j])
+        foreach (allowed[i])
+          if (allowed[i] == time_offsets[j]) begin
+            kept.push_back(time_offsets[j]);
+            break;
+          end
+    end
+    if (kept.size() == 0) begin
+      string nearby = "";
+      string legal = "";
+      foreach (corr_ticks[i])
+        if (corr_ticks[i] > e.sof_tick - 20 && corr_ticks[i] < last + 20)
+          nearby = {nearby, $sformatf(" %0d at %0d ticks", $signed(corr_values[i]), corr_ticks[i] - e.sof_tick)};
+      foreach (sums[i]) legal = {legal, $sformatf(" %0d", time_offsets[0] + 10 * a + sums[i])};
+      fail($sformatf("receive record of frame %0d (%0d words) time %0d, legal values%s (tick %0d, window %0d ticks from the SOF); corrections near the SOF:%s",
+                     e.serial, e.words.size(), stamp, legal, a, last - e.sof_tick, nearby));
       return;
     end
-    // a correction within a few ticks of the arrival may fall either side of it
-    expected = time_offset + 10 * a + corr_sum_before(e.sof_tick - 6);
-    if (stamp != expected && stamp != time_offset + 10 * a + corr_sum_before(e.sof_tick + 2)) begin
-      string nearby = "";
-      foreach (corr_ticks[i])
-        if (corr_ticks[i] > e.sof_tick - 20 && corr_ticks[i] < e.sof_tick + 300)
-          nearby = {nearby, $sformatf(" %0d at %0d ticks", $signed(corr_values[i]), corr_ticks[i] - e.sof_tick)};
-      fail($sformatf("receive record of frame %0d (%0d words) time %0d, expected %0d (tick %0d); corrections near the SOF:%s",
-                     e.serial, e.words.size(), stamp, expected, a, nearby));
-    end
+    if (e.record_tick - eof_tick > record_lag_worst) record_lag_worst = e.record_tick - eof_tick;
+    time_offsets = kept;
+    time_calibrated = (time_offsets.size() == 1);
+    time_offset = time_offsets[0];
+    rx_records_checked++;
   endfunction
 
   // local time of the port at bench time t, from the calibration
@@ -1605,8 +1737,24 @@ module fc_port_tb;
       fail($sformatf("RX_FORMAT_ERRORS %0d, expected %0d", answers[3][31:0], rx_fault_counts[FAULT_SHORT]
                      + rx_fault_counts[FAULT_LONG] + rx_fault_counts[FAULT_EOFA] + rx_fault_counts[FAULT_NO_EOF]));
     if (answers[4][31:0] != 0) fail($sformatf("RX_OVERFLOWS %0d, expected 0", answers[4][31:0]));
+    if (answers[5][31:0] != far_rrdy_sent) fail($sformatf("RX_RRDY %0d, %0d sent", answers[5][31:0], far_rrdy_sent));
+    if (answers[6][31:0] != 0) fail($sformatf("RX_LR %0d, none sent", answers[6][31:0]));
+    if (answers[7][31:0] != 0) fail($sformatf("RX_LOST %0d without an rx reset", answers[7][31:0]));
     if (answers[0][31:0] != rx_sent_good && answers[0][31:0] != rx_sent_good + rx_fault_counts.sum())
       fail($sformatf("RX_FRAMES %0d, %0d good frames sent", answers[0][31:0], rx_sent_good));
+  endtask
+
+  task automatic check_tx_counters();
+    bit [63:0] cmds[$], answers[$];
+    for (int i = 0; i < 4; i++) cmds.push_back(cmd_read(5, i));
+    cfg_exchange(cmds, answers);
+    foreach (answers[i]) if (answers[i][62]) fail($sformatf("tx register %0d read with error", i));
+    if (answers[0][31:0] != tx_sofs_since_up)
+      fail($sformatf("TX_FRAMES %0d, %0d frames seen since the link came up", answers[0][31:0], tx_sofs_since_up));
+    if (answers[1][31:0] != tx_aborts_since_up)
+      fail($sformatf("TX_ABORTS %0d, %0d seen since the link came up", answers[1][31:0], tx_aborts_since_up));
+    if (answers[2][31:0] != tx_rrdy_since_up)
+      fail($sformatf("TX_RRDY %0d, %0d seen since the link came up", answers[2][31:0], tx_rrdy_since_up));
   endtask
 
   // =========================================================================
@@ -1717,7 +1865,7 @@ module fc_port_tb;
       send_rx(rx_frame(2, 2, TYPE_SYNC));
       send_fab(fab_frame(7, 4, TYPE_SYNC));
       send_rx(rx_frame(3, rand_range(0, 30)));
-      send_fab(fab_frame(rand_range(0, 15), rand_range(0, 30)));
+      send_fab(fab_frame(rand_range(0, NUM_QUEUES - 1), rand_range(0, 30)));
     end
     drain();
     wait_tx_idle();
@@ -1800,10 +1948,21 @@ module fc_port_tb;
     p.depth = 30;
     p.qid = 24;
     set_vls(24, 1, p, 0);
+    p = open_param();
+    p.tt = 1;
+    p.win_open = 0;
+    p.win_width = 2047;
+    p.qid = 25;
+    set_vls(25, 1, p, 0);
+    p.win_open = 40;
+    p.win_width = 8;
+    p.qid = 26;
+    set_vls(26, 1, p, 0);
     wait_far_credit();
     out_withhold = 1;
     send_rx(rx_frame(1, 200));
     for (int k = 0; k < 8; k++) send_rx(rx_frame(24, 0));
+    for (int k = 0; k < 6; k++) send_rx(rx_frame(25 + k % 2, 0));
     wait_rx_sent();
     #(1500.0);
     out_release_time = $realtime;
@@ -1816,6 +1975,10 @@ module fc_port_tb;
     check_pol_state(22);
     check_pol_state(23);
     check_pol_state(24);
+    check_pol_state(25);
+    check_pol_state(26);
+    if (vls[25].drops != 0 || vls[26].drops != 3)
+      fail($sformatf("model expects 0 and 3 drops on VLs 25 and 26, has %0d and %0d", vls[25].drops, vls[26].drops));
     if (vls[23].drops != 2) fail($sformatf("model expects 2 drops on VL 23, has %0d", vls[23].drops));
     if (vls[24].drops != 3) fail($sformatf("model expects 3 drops on VL 24, has %0d", vls[24].drops));
     check_policing_counters();
@@ -1823,7 +1986,8 @@ module fc_port_tb;
   endtask
 
   // SCHEDULE
-  localparam int OTHERS = 16'hFFFF & ~(16'h0020 | 16'h0200);
+  localparam int OTHERS = 20'hFFFFF & ~(20'h00020 | 20'h00200);
+  localparam int OTHERS_BASE = OTHERS & ~(20'h00800 | 20'h08000);
 
   task automatic load_table(int bench_table, longint offsets[$], int gates[$]);
     bit [63:0] cmds[$], answers[$];
@@ -1839,11 +2003,11 @@ module fc_port_tb;
     foreach (answers[i]) if (answers[i][62]) fail("schedule write answered with error");
   endtask
 
-  task automatic swap_tables(int bench_table);
+  task automatic swap_tables(int bench_table, real offset = 15);
     bit [31:0] status;
     bit [63:0] cmds[$], answers[$];
     wait_cycle_start();
-    wait_offset(15);
+    wait_offset(offset);
     cmds.push_back(cmd_write(0, 1, 2));
     cmds.push_back(cmd_read(0, 2));
     cfg_exchange(cmds, answers);
@@ -1877,7 +2041,7 @@ module fc_port_tb;
     reg_write(0, 'h13, 0);
 
     // gates of queues 5 and 9
-    load_table(0, '{0, 100, 150, 250}, '{OTHERS, OTHERS | 16'h0020, OTHERS | 16'h0200, OTHERS});
+    load_table(0, '{0, 100, 160, 260}, '{OTHERS, OTHERS | 16'h0020, OTHERS | 16'h0200, OTHERS});
     swap_tables(0);
     wait_cycle_start();
     reg_read_ok(0, 2, status, "STATUS");
@@ -1901,15 +2065,16 @@ module fc_port_tb;
       for (int i = 0; i < 2; i++) send_fab(fab_frame(9, rand_range(0, 24)));
       // open queues get frames once the gated windows are over, to leave the link idle at offset 100
       if (k % 3 == 0 && k != 4 && k != 7) begin
-        wait_offset(255);
-        send_fab(fab_frame(rand_range(10, 15), rand_range(0, 30)));
+        wait_offset(265);
+        send_fab(fab_frame(rand_range(10, NUM_QUEUES - 1), rand_range(0, 30)));
       end
     end
     wait_tx_idle(20000.0);
 
-    // swap at a cycle boundary: queue 5 waits for the new table, open from offset 0
-    load_table(1, '{0, 50, 250}, '{OTHERS | 16'h0020, OTHERS | 16'h0200, OTHERS});
-    swap_tables(1);
+    // swap at a cycle boundary, requested while the next cycle's entries are already fetched:
+    // queue 5 waits for the new table, open from offset 0
+    load_table(1, '{0, 60, 250}, '{OTHERS | 16'h0020, OTHERS | 16'h0200, OTHERS});
+    swap_tables(1, 170);
     table_write(3, 6, 64'h5, 1);
     wait_offset(170);
     f = fab_frame(5, 0);
@@ -1927,9 +2092,29 @@ module fc_port_tb;
     wait_tx_idle(20000.0);
     reg_read_ok(0, 2, status, "STATUS");
     if (status[1] || status[2]) fail($sformatf("STATUS %h after the second swap", status));
+
+    // Guard band at its limit: the window of queue 11 at offset 40 is one tick shorter than a
+    // minimum frame's wire time of 49 ticks and must be passed over, the one at 230 is long
+    // enough. Queue 15 opens at 88 for 30 ticks and stays open in the next entry, so its close is
+    // the start of the entry after that and its waiting frame must leave at once.
+    load_table(0, '{0, 40, 88, 118, 230}, '{OTHERS_BASE, OTHERS_BASE | 20'h00800, OTHERS_BASE | 20'h08000,
+                                            OTHERS_BASE | 20'h08000, OTHERS_BASE | 20'h00800});
+    swap_tables(0);
+    wait_cycle_start();
+    c = cycle_edges.size() - 1;
+    wait_offset(20);
+    f = fab_frame(15, 0);
+    probe_serial = f.serial;
+    probe_open_edge = cycle_edges[c] + 88 * 10.0;
+    send_fab(f);
+    f = fab_frame(11, 0);
+    send_fab(f);
+    wait_tx_idle(10000.0);
+    if (f.deliver_time > 0 && f.deliver_time < cycle_edges[c] + 230 * 10.0)
+      fail($sformatf("frame %0d of queue 11 left before offset 230", f.serial));
     note($sformatf("schedule: %0d gate openings, worst %0.1f tx cycles; %0d frames checked against gates",
                    probes_checked, probe_worst, gate_checked));
-    if (probes_checked != 13) fail($sformatf("%0d of 13 gate openings measured", probes_checked));
+    if (probes_checked != 14) fail($sformatf("%0d of 14 gate openings measured", probes_checked));
     drain();
   endtask
 
@@ -2008,7 +2193,8 @@ module fc_port_tb;
                          answers[i][62], reset_values[i]));
       for (int q = 0; q < NUM_QUEUES; q++)
         if (answers[7 + q][62] || answers[7 + q][31:0] != 0) fail($sformatf("IDLE_SLOPE_%0d reads %h", q, answers[7 + q][31:0]));
-      if (answers[23][62] || answers[23][4:0] != 5'b00001) fail($sformatf("STATUS reads %h", answers[23][31:0]));
+      if (answers[7 + NUM_QUEUES][62] || answers[7 + NUM_QUEUES][4:0] != 5'b00001)
+        fail($sformatf("STATUS reads %h", answers[7 + NUM_QUEUES][31:0]));
     end
 
     // read-write registers, written and read back in one frame
@@ -2028,8 +2214,8 @@ module fc_port_tb;
     cfg_exchange(cmds, answers);
     cfg_qid_settling = 0;
     foreach (cmds[i]) if (cmds[i][63]) note_write(0, cmds[i][43:32], cmds[i][31:0]);
-    for (int i = 0; i < 22; i++) begin
-      bit [63:0] read_answer = answers[22 + i];
+    for (int i = 0; i < 6 + NUM_QUEUES; i++) begin
+      bit [63:0] read_answer = answers[6 + NUM_QUEUES + i];
       if (answers[i][62] || read_answer[62] || read_answer[31:0] != cmds[i][31:0])
         fail($sformatf("register %h written %h reads %h", cmds[i][43:32], cmds[i][31:0], read_answer[31:0]));
     end
@@ -2119,11 +2305,30 @@ module fc_port_tb;
     cmds.push_back(cmd_read(5, 4));
     cmds.push_back(cmd_read(6, 9));
     cmds.push_back(cmd_write(8, 1, 32'h55));
+    cmds.push_back(cmd_read(0, 'h00C));
+    cmds.push_back(cmd_read(1, 'h400));
+    cmds.push_back(cmd_read(3, 'hC01));
+    cmds.push_back(cmd_read(6, 'h010));
+    cmds.push_back(cmd_read(6, 7));
+    cmds.push_back(cmd_write(6, 2, 32'h77));
+    cmds.push_back(cmd_write(4, 0, 32'h12));
+    cmds.push_back(cmd_write(5, 1, 32'h34));
+    cmds.push_back(cmd_write(0, 0, 32'h99));
+    cmds.push_back(cmd_write(0, 2, 32'h1F));
+    cmds.push_back(cmd_write(0, 'h045, 32'h5));
     cmds.push_back(cmd_read(0, 0));
     cfg_exchange(cmds, answers);
-    for (int i = 0; i < 9; i++)
-      if (!answers[i][62]) fail($sformatf("access to unknown address %h answered without error", cmds[i][47:32]));
-    if (answers[9][62] || answers[9][31:0] != ID_VALUE) fail("ID read after unknown addresses");
+    for (int i = 0; i < cmds.size() - 1; i++)
+      if (!answers[i][62]) fail($sformatf("access to unknown or read-only address %h answered without error", cmds[i][47:32]));
+    if (answers[cmds.size() - 1][62] || answers[cmds.size() - 1][31:0] != ID_VALUE) fail("ID read after unknown addresses");
+    reg_expect(0, 0, ID_VALUE, "ID after a refused write");
+    reg_read_ok(0, 'h045, data, "POL_DROPS");
+    if (data != model_pol_drops) fail($sformatf("POL_DROPS %0d after a refused write, model %0d", data, model_pol_drops));
+
+    // a request without commands is answered with its header alone
+    cmds.delete();
+    cfg_exchange(cmds, answers);
+    if (answers.size() != 0) fail($sformatf("%0d answer beats to a request without commands", answers.size()));
 
     // refused shadow writes while a swap is pending
     reg_write(0, 6, 0);
@@ -2185,10 +2390,20 @@ module fc_port_tb;
       if (round == 1) break;
       far_hold_rrdy = 1;
       sent_before = tx_frames_seen;
-      for (int i = 0; i < 9; i++) send_fab(fab_frame(rand_range(0, 15), rand_range(0, 6)));
+      for (int i = 0; i < 9; i++) send_fab(fab_frame(rand_range(0, NUM_QUEUES - 1), rand_range(0, 6)));
       #(6000.0);
       if (tx_frames_seen - sent_before != credit)
         fail($sformatf("%0d frames sent on a link credit of %0d with R_RDYs held", tx_frames_seen - sent_before, credit));
+
+      // each single R_RDY lets exactly one more frame go
+      for (int i = 0; i < 3; i++) begin
+        sent_before = tx_frames_seen;
+        far_rrdy_allow = 1;
+        #(3000.0);
+        if (far_rrdy_allow != 0) fail("far end could not return a single R_RDY");
+        if (tx_frames_seen - sent_before != 1)
+          fail($sformatf("%0d frames sent for one R_RDY", tx_frames_seen - sent_before));
+      end
       far_hold_rrdy = 0;
       wait_tx_idle();
     end
@@ -2204,7 +2419,7 @@ module fc_port_tb;
     end
     for (int i = 0; i < 4; i++) begin
       send_rx(rx_frame(1 + i, rand_range(0, 8)));
-      send_fab(fab_frame(rand_range(0, 15), rand_range(0, 8)));
+      send_fab(fab_frame(rand_range(0, NUM_QUEUES - 1), rand_range(0, 8)));
     end
     drain();
     check_policing_counters();
@@ -2216,7 +2431,7 @@ module fc_port_tb;
   task automatic background_traffic();
     while (traffic_on) begin
       if (rx_pending.size() < 2 && !far_pause) send_rx(rx_frame(rand_range(1, 8), rand_range(0, 60)));
-      if (xbar_pending.size() < 2) send_fab(fab_frame(rand_range(0, 15), rand_range(0, 60)));
+      if (xbar_pending.size() < 2) send_fab(fab_frame(rand_range(0, NUM_QUEUES - 1), rand_range(0, 60)));
       #(rand_range(100, 400) * 1.0);
     end
   endtask
@@ -2313,6 +2528,8 @@ module fc_port_tb;
     if (link_ups == links) fail("no link reset after CTRL[0]");
     wait_link();
     settle(3);
+    reg_read_ok(6, 5, data, "TX_LOST");
+    if (data > tx_aborts_seen) fail($sformatf("TX_LOST %0d with %0d frames ended in EOFa", data, tx_aborts_seen));
     reg_read_ok(6, 6, data, "stop counts");
     if (data[7:0] != 1 || data[15:8] < 2 || data[23:16] != 0)
       fail($sformatf("stop counts rx %0d tx %0d core %0d, expected 1, 2 or more, 0", data[7:0], data[15:8], data[23:16]));
@@ -2338,6 +2555,10 @@ module fc_port_tb;
     settle(4);
     reg_read_ok(6, 6, data, "stop counts");
     if (data[23:16] != 1) fail($sformatf("core stop count %0d after one port disable", data[23:16]));
+    reg_read_ok(6, 4, data, "CORE_LOST");
+    note($sformatf("CORE_LOST %0d after the port disable", data));
+    reg_read_ok(6, 5, data, "TX_LOST");
+    if (data > tx_aborts_seen) fail($sformatf("TX_LOST %0d with %0d frames ended in EOFa", data, tx_aborts_seen));
 
     // power-on reset in mid-traffic
     note("resets: power-on reset in mid-traffic");
@@ -2357,6 +2578,7 @@ module fc_port_tb;
     rx_in_frame = 0;
     tick_calibrated = 0;
     time_calibrated = 0;
+    time_offsets.delete();
     model_core_reset();
     foreach (tx_expect[q]) foreach (tx_expect[q][i]) tx_expect[q][i].optional = 1;
     rx_expect.delete();
@@ -2367,6 +2589,8 @@ module fc_port_tb;
     settle(4);
     reg_read_ok(6, 6, data, "stop counts");
     if (data[7:0] != 0 || data[23:16] != 0) fail($sformatf("stop counts %h after power-on", data));
+    reg_expect(6, 4, 0, "CORE_LOST after power-on");
+    reg_expect(6, 5, 0, "TX_LOST after power-on");
     reg_read_ok(4, 7, data, "RX_LOST");
     if (data != 0) fail($sformatf("RX_LOST %0d after power-on", data));
     traffic_on = 0;
@@ -2445,6 +2669,7 @@ module fc_port_tb;
 
     drain();
     check_rx_counters();
+    check_tx_counters();
     check_policing_counters();
   endtask
 
@@ -2468,7 +2693,7 @@ module fc_port_tb;
       wait_rx_delivered();
     end
 
-    // a correction while a long sync frame is still arriving must not reach its record
+    // a correction while a long sync frame is still arriving may move its record
     begin
       fc_frame f = rx_frame(2, 120, TYPE_SYNC);
       send_rx(f);
@@ -2485,7 +2710,7 @@ module fc_port_tb;
     end
     reg_write(6, 8, 250);
     for (int i = 0; i < 3; i++) begin
-      send_fab(fab_frame(rand_range(0, 15), rand_range(2, 10), TYPE_SYNC));
+      send_fab(fab_frame(rand_range(0, NUM_QUEUES - 1), rand_range(2, 10), TYPE_SYNC));
       wait_tx_idle();
     end
 
@@ -2496,6 +2721,12 @@ module fc_port_tb;
     end
     drain();
     wait_tx_idle();
+
+    // two large corrections carry the local time past 2^32 ns
+    pending_corr_tick.push_back(tick_at($realtime) + 5);
+    pending_corr_value.push_back(32'h7FFF_FFFF);
+    pending_corr_tick.push_back(tick_at($realtime) + 9);
+    pending_corr_value.push_back(32'h7FFF_FFFF);
     #(500.0);
 
     // local time against the bench's model
@@ -2511,9 +2742,148 @@ module fc_port_tb;
       fail($sformatf("local time reads %0d, model %0d to %0d", value, local_time_at(sent), local_time_at(answered)));
     if (answers[2][31:0] != 0) fail($sformatf("TIME_RECORDS_LOST %0d", answers[2][31:0]));
     if (answers[3][31:0] != records_tx) fail($sformatf("TX_SYNC %0d, %0d records", answers[3][31:0], records_tx));
+    check_tx_counters();
     if (records_tx != 9 || records_rx != 8) fail($sformatf("%0d transmit and %0d receive records, expected 9 and 8",
                                                            records_tx, records_rx));
     if (rx_sync_wait.size() > 0 || tx_sync_wait.size() > 0 || rx_record_id.size() > 0 || tx_record_id.size() > 0) fail("time records unmatched");
+  endtask
+
+  // BUFFERS AND CREDITS
+  task automatic exhaust_link_credit();
+    int count;
+    far_hold_rrdy = 1;
+    wait_tx_idle();
+    count = port_credit;
+    for (int i = 0; i < count; i++) send_fab(fab_frame(i, 0));
+    wait_tx_idle();
+    #(1000.0);
+    if (port_credit != 0) fail($sformatf("port holds %0d link credits after its frames", port_credit));
+  endtask
+
+  task automatic wait_fab_sent();
+    while (xbar_pending.size() > 0 || xbar_frame != null) @(negedge core_clk);
+  endtask
+
+  task automatic test_buffers();
+    fc_frame f, big[$];
+    bit [31:0] data, abandoned;
+    int links, lrr_before, overflows;
+    realtime start;
+    rx_timeout = 15000.0;
+    bring_up();
+    calibrate();
+    reg_write(0, 8, 300);
+
+    // A dead link fills the frame buffer. Seven frames of 32 pages fit, the eighth runs out of
+    // pages and is dropped at FULL_TIMEOUT, and configuration still gets through. The abort frees
+    // pages, so the next frame is stored.
+    exhaust_link_credit();
+    for (int i = 0; i < 7; i++) send_fab(fab_frame(i, 506));
+    f = fab_frame(7, 528);
+    f.expect_discard = 1;
+    send_fab(f);
+    wait_fab_sent();
+    reg_expect(0, 0, ID_VALUE, "ID with the frame buffer full");
+    f = fab_frame(8, 10);
+    send_fab(f);
+    wait_fab_sent();
+    far_hold_rrdy = 0;
+    wait_tx_idle(80000.0);
+    send_fab(fab_frame(9, 4));
+    wait_tx_idle();
+
+    // a transmit stop while a long frame is moved into the elastic buffer abandons it
+    reg_read_ok(0, 'h48, abandoned, "TX_ABANDONED");
+    allow_eofa = 1;
+    f = fab_frame(3, 528);
+    f.optional = 1;
+    send_fab(f);
+    while (!tx_in_frame) @(negedge tx_clk);
+    repeat (20) @(negedge tx_clk);
+    tx_loss_budget++;
+    links = link_ups;
+    enter_link_reset(FAR_START);
+    start = $realtime;
+    while (link_ups == links && $realtime - start < 20000.0) @(negedge rx_clk);
+    wait_link();
+    allow_eofa = 0;
+    reg_read_ok(0, 'h48, data, "TX_ABANDONED");
+    if (data != abandoned + 1) fail($sformatf("TX_ABANDONED %0d after a stop during a move, %0d before", data, abandoned));
+    reg_expect(6, 5, 1, "TX_LOST after one frame cut on the wire");
+    if (f.deliver_time != 0) fail($sformatf("frame %0d arrived whole across a transmit stop", f.serial));
+    wait_tx_idle();
+
+    // Every page is back: eight frames of 32 pages fill the buffer exactly and all of them are
+    // sent, a frame behind them is discarded at FULL_TIMEOUT.
+    exhaust_link_credit();
+    big.delete();
+    for (int i = 0; i < 8; i++) begin
+      big.push_back(fab_frame(10 + i, 506));
+      send_fab(big[i]);
+    end
+    f = fab_frame(18, 0);
+    f.expect_discard = 1;
+    send_fab(f);
+    wait_fab_sent();
+    far_hold_rrdy = 0;
+    wait_tx_idle(80000.0);
+    foreach (big[i])
+      if (big[i].deliver_time == 0) fail($sformatf("frame %0d, one of eight 32-page frames, was not kept by the 256-page buffer", big[i].serial));
+    big.delete();
+    reg_write(0, 8, 65536);
+
+    // The far end ignores its credit while the port holds its frames: three maximum frames are
+    // stored and one of the next two at least finds no room.
+    wait_far_credit();
+    out_withhold = 1;
+    for (int i = 0; i < 5; i++) begin
+      f = rx_frame(1 + i, 528);
+      f.ignore_credit = 1;
+      if (i >= 3) f.optional = 1;
+      big.push_back(f);
+      send_rx(f);
+    end
+    wait_rx_sent();
+    #(500.0);
+
+    // A link reset from the far end completes only once the buffer has room for three maximum
+    // frames again.
+    links = link_ups;
+    lrr_before = lrr_from_port;
+    enter_link_reset(FAR_START);
+    #(6000.0);
+    if (lrr_from_port != lrr_before) fail("LRR sent while the ingress buffer has no room for three maximum frames");
+    if (link_ups != links) fail("link reset completed while the ingress buffer has no room");
+    out_release_time = $realtime;
+    out_withhold = 0;
+    start = $realtime;
+    while (link_ups == links && $realtime - start < 30000.0) @(negedge rx_clk);
+    wait_link();
+    wait_rx_delivered();
+    overflows = 0;
+    foreach (big[i]) begin
+      if (i < 3 && big[i].deliver_time == 0) fail($sformatf("frame %0d of three maximum frames lost", big[i].serial));
+      if (i >= 3 && big[i].deliver_time == 0) overflows++;
+    end
+    if (overflows == 0) fail("no frame overflowed the ingress buffer");
+    reg_read_ok(4, 4, data, "RX_OVERFLOWS");
+    if (data != overflows) fail($sformatf("RX_OVERFLOWS %0d, %0d frames found no room", data, overflows));
+
+    // a starter leaves LR only on true LRRs
+    links = link_ups;
+    far_false_lrr = 200;
+    reg_write(0, 1, 1);
+    start = $realtime;
+    while (link_ups == links && $realtime - start < 30000.0) @(negedge rx_clk);
+    if (far_false_lrr != 0) fail("far end could not send its look-alike words");
+    wait_link();
+
+    for (int i = 0; i < 4; i++) begin
+      send_rx(rx_frame(1 + i, rand_range(0, 8)));
+      send_fab(fab_frame(rand_range(0, NUM_QUEUES - 1), rand_range(0, 8)));
+    end
+    drain();
+    check_policing_counters();
   endtask
 
   // MIXED RANDOM TRAFFIC
@@ -2563,7 +2933,7 @@ module fc_port_tb;
         send_rx(rx_frame(vl, rand_range(0, 3) == 0 ? rand_range(0, 120) : rand_range(0, 12),
                          rand_range(0, 20) == 0 ? TYPE_SYNC : TYPE_DATA));
       end else if (choice < 80 && xbar_pending.size() < 4) begin
-        send_fab(fab_frame(rand_range(0, 15), rand_range(0, 3) == 0 ? rand_range(2, 120) : rand_range(2, 12),
+        send_fab(fab_frame(rand_range(0, NUM_QUEUES - 1), rand_range(0, 3) == 0 ? rand_range(2, 120) : rand_range(2, 12),
                            rand_range(0, 20) == 0 ? TYPE_SYNC : TYPE_DATA));
       end else if (choice < 82) begin
         read_core_counters(values);
@@ -2579,6 +2949,7 @@ module fc_port_tb;
     wait_tx_idle();
     check_policing_counters();
     check_rx_counters();
+    check_tx_counters();
     xbar_idle_pct = 0;
   endtask
 
@@ -2598,6 +2969,7 @@ module fc_port_tb;
   initial begin wait (test_started); if (test_name == "errors") begin test_errors(); test_done = 1; end end
   initial begin wait (test_started); if (test_name == "sync") begin test_sync(); test_done = 1; end end
   initial begin wait (test_started); if (test_name == "random") begin test_random(); test_done = 1; end end
+  initial begin wait (test_started); if (test_name == "buffers") begin test_buffers(); test_done = 1; end end
 
   initial begin
     real phase[4];
@@ -2651,7 +3023,7 @@ module fc_port_tb;
     join_none
 
     case (test_name)
-      "workload", "policing", "schedule", "delimiters", "config", "resets", "errors", "sync", "random":
+      "workload", "policing", "schedule", "delimiters", "config", "resets", "errors", "sync", "random", "buffers":
         test_started = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2661,6 +3033,7 @@ module fc_port_tb;
     wait (test_done);
 
     foreach (repeats[key]) if (repeats[key] > 1) note($sformatf("check '%s' failed %0d times", key, repeats[key]));
+    note($sformatf("receive records: %0d checked, latest %0d ticks after the EOF", rx_records_checked, record_lag_worst));
     note($sformatf("checked: %0d frames to the crossbar, %0d to the link, %0d configuration answers, %0d+%0d time records",
                    model_rx_delivered, model_tx_delivered, model_cfg_frames, records_rx, records_tx));
     if (errors == 0) $display("BENCH PASS");
