@@ -276,7 +276,8 @@ and computes the CRC after that. ``TX_TS_LEAD`` is set to the measured delay fro
 request to the SOF. The block makes a transmit record with the same time.
 
 A frame cut by a stop of the core or transmit domain ends at once with an EOFa, and the
-far end discards it.
+far end discards it. A link reset that another domain's stop starts lets the frame on
+the wire finish, then sends its LR or LRR.
 
 Time base
 ---------

@@ -238,8 +238,10 @@ module tx_frame (
 
     wire link_words = tx_send_lr | tx_send_lrr;
     wire link_quiet = link_words | tx_link_hold;
-    wire cut_cause = tx_stop | eb_rd_flush | link_quiet;
-    wire block_frames = cut_cause | ~started;
+    // A link reset lets the frame on the wire finish, because its cause is a stop of another
+    // domain and only that domain's frames may be lost.
+    wire cut_cause = tx_stop | eb_rd_flush;
+    wire block_frames = cut_cause | link_quiet | ~started;
     wire block_rrdy = tx_stop | link_quiet | ~started;
 
     // Words of the head frame in the buffer; more than 512 means the head was moved past a
