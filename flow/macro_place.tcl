@@ -1,0 +1,262 @@
+# MACRO ROWS
+
+# Each row lists its wrappers west to east. N and S stand on the core edges, M1 and M2 form the
+# spine, back to back. R0 leaves the pins on the south edge and MX turns them north, to the logic.
+set rows {
+    N  {orient R0 wrappers {SCHED_A FB1 FB0}}
+    M2 {orient MX wrappers {SCHED_B DESC FB3 FB2}}
+    M1 {orient R0 wrappers {TX_EB POL_PARAM POL_STATE}}
+    S  {orient MX wrappers {ING0 ING1 ING2 ING3}}
+}
+
+# Units whose cells fill the band south of the spine. All other units but the west framing and
+# the time window go north of it.
+set receive_units {ingress_buf policer fabric_out}
+set edge_units {rx_frame tx_frame time_base rst_ctrl}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set halo $::env(FC_MACRO_HALO)
+set gap $::env(FC_MACRO_GAP)
+set channel $::env(FC_CHANNEL_MIN)
+set row [lindex [$block getRows] 0]
+set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
+set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
+
+proc snap {value step origin} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+# FIND MACROS
+
+set ::macro_of {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    if {![regexp {(?:^|[./])([A-Z][A-Z0-9_]*)[./]u_sram$} [$inst getName] -> wrapper]} {
+        utl::error FLW 901 "macro [$inst getName] is not inside a named SRAM wrapper"
+    }
+    dict set ::macro_of $wrapper $inst
+}
+dict for {name spec} $rows {
+    foreach wrapper [dict get $spec wrappers] {
+        if {![dict exists $::macro_of $wrapper]} { utl::error FLW 902 "no SRAM wrapper $wrapper in the netlist" }
+    }
+}
+if {[dict size $::macro_of] != 14} { utl::error FLW 903 "expected 14 SRAMs, found [dict size $::macro_of]" }
+
+proc macro_width {inst} { expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc macro_height {inst} { expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc row_height_of {wrappers} {
+    set tallest 0
+    foreach wrapper $wrappers { set tallest [expr {max($tallest, [macro_height [dict get $::macro_of $wrapper]])}] }
+    return $tallest
+}
+proc row_width_of {wrappers gap} {
+    set width [expr {$gap * ([llength $wrappers] - 1)}]
+    foreach wrapper $wrappers { set width [expr {$width + [macro_width [dict get $::macro_of $wrapper]]}] }
+    return $width
+}
+
+# SPINE HEIGHT
+
+# The free height between the edge rows is shared between the two bands in proportion to the
+# cell area of their units, so that both fill to about the same density.
+set receive_area 0.0
+set transmit_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} continue
+    set unit [lindex [split [$inst getName] ./] 0]
+    regsub {^u_} $unit {} unit
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {$unit in $receive_units} {
+        set receive_area [expr {$receive_area + $area}]
+    } elseif {$unit ni $edge_units} {
+        set transmit_area [expr {$transmit_area + $area}]
+    }
+}
+set n_height [row_height_of [dict get $rows N wrappers]]
+set s_height [row_height_of [dict get $rows S wrappers]]
+set m1_height [row_height_of [dict get $rows M1 wrappers]]
+set m2_height [row_height_of [dict get $rows M2 wrappers]]
+set free [expr {($core_y1 - $core_y0) - $n_height - $s_height - $m1_height - $m2_height - 4 * $halo - $gap}]
+set receive_share [expr {$receive_area / max(1.0, $receive_area + $transmit_area)}]
+set receive_share [expr {min(0.65, max(0.35, $receive_share))}]
+set m1_y [snap [expr {$core_y0 + $s_height + 2 * $halo + $free * $receive_share}] $row_height $core_y0]
+set m2_y [snap [expr {$m1_y + $m1_height + $gap}] $row_height $core_y0]
+utl::info FLW 904 [format "receive band %.0f um2, transmit band %.0f um2, spine at y %.2f um" \
+    $receive_area $transmit_area $m1_y]
+
+# PLACE ROWS
+
+proc place_row {wrappers x y orient gap site_width core_x0} {
+    foreach wrapper $wrappers {
+        set inst [dict get $::macro_of $wrapper]
+        set x [snap $x $site_width $core_x0]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [macro_width $inst] + $gap}]
+    }
+}
+
+set m2_wrappers [dict get $rows M2 wrappers]
+set m2_width [row_width_of $m2_wrappers $gap]
+set spine_x0 [expr {$core_x0 + (($core_x1 - $core_x0) - $m2_width) / 2}]
+set spine_x1 [expr {$spine_x0 + $m2_width}]
+if {$spine_x0 - $core_x0 < $channel} {
+    utl::error FLW 905 [format "spine leaves only %.1f um of channel" [expr {$spine_x0 - $core_x0}]]
+}
+
+set n_wrappers [dict get $rows N wrappers]
+set n_y [expr {$core_y1 - $n_height}]
+set n_y [expr {$core_y0 + floor(($n_y - $core_y0) / $row_height) * $row_height}]
+place_row $n_wrappers [expr {$core_x1 - [row_width_of $n_wrappers $gap]}] $n_y R0 $gap $site_width $core_x0
+
+place_row $m2_wrappers $spine_x0 $m2_y MX $gap $site_width $core_x0
+
+# TX_EB sits at the west end of the spine and the policer pair ends flush with its east end.
+set m1_wrappers [dict get $rows M1 wrappers]
+place_row [lrange $m1_wrappers 0 0] $spine_x0 $m1_y R0 $gap $site_width $core_x0
+set policer_wrappers [lrange $m1_wrappers 1 end]
+place_row $policer_wrappers [expr {$spine_x1 - [row_width_of $policer_wrappers $gap]}] $m1_y R0 $gap $site_width $core_x0
+
+place_row [dict get $rows S wrappers] $core_x0 $core_y0 MX $gap $site_width $core_x0
+
+# TIME WINDOW
+
+# time_base and rst_ctrl are held to the window west of row N, beside the north control pins.
+# The window spans the core top down past row N far enough for the two units at half density.
+set window_units {time_base rst_ctrl}
+set window_insts {}
+set window_area 0.0
+foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] ./] 0]
+    regsub {^u_} $unit {} unit
+    if {$unit ni $window_units} continue
+    set master [$inst getMaster]
+    lappend window_insts $inst
+    set window_area [expr {$window_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+set window_x1 [expr {[[[dict get $::macro_of [lindex $n_wrappers 0]] getBBox] xMin] / double($dbu) - $halo}]
+set window_width [expr {$window_x1 - $core_x0}]
+set window_height [expr {max($n_height + $halo, 2.0 * $window_area / $window_width)}]
+set window_y0 [snap [expr {$core_y1 - $window_height}] $row_height $core_y0]
+set window [odb::dbRegion_create $block time_window]
+odb::dbBox_create $window [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $window_y0] \
+    [ord::microns_to_dbu $window_x1] [ord::microns_to_dbu $core_y1]
+$window setRegionType INCLUSIVE
+foreach inst $window_insts { $window addInst $inst }
+utl::info FLW 908 [format "time window %.0f x %.0f um for %d cells" $window_width [expr {$core_y1 - $window_y0}] [llength $window_insts]]
+
+# PORT REGISTERS
+
+# The fabric port registers stand in a strip along the east edge and the PCS port registers in
+# one along the west edge, so that the long wire of each port lies between registers and not
+# in the port budget (2.51 ns left of a crossbar period). A register is a port register if it
+# drives an output through buffers, or takes an input through buffers and at most one gate.
+source [file dirname [info script]]/edges.tcl
+
+proc is_flop {inst} { regexp {^sg13g2_s?df} [[$inst getMaster] getName] }
+proc is_buffer {inst} { regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] }
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    return $loads
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
+    return "NULL"
+}
+
+proc port_registers {patterns} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach port [get_ports $patterns] {
+        set bterm [$block findBTerm [get_name $port]]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            for {set depth 0} {$depth < 4} {incr depth} {
+                set driver [net_driver $net]
+                if {$driver eq ""} break
+                if {[is_flop $driver]} { lappend found $driver; break }
+                if {![is_buffer $driver]} break
+                set net [[$driver findITerm A] getNet]
+            }
+            continue
+        }
+        set nets [list $net]
+        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach current $nets {
+                foreach iterm [net_loads $current] {
+                    set inst [$iterm getInst]
+                    if {[is_flop $inst]} {
+                        lappend found $inst
+                    } elseif {[is_buffer $inst]} {
+                        lappend next [output_net $inst]
+                    } elseif {[output_net $inst] ne "NULL"} {
+                        set gate_nets [list [output_net $inst]]
+                        set gate_cells [list $inst]
+                        for {set step 0} {$step < 3 && [llength $gate_nets]} {incr step} {
+                            set further {}
+                            foreach gate_net $gate_nets {
+                                foreach load [net_loads $gate_net] {
+                                    set cell [$load getInst]
+                                    if {[is_flop $cell] && [[$load getMTerm] getName] eq "D"} {
+                                        lappend found {*}$gate_cells $cell
+                                    } elseif {[is_buffer $cell]} {
+                                        lappend gate_cells $cell
+                                        lappend further [output_net $cell]
+                                    }
+                                }
+                            }
+                            set gate_nets $further
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    lsort -unique $found
+}
+
+proc cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# Each strip runs along the open stretch of its edge and is as wide as its registers need at a
+# quarter density, at least 40 um (over twice the widest scan flop) and within the channel that
+# the spine leaves beside it.
+proc port_strip {name insts edge y_low y_high} {
+    upvar core_x0 core_x0 core_x1 core_x1 channel channel halo halo
+    set y0 [expr {max($y_low, [lindex [open_stretch $edge] 0])}]
+    set y1 [expr {min($y_high, [lindex [open_stretch $edge] 1])}]
+    set width [expr {min($channel - $halo, max(40.0, 4.0 * [cell_area $insts] / ($y1 - $y0)))}]
+    set x0 [expr {$edge eq "left" ? $core_x0 : $core_x1 - $width}]
+    set x1 [expr {$edge eq "left" ? $core_x0 + $width : $core_x1}]
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    $region setRegionType INCLUSIVE
+    foreach inst $insts { $region addInst $inst }
+    utl::info FLW 909 [format "%s: %d cells in %.0f x %.0f um" $name [llength $insts] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
+port_strip fabric_ports [port_registers {fab_*}] right $core_y0 $core_y1
+port_strip pcs_ports [port_registers {rx_data* rx_k* rx_cv tx_data* tx_k*}] left $core_y0 $window_y0
