@@ -1,4 +1,5 @@
 include tools/tools.mk
+include ci.mk
 
 FLOW_DIR ?= build/flow
 RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/fc_port/base
