@@ -1,5 +1,6 @@
 # CONTINUOUS INTEGRATION
 
+FLOW_DIR ?= build/flow
 SIGNOFF_CONFIG := signoff/fc_port.toml
 SIGNOFF_CORES ?= 4
 
