@@ -176,4 +176,9 @@ module fabric_out (
     assign fab_out_valid = valid_q;
     assign ev_fab_out_frame = frame_event_q;
 
+    // CHECKS
+
+    // A stop takes the port's outputs down in the next cycle, before its reset can arrive.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) core_stop |=> (!valid_q && !ready_q));
+
 endmodule

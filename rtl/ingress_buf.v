@@ -646,4 +646,7 @@ module ingress_buf (
     assign line_qid = fifo_qid_q[fifo_read_q];
     assign ing_frames_held = held_q;
 
+    // A stop ends every write to the ring in the next cycle, before the rx reset can arrive.
+    assert property (@(posedge rx_clk) disable iff (rx_rst_n !== 1'b1) rx_stop |=> (write_enable_q == 4'd0));
+
 endmodule
