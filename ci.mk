@@ -13,3 +13,4 @@ signoff-early: $(FLOW_DIR)/fc_port.placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out build/signoff_early
 
 ci: signoff-function place check-floorplan test-check-floorplan signoff-early
+include sims.mk

@@ -170,6 +170,20 @@ module fc_port_tb;
     end
   endtask
 
+  // The recovered clock stops with the PCS for some rx stops.
+  bit rx_clock_stopped = 0;
+
+  task automatic run_rx_clock(input real phase);
+    #(phase);
+    forever begin
+      if (rx_clock_stopped) wait (!rx_clock_stopped);
+      rx_clk = 1;
+      #(rx_high);
+      rx_clk = 0;
+      #(rx_period - rx_high);
+    end
+  endtask
+
   function automatic real half_of(real period);
     return $floor(period * 500.0 + 0.5) / 1000.0;
   endfunction
@@ -177,6 +191,13 @@ module fc_port_tb;
   // core cycle count, for credit return timing
   longint core_cycle = 0;
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // STOP BOOKKEEPING
+  int          stop_kind = 0;       // stop in progress: 0 none, 1 rx, 2 tx, 3 core
+  int          eofa_at_stop[4];     // frames ended with EOFa, by the stop in progress
+  int          rx_frames_lost = 0;  // optional frames resolved as not delivered
+  int          tx_frames_lost = 0;
+  int          fab_cut_at_stop = 0; // partial frames the crossbar dropped at a fab_ready fall
 
   // ARMING
   // Outputs are judged only once reset has acted on them.
@@ -530,6 +551,34 @@ module fc_port_tb;
       fail_once("time timing", "a sync_rec_* output changed away from a rising time_clk edge");
   end
 
+  // UNKNOWN OUTPUTS
+  // From the end of the power-on reset on, no control output may be unknown at any edge, and
+  // nothing that a valid qualifies while the valid is high. This matters in the four-state simulator.
+  always @(negedge core_clk) begin
+    if (armed && $isunknown({fab_ready, fab_in_credit, fab_out_valid, fab_out_sof, fab_out_eof}))
+      fail_once("core unknown", $sformatf("fab_* control output unknown (ready %b, in_credit %b, valid %b, sof %b, eof %b)",
+                                          fab_ready, fab_in_credit, fab_out_valid, fab_out_sof, fab_out_eof));
+    // only the bytes that fab_out_be marks carry data, and qid only with the prefix
+    if (armed && fab_out_valid === 1'b1) begin
+      if ($isunknown(fab_out_be) || (fab_out_sof === 1'b1 && $isunknown(fab_out_qid)))
+        fail_once("core data unknown", "fab_out_be or fab_out_qid unknown in a valid beat");
+      else
+        for (int i = 0; i < 8; i++)
+          if (fab_out_be[i] && $isunknown(fab_out_data[8 * i +: 8]))
+            fail_once("core data unknown", $sformatf("fab_out_data byte %0d unknown in a valid beat", 7 - i));
+    end
+  end
+
+  always @(negedge tx_clk) begin
+    if (armed && $isunknown(tx_k)) fail_once("tx_k unknown", $sformatf("tx_k unknown (%b)", tx_k));
+  end
+
+  always @(negedge time_clk) begin
+    if (armed && $isunknown(sync_rec_valid)) fail_once("record unknown", "sync_rec_valid unknown");
+    if (armed && sync_rec_valid === 1'b1 && $isunknown({sync_rec_tx, sync_rec_time, sync_rec_id}))
+      fail_once("record data unknown", "sync_rec_tx, sync_rec_time or sync_rec_id unknown in a record");
+  end
+
   // =========================================================================
   // CROSSBAR
   // =========================================================================
@@ -547,6 +596,7 @@ module fc_port_tb;
   bit          xbar_garbage = 0;
   int          ready_rises = 0;
   realtime     ready_rise_time = 0;
+  realtime     ready_fall_time = 0;
   bit          first_beat_after_ready = 0;
 
   // fab_in burst measurement
@@ -617,6 +667,12 @@ module fc_port_tb;
         first_beat_after_ready = 1;
       end
       if (!ready && ready_seen) begin
+        ready_fall_time = $realtime;
+        if (cfg_request != null && !cfg_answered) begin
+          bit queued = 0;
+          foreach (xbar_pending[i]) if (xbar_pending[i] == cfg_request) queued = 1;
+          if (!queued) cfg_lost = 1;
+        end
         if (xbar_frame != null) fab_in_frame_cut_by_reset(xbar_frame);
         xbar_frame = null;
         xbar_credit = 0;
@@ -903,7 +959,11 @@ module fc_port_tb;
     int decision;
     int w = e.words.size();
     vl_state s = vls[e.vl()];
-    if (e.optional) return;
+    if (e.optional) begin
+      rx_frames_lost++;
+      if (verbose) note($sformatf("lost: receive frame %0d, EOF %0.1f ns ago", e.serial, $realtime - e.eof_time));
+      return;
+    end
     arrival_bounds(e, a_low, a_high);
     phase_bounds(e, a_low, a_high, p_low, p_high);
     decision = s.decide(w, a_low, a_high, p_low, p_high, new_low, new_high);
@@ -1008,6 +1068,7 @@ module fc_port_tb;
   fc_frame     cfg_request = null;
   bit [63:0]   cfg_answer[$];
   bit          cfg_answered = 0;
+  bit          cfg_lost = 0;          // request or answer dropped at a fab_ready fall
   bit          cfg_busy = 0;
   int unsigned frame_serial = 1;
   int          cfg_answer_qid = 0;
@@ -1033,7 +1094,7 @@ module fc_port_tb;
     return {1'b1, 15'd0, 4'(space), 12'(offset), data};
   endfunction
 
-  task automatic cfg_exchange(input bit [63:0] cmds[$], output bit [63:0] answers[$]);
+  task automatic cfg_exchange(input bit [63:0] cmds[$], output bit [63:0] answers[$], input bit may_lose = 0);
     fc_frame f;
     realtime start;
     while (cfg_busy) @(negedge core_clk);
@@ -1050,10 +1111,15 @@ module fc_port_tb;
     f.prefix_tick = rand32();
     cfg_request = f;
     cfg_answered = 0;
+    cfg_lost = 0;
     xbar_pending.push_back(f);
     start = $realtime;
-    while (!cfg_answered && $realtime - start < 40000.0) @(negedge core_clk);
-    if (!cfg_answered) begin
+    while (!cfg_answered && !(may_lose && cfg_lost && fab_ready === 1'b1) && $realtime - start < 40000.0)
+      @(negedge core_clk);
+    if (!cfg_answered && may_lose && cfg_lost) begin
+      answers.delete();
+      foreach (cmds[i]) answers.push_back(64'h4000_0000_0000_0000);
+    end else if (!cfg_answered) begin
       fail($sformatf("no answer to configuration frame %0d", f.serial));
       answers.delete();
       foreach (cmds[i]) answers.push_back(64'h4000_0000_0000_0000);
@@ -1247,6 +1313,7 @@ module fc_port_tb;
   endfunction
 
   function automatic void fab_in_frame_cut_by_reset(fc_frame f);
+    if (!f.config_frame) fab_cut_at_stop++;
     if (f.config_frame && cfg_request == f) note("configuration frame cut by a core reset");
   endfunction
 
@@ -1264,6 +1331,7 @@ module fc_port_tb;
     fc_frame match = null;
     int match_queue = -1;
     if (eof_code == 2) begin
+      eofa_at_stop[stop_kind]++;
       tx_aborts_seen++;
       tx_aborts_since_up++;
       if (verbose) note($sformatf("link: frame of %0d words ended with EOFa", count));
@@ -1296,7 +1364,11 @@ module fc_port_tb;
           for (int j = 0; j < i; j++) begin
             if (!tx_expect[q][0].optional || tx_loss_budget <= 0)
               fail($sformatf("frame %0d of queue %0d sent ahead of frame %0d", match.serial, q, tx_expect[q][0].serial));
-            else tx_loss_budget--;
+            else begin
+              tx_loss_budget--;
+              tx_frames_lost++;
+              if (verbose) note($sformatf("lost: frame %0d of queue %0d passed over", tx_expect[q][0].serial, q));
+            end
             void'(tx_expect[q].pop_front());
           end
           void'(tx_expect[q].pop_front());
@@ -1397,6 +1469,7 @@ module fc_port_tb;
   // =========================================================================
   fc_frame     rx_sync_wait[$];     // stored sync frames, records awaited
   fc_frame     tx_sync_wait[$];
+  bit [15:0]   tx_sync_optional_ids[$];   // sync frames that a stop may take, whose records may come or not
   bit [63:0]   tx_sync_stamp[$];
   realtime     tx_sync_sof[$];
   bit          time_calibrated = 0;
@@ -1414,16 +1487,35 @@ module fc_port_tb;
   bit [15:0]   tx_record_id[$];
 
   // a transmit record may come before the frame's EOF reaches the far end
+  function automatic bit tx_record_optional(bit [15:0] id);
+    foreach (tx_sync_optional_ids[i]) if (tx_sync_optional_ids[i] == id) return 1;
+    return 0;
+  endfunction
+
   function automatic void tx_sync_match();
-    while (tx_sync_wait.size() > 0 && tx_record_id.size() > 0) begin
-      if (tx_record_id[0] != tx_sync_wait[0].ox_id() || tx_record_time[0] != tx_sync_stamp[0])
-        fail($sformatf("transmit record id %h time %0d, expected id %h time %0d", tx_record_id[0], tx_record_time[0],
-                       tx_sync_wait[0].ox_id(), tx_sync_stamp[0]));
+    int r = 0;
+    while (r < tx_record_id.size()) begin
+      int at = -1;
+      foreach (tx_sync_wait[i]) if (at < 0 && tx_sync_wait[i].ox_id() == tx_record_id[r]) at = i;
+      if (at < 0) begin
+        r++;
+        continue;
+      end
+      // records come in order, so a frame passed over has none
+      for (int i = 0; i < at; i++) begin
+        fail($sformatf("no transmit record for sync frame %h, sent whole", tx_sync_wait[0].ox_id()));
+        void'(tx_sync_wait.pop_front());
+        void'(tx_sync_stamp.pop_front());
+        void'(tx_sync_sof.pop_front());
+      end
+      if (tx_record_time[r] != tx_sync_stamp[0])
+        fail($sformatf("transmit record id %h time %0d, expected time %0d", tx_record_id[r], tx_record_time[r],
+                       tx_sync_stamp[0]));
       void'(tx_sync_wait.pop_front());
       void'(tx_sync_stamp.pop_front());
       void'(tx_sync_sof.pop_front());
-      void'(tx_record_time.pop_front());
-      void'(tx_record_id.pop_front());
+      tx_record_time.delete(r);
+      tx_record_id.delete(r);
     end
   endfunction
 
@@ -2146,7 +2238,7 @@ module fc_port_tb;
   // Alternate STATUS reads with reads of a domain: a domain read between two STATUS reads
   // that both show the domain in reset must be answered with the error bit.
   task automatic reset_window_reads(input bit [63:0] first, input int space, input int status_bit,
-                                    output int windows);
+                                    output int windows, input bit check_data = 0, input bit [31:0] expected = 0);
     bit [63:0] cmds[$], answers[$];
     windows = 0;
     if (first[63]) cmds.push_back(first);
@@ -2167,6 +2259,8 @@ module fc_port_tb;
       end else if (!shown_before && !shown_after && answers[2 * i + 1][62]) begin
         fail($sformatf("space %0d read answered with error while its domain runs", space));
       end
+      if (check_data && !answers[2 * i + 1][62] && answers[2 * i + 1][31:0] != expected)
+        fail($sformatf("space %0d offset 0 read %0d near a restart, expected %0d", space, answers[2 * i + 1][31:0], expected));
     end
   endtask
 
@@ -2600,6 +2694,457 @@ module fc_port_tb;
     allow_eofa = 0;
   endtask
 
+  // STOP AND RESTART
+  int          epoch_stops[4];      // stops of each kind since the last checkpoint
+  int          epoch_rx_lost = 0;   // loss counts at the last checkpoint
+  int          epoch_tx_lost = 0;
+  int          epoch_eofa[4];
+  int          epoch_fab_cut = 0;
+  bit [31:0]   epoch_counters[6];   // RX_LOST, FAB_IN_CUT, TX_ABANDONED, CORE_LOST, TX_LOST, stop counts
+  string       counter_names[6] = '{"RX_LOST", "FAB_IN_CUT", "TX_ABANDONED", "CORE_LOST", "TX_LOST", "stop counts"};
+
+  task automatic read_loss_counters(output bit [31:0] values[6]);
+    bit [63:0] cmds[$], answers[$];
+    cmds.push_back(cmd_read(4, 7));
+    cmds.push_back(cmd_read(0, 'h41));
+    cmds.push_back(cmd_read(0, 'h48));
+    cmds.push_back(cmd_read(6, 4));
+    cmds.push_back(cmd_read(6, 5));
+    cmds.push_back(cmd_read(6, 6));
+    cfg_exchange(cmds, answers);
+    foreach (values[i]) begin
+      values[i] = answers[i][31:0];
+      if (answers[i][62]) fail($sformatf("%s read with error", counter_names[i]));
+    end
+  endtask
+
+  task automatic wait_restart(input int links, input string what);
+    realtime start = $realtime;
+    while (link_ups == links && $realtime - start < 30000.0) @(negedge time_clk);
+    if (link_ups == links) fail($sformatf("no link reset after %s", what));
+    wait_link();
+  endtask
+
+  // rx_los high for length_ns, or around a stop of rx_clk when clock_ns is above 0
+  task automatic stop_rx(input real length_ns, input real clock_ns);
+    int links = link_ups;
+    stop_kind = 1;
+    epoch_stops[1]++;
+    far_pause = 1;
+    mark_rx_optional($realtime - 100.0);
+    mark_tx_optional(2);
+    rx_los = 1;
+    if (clock_ns > 0) begin
+      #(rand_range(0, 200) * 1.0);
+      // a frame that ended just before the clock stops may not be committed
+      mark_rx_optional($realtime - 150.0);
+      rx_clock_stopped = 1;
+      #(clock_ns);
+      rx_clock_stopped = 0;
+      #(rand_range(20, 300) * 1.0);
+    end else begin
+      #(length_ns);
+    end
+    rx_los = 0;
+    wait_restart(links, "an rx stop");
+    far_pause = 0;
+    stop_kind = 0;
+  endtask
+
+  task automatic stop_tx(input bit by_ctrl);
+    int links = link_ups;
+    stop_kind = 2;
+    epoch_stops[2]++;
+    mark_tx_optional(2);
+    if (by_ctrl) reg_write(0, 1, 1);
+    else enter_link_reset(FAR_START);
+    wait_restart(links, by_ctrl ? "CTRL[0]" : "LR from the far end");
+    stop_kind = 0;
+  endtask
+
+  // port_en low for length_ns; mid_access lets a configuration frame be in flight
+  task automatic stop_core(input real length_ns, input bit mid_access = 0);
+    realtime start;
+    if (!mid_access) while (cfg_busy) @(negedge core_clk);
+    stop_kind = 3;
+    epoch_stops[3]++;
+    far_pause = 1;
+    xbar_garbage = 1;
+    mark_all_optional();
+    port_en = 0;
+    #(length_ns);
+    port_en = 1;
+    start = $realtime;
+    while (fab_ready === 1'b1 && $realtime - start < 2000.0) @(negedge core_clk);
+    if (fab_ready === 1'b1) fail("fab_ready stayed high through a port disable");
+    mark_all_optional();
+    model_core_reset();
+    while (fab_ready !== 1'b1 && $realtime - start < 20000.0) @(negedge core_clk);
+    xbar_garbage = 0;
+    // A frame still arriving is policed on its disabled VL before the VLs are written again.
+    while (rx_in_frame) @(negedge rx_clk);
+    #(300.0);
+    set_vls(1, 8, open_param());
+    wait_link();
+    far_pause = 0;
+    stop_kind = 0;
+  endtask
+
+  // Every frame offered so far is delivered or resolved as lost.
+  task automatic quiesce();
+    realtime start;
+    fc_frame flush;
+    traffic_on = 0;
+    #(450.0);
+    while (cfg_busy) @(negedge core_clk);
+    flush = rx_frame(1, 0);
+    send_rx(flush);
+    start = $realtime;
+    while ((rx_pending.size() > 0 || rx_in_frame || rx_expect.size() > 0 || tx_outstanding() > 0)
+           && $realtime - start < 60000.0)
+      @(negedge core_clk);
+    // optional frames that are still queued get time to leave
+    #(4000.0);
+    if (rx_expect.size() > 0 || rx_pending.size() > 0)
+      fail($sformatf("%0d receive frames not resolved", rx_expect.size() + rx_pending.size()));
+    foreach (tx_expect[q]) begin
+      foreach (tx_expect[q][i]) begin
+        if (tx_expect[q][i].optional) begin
+          tx_frames_lost++;
+          if (verbose) note($sformatf("lost: frame %0d of queue %0d, last beat %0.1f core cycles before the last fab_ready fall",
+                                      tx_expect[q][i].serial, q, (ready_fall_time - tx_expect[q][i].eof_time) / core_period));
+        end
+        else fail($sformatf("frame %0d of queue %0d never transmitted", tx_expect[q][i].serial, q));
+      end
+      tx_expect[q].delete();
+    end
+  endtask
+
+  // Losses since the last checkpoint against the counters. Space 0 and 4 restart at a core
+  // reset, space 6 does not.
+  task automatic checkpoint(input bit first = 0);
+    bit [31:0] values[6];
+    int rx_lost, tx_lost, eofa_rx, eofa_tx, eofa_core, cut, delta[6];
+    bit core_epoch = epoch_stops[3] > 0;
+    quiesce();
+    read_loss_counters(values);
+    foreach (delta[i]) delta[i] = (core_epoch && i < 3) ? values[i] : values[i] - epoch_counters[i];
+    rx_lost = rx_frames_lost - epoch_rx_lost;
+    tx_lost = tx_frames_lost - epoch_tx_lost;
+    eofa_rx = eofa_at_stop[1] - epoch_eofa[1];
+    eofa_tx = eofa_at_stop[2] - epoch_eofa[2];
+    eofa_core = eofa_at_stop[3] - epoch_eofa[3];
+    cut = fab_cut_at_stop - epoch_fab_cut;
+    if (!first) begin
+      note($sformatf("checkpoint: %0d rx, %0d tx, %0d core stops; lost %0d receive, %0d transmit frames; EOFa %0d/%0d/%0d; counters %0d %0d %0d %0d %0d",
+                     epoch_stops[1], epoch_stops[2], epoch_stops[3], rx_lost, tx_lost, eofa_rx, eofa_tx, eofa_core,
+                     delta[0], delta[1], delta[2], delta[3], delta[4]));
+      if (delta[1] != 0) fail($sformatf("FAB_IN_CUT rose by %0d, the crossbar cut no frame", delta[1]));
+      if (eofa_rx != 0) fail($sformatf("%0d frames on the wire ended with EOFa at an rx stop, whose link reset lets them finish", eofa_rx));
+      if (core_epoch) begin
+        if (delta[0] != 0) fail($sformatf("RX_LOST %0d after a core restart without an rx stop", delta[0]));
+        // the frame on the rx wire may be policed on a cleared VL, a partial crossbar frame may be counted
+        if (delta[3] + 1 < rx_lost + tx_lost || delta[3] > rx_lost + tx_lost + cut)
+          fail($sformatf("CORE_LOST rose by %0d, %0d frames lost at a core stop, %0d partial crossbar frames",
+                         delta[3], rx_lost + tx_lost, cut));
+        if (delta[4] > eofa_core) fail($sformatf("TX_LOST rose by %0d at a core stop with %0d EOFa", delta[4], eofa_core));
+        if (delta[2] != 0) fail($sformatf("TX_ABANDONED %0d after a core restart", delta[2]));
+      end else begin
+        if (delta[0] != rx_lost)
+          fail($sformatf("RX_LOST rose by %0d, %0d receive frames lost", delta[0], rx_lost));
+        if (rx_lost > epoch_stops[1])
+          fail($sformatf("%0d receive frames lost to %0d rx stops", rx_lost, epoch_stops[1]));
+        if (delta[3] != 0) fail($sformatf("CORE_LOST rose by %0d without a core stop", delta[3]));
+        if (delta[4] != eofa_tx)
+          fail($sformatf("TX_LOST rose by %0d, %0d frames ended with EOFa at transmit stops", delta[4], eofa_tx));
+        if (tx_lost < delta[2] || tx_lost > delta[2] + eofa_tx)
+          fail($sformatf("%0d transmit frames lost, TX_ABANDONED rose by %0d and %0d ended with EOFa",
+                         tx_lost, delta[2], eofa_tx));
+        if (tx_lost > 2 * (epoch_stops[1] + epoch_stops[2]))
+          fail($sformatf("%0d transmit frames lost to %0d stops, more than the two in flight at each",
+                         tx_lost, epoch_stops[1] + epoch_stops[2]));
+      end
+      if (8'(delta[5][7:0]) != 8'(epoch_stops[1]) || 8'(delta[5][23:16]) != 8'(epoch_stops[3])
+          || 8'(delta[5][15:8]) < 8'(epoch_stops[2]))
+        fail($sformatf("stop counts rose by rx %0d tx %0d core %0d for %0d rx, %0d tx, %0d core stops",
+                       8'(delta[5][7:0]), 8'(delta[5][15:8]), 8'(delta[5][23:16]), epoch_stops[1], epoch_stops[2], epoch_stops[3]));
+    end
+    epoch_counters = values;
+    epoch_rx_lost = rx_frames_lost;
+    epoch_tx_lost = tx_frames_lost;
+    epoch_eofa = eofa_at_stop;
+    epoch_fab_cut = fab_cut_at_stop;
+    foreach (epoch_stops[i]) epoch_stops[i] = 0;
+    traffic_on = 1;
+    fork background_traffic(); join_none
+  endtask
+
+  // length of a reset input: its minimum of 8 time_clk cycles in one event of three
+  function automatic real reset_length();
+    return (rand_range(0, 2) == 0) ? 80.0 : 80.0 + rand_range(1, 1000) * 0.4;
+  endfunction
+
+  task automatic test_stop_restart();
+    int kinds[$];
+    int count[5] = '{8, 6, 10, 8, 8};
+    string names[5] = '{"rx_los", "rx_los with rx_clk stopped", "port_en", "LR from the far end", "CTRL[0]"};
+    realtime begin_time, span, due;
+    rx_timeout = 4000.0;
+    bring_up();
+    calibrate();
+    reset_activity = 1;
+    foreach (count[k]) repeat (count[k]) kinds.push_back(k);
+    for (int i = kinds.size() - 1; i > 0; i--) begin
+      int j = rand_range(0, i);
+      int t = kinds[i];
+      kinds[i] = kinds[j];
+      kinds[j] = t;
+    end
+    checkpoint(1);
+    settle(3);
+    span = 50000.0 * core_period;
+    begin_time = $realtime;
+    foreach (kinds[i]) begin
+      real length = reset_length();
+      due = begin_time + (i + rand_range(0, 90) / 100.0) * span / kinds.size();
+      while ($realtime < due) @(negedge core_clk);
+      if (kinds[i] == 2) begin
+        checkpoint();
+        #(rand_range(300, 3000) * 1.0);
+      end
+      #(rand_range(0, 9999) / 1000.0);
+      if (verbose) note($sformatf("stop %0d: %s for %0.1f ns", i, names[kinds[i]], length));
+      allow_eofa = 1;
+      case (kinds[i])
+        0: stop_rx(length, 0);
+        1: stop_rx(length, rand_range(100, 2000) * 1.0);
+        2: stop_core(length);
+        3: stop_tx(0);
+        default: stop_tx(1);
+      endcase
+      settle(2);
+      if (kinds[i] == 2) checkpoint();
+      allow_eofa = 0;
+    end
+    checkpoint();
+    traffic_on = 0;
+    #(500.0);
+    drain();
+    reset_sweeps();
+    note($sformatf("stop_restart: %0d stops in %0.0f core cycles, %0d receive and %0d transmit frames lost, %0d EOFa",
+                   kinds.size(), ($realtime - begin_time) / core_period, rx_frames_lost, tx_frames_lost,
+                   eofa_at_stop[1] + eofa_at_stop[2] + eofa_at_stop[3]));
+  endtask
+
+  // RESET PHASE SWEEPS
+  // Each step puts a reset input of exactly its minimum length at another phase of one transfer
+  // between clocks. Traffic is off, so any loss comes from the step itself.
+  task automatic sweep_time_read(input int steps);
+    bit [63:0] cmds[$], answers[$];
+    bit [31:0] data;
+    realtime sent, took;
+    int lead = rand_range(100, 900);
+    reg_write(6, 8, lead);
+    cmds.push_back(cmd_read(6, 8));
+    sent = $realtime;
+    cfg_exchange(cmds, answers);
+    took = $realtime - sent;
+    for (int k = 0; k < steps; k++) begin
+      fork
+        cfg_exchange(cmds, answers, 1);
+        begin
+          #(k * took / steps + rand_range(0, 999) / 1000.0);
+          stop_core(80.0, 1);
+        end
+      join
+      if (!answers[0][62] && answers[0][31:0] != lead)
+        fail($sformatf("TX_TS_LEAD read across a core stop answered %0d, written %0d", answers[0][31:0], lead));
+      reg_expect(6, 8, lead, "TX_TS_LEAD after a core stop");
+      send_rx(rx_frame(3, 0));
+      send_fab(fab_frame(rand_range(0, NUM_QUEUES - 1), 0));
+      wait_rx_delivered();
+      wait_tx_idle();
+    end
+    reg_write(6, 8, 0);
+  endtask
+
+  task automatic sweep_rx_read(input int steps);
+    bit [63:0] cmds[$], answers[$];
+    bit [31:0] frames, data;
+    realtime sent, took;
+    int windows;
+    reg_read_ok(4, 0, frames, "RX_FRAMES");
+    cmds.push_back(cmd_read(4, 0));
+    sent = $realtime;
+    cfg_exchange(cmds, answers);
+    took = $realtime - sent;
+    for (int k = 0; k < steps; k++) begin
+      int links = link_ups;
+      stop_kind = 1;
+      epoch_stops[1]++;
+      far_pause = 1;
+      mark_tx_optional(2);
+      fork
+        cfg_exchange(cmds, answers);
+        begin
+          #(k * took / steps + rand_range(0, 999) / 1000.0);
+          rx_los = 1;
+          #(80.0);
+          rx_los = 0;
+        end
+      join
+      if (!answers[0][62] && answers[0][31:0] != frames)
+        fail($sformatf("RX_FRAMES read across an rx stop answered %0d, %0d before", answers[0][31:0], frames));
+      // reads that run through the restart: an error only while rx is in reset, and the kept value
+      reset_window_reads(64'd0, 4, 3, windows, 1, frames);
+      send_rx(rx_frame(2, 0));
+      wait_restart(links, "an rx stop");
+      far_pause = 0;
+      stop_kind = 0;
+      wait_rx_delivered();
+      frames++;
+      reg_expect(4, 0, frames, "RX_FRAMES after an rx restart");
+    end
+  endtask
+
+  task automatic sweep_rx_commit(input int steps);
+    fc_frame f;
+    for (int k = 0; k < steps; k++) begin
+      f = rx_frame(2, 4, TYPE_SYNC);
+      send_rx(f);
+      while (!(rx_in_frame && rx_wire_frame == f)) @(negedge rx_clk);
+      // from six words before the EOF to steps - 7 words after it
+      if (k < 6) begin
+        while (rx_in_frame && wire_index < wire_data.size() - (6 - k)) @(negedge rx_clk);
+      end else begin
+        while (rx_in_frame) @(negedge rx_clk);
+        repeat (k - 6) @(negedge rx_clk);
+      end
+      #(rand_range(0, 9400) / 1000.0);
+      stop_rx(80.0, 0);
+      send_rx(rx_frame(1, 0));
+      wait_rx_delivered();
+    end
+  endtask
+
+  task automatic sweep_sync_request(input int steps);
+    fc_frame f;
+    realtime last_beat, took;
+    for (int i = 0; i < 2; i++) begin
+      send_rx(rx_frame(2, 0, TYPE_SYNC));
+      wait_rx_delivered();
+    end
+    f = fab_frame(4, 4, TYPE_SYNC);
+    send_fab(f);
+    while (f.eof_time == 0) @(negedge core_clk);
+    last_beat = $realtime;
+    while (!tx_in_frame) @(negedge tx_clk);
+    took = $realtime - last_beat;
+    wait_tx_idle();
+    for (int k = 0; k < steps; k++) begin
+      int links = link_ups;
+      f = fab_frame(4, 4, TYPE_SYNC);
+      f.optional = 1;
+      tx_sync_optional_ids.push_back(f.ox_id());
+      tx_loss_budget++;
+      send_fab(f);
+      while (f.eof_time == 0) @(negedge core_clk);
+      #(k * (took + 100.0) / steps + rand_range(0, 999) / 1000.0);
+      stop_kind = 2;
+      epoch_stops[2]++;
+      enter_link_reset(FAR_START);
+      wait_restart(links, "LR from the far end");
+      stop_kind = 0;
+      // the next sync frame is stamped and recorded as usual
+      send_fab(fab_frame(4, 4, TYPE_SYNC));
+      wait_tx_idle();
+    end
+  endtask
+
+  // por_n, port_en and rx_los together at their minimum length, and LR from the far end
+  task automatic all_resets_together();
+    far_pause = 1;
+    mark_all_optional();
+    #(rand_range(0, 9999) / 1000.0);
+    por_n = 0;
+    port_en = 0;
+    rx_los = 1;
+    armed = 0;
+    #(80.0);
+    por_n = 1;
+    port_en = 1;
+    rx_los = 0;
+    tx_in_frame = 0;
+    out_open = 0;
+    ready_seen = 0;
+    xbar_frame = null;
+    rx_in_frame = 0;
+    enter_link_reset(FAR_START);
+    port_quiet = 1;
+    tick_calibrated = 0;
+    time_calibrated = 0;
+    time_offsets.delete();
+    model_core_reset();
+    foreach (tx_expect[q]) foreach (tx_expect[q][i]) tx_expect[q][i].optional = 1;
+    rx_expect.delete();
+    armed = 1;
+    bring_up();
+    far_pause = 0;
+    calibrate();
+    settle(4);
+  endtask
+
+  task automatic reset_sweeps();
+    bit [31:0] counts_first[6], counts_last[6], data;
+    int rx_lost = rx_frames_lost;
+    int tx_lost, eofa_tx = eofa_at_stop[2];
+    allow_eofa = 1;
+    note("resets: port_en across a time register read");
+    sweep_time_read(12);
+    read_loss_counters(counts_first);
+    rx_lost = rx_frames_lost;
+    tx_lost = tx_frames_lost;
+    eofa_tx = eofa_at_stop[2];
+    note("resets: rx_los across an rx register read");
+    sweep_rx_read(16);
+    note("resets: rx_los across a frame commit and its sync arrival");
+    sweep_rx_commit(20);
+    note("resets: LR across the timestamp request of a sync frame");
+    sweep_sync_request(16);
+    drain();
+    tx_lost = tx_frames_lost - tx_lost;
+    eofa_tx = eofa_at_stop[2] - eofa_tx;
+    rx_lost = rx_frames_lost - rx_lost;
+    read_loss_counters(counts_last);
+    if (counts_last[0] - counts_first[0] != rx_lost)
+      fail($sformatf("RX_LOST rose by %0d over the sweeps, %0d receive frames lost", counts_last[0] - counts_first[0], rx_lost));
+    if (counts_last[4] - counts_first[4] != eofa_tx)
+      fail($sformatf("TX_LOST rose by %0d over the sweeps, %0d frames ended with EOFa", counts_last[4] - counts_first[4], eofa_tx));
+    if (tx_lost < counts_last[2] - counts_first[2] || tx_lost > counts_last[2] - counts_first[2] + eofa_tx)
+      fail($sformatf("%0d transmit frames lost over the sweeps, TX_ABANDONED rose by %0d, %0d EOFa",
+                     tx_lost, counts_last[2] - counts_first[2], eofa_tx));
+    if (counts_last[1] != counts_first[1] || counts_last[3] != counts_first[3])
+      fail($sformatf("FAB_IN_CUT or CORE_LOST moved without a core stop (%0d to %0d, %0d to %0d)",
+                     counts_first[1], counts_last[1], counts_first[3], counts_last[3]));
+    reg_expect(6, 3, 0, "TIME_RECORDS_LOST after the sweeps");
+    foreach (tx_record_id[i])
+      if (!tx_record_optional(tx_record_id[i])) fail($sformatf("transmit record %h matches no frame", tx_record_id[i]));
+    tx_record_id.delete();
+    tx_record_time.delete();
+    note($sformatf("resets: sweeps lost %0d receive and %0d transmit frames, %0d EOFa", rx_lost, tx_lost, eofa_tx));
+
+    note("resets: every reset input at once");
+    traffic_on = 1;
+    fork background_traffic(); join_none
+    #(rand_range(500, 3000) * 1.0);
+    all_resets_together();
+    traffic_on = 0;
+    #(500.0);
+    drain();
+    wait_tx_idle();
+    allow_eofa = 0;
+  endtask
+
   // ERRORS
   task automatic test_errors();
     fc_frame f;
@@ -2970,6 +3515,7 @@ module fc_port_tb;
   initial begin wait (test_started); if (test_name == "sync") begin test_sync(); test_done = 1; end end
   initial begin wait (test_started); if (test_name == "random") begin test_random(); test_done = 1; end end
   initial begin wait (test_started); if (test_name == "buffers") begin test_buffers(); test_done = 1; end end
+  initial begin wait (test_started); if (test_name == "stop_restart") begin test_stop_restart(); test_done = 1; end end
 
   initial begin
     real phase[4];
@@ -3001,7 +3547,7 @@ module fc_port_tb;
              core_period, rx_period, tx_period);
     fork
       run_clock(core_clk, core_period, core_high, phase[0]);
-      run_clock(rx_clk, rx_period, rx_high, phase[1]);
+      run_rx_clock(phase[1]);
       run_clock(tx_clk, tx_period, tx_high, phase[2]);
       run_clock(time_clk, time_period, 5.0, phase[3]);
     join_none
@@ -3013,6 +3559,7 @@ module fc_port_tb;
     armed = 1;
 
     if (test_name == "random") watchdog_us = 500.0;
+    if (test_name == "stop_restart") watchdog_us = 1500.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -3023,7 +3570,8 @@ module fc_port_tb;
     join_none
 
     case (test_name)
-      "workload", "policing", "schedule", "delimiters", "config", "resets", "errors", "sync", "random", "buffers":
+      "workload", "policing", "schedule", "delimiters", "config", "resets", "errors", "sync", "random", "buffers",
+      "stop_restart":
         test_started = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
