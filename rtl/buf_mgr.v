@@ -623,6 +623,24 @@ module buf_mgr #(
     assign bm_frames_held = frames_held_q;
 
     // CHECKS
+    // Pages of complete frames, queued or being read. Only the page check below reads it.
+    reg [8:0] stored_pages_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            stored_pages_q <= 9'd0;
+        else if (accept_data && wr_eof)
+            stored_pages_q <= stored_pages_q + {3'd0, pages_q} + {8'd0, accept_page} - {8'd0, push};
+        else
+            stored_pages_q <= stored_pages_q - {8'd0, push};
+    end
+
+    wire [5:0] open_pages = open_q ? pages_q : 6'd0;
+
+    // Every page is on the free list, a spare, the open frame or a complete frame.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     {1'b0, free_count_q} + {7'd0, spare_count_q} + {4'd0, open_pages} + {1'b0, stored_pages_q}
+                     == 10'd256);
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sel_valid && fetch_busy_q));
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sel_valid && sel_frames == 9'd0));
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && wr_sof && open_q));

@@ -184,7 +184,11 @@ module fabric_in #(
 
     wire out_free = ~wr_valid_q | wr_ready;
     wire cfg_free = ~cfg_valid_q | cfg_in_ready;
-    wire allow    = bm_page_free | full_q;
+
+    // A data beat that fills a page its frame already holds is taken even with no page free.
+    // Otherwise a frame that takes the last free page stalls inside it until the full timeout.
+    wire page_held = (mode_q == MODE_DATA) & ~head_sof & (beat_index_q[2:0] != 3'd0);
+    wire allow     = bm_page_free | full_q | page_held;
 
     reg       load_wr;
     reg       load_sof;
