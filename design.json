@@ -76,7 +76,8 @@
       "+test=errors",
       "+test=sync",
       "+test=random +seed=1",
-      "+test=random +seed=2 +ppm=1"
+      "+test=random +seed=2 +ppm=1",
+      "+test=buffers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,52 +8,59 @@ or run that covers it. A row whose last column says open has no test yet.
 ========  ===========================================  ========  ===========================================  =====================
 Case      Failing case                                 Severity  Fix                                          Covered by
 ========  ===========================================  ========  ===========================================  =====================
-R1        The commit pointer moved a whole frame at    high      Every crossing Gray value steps at most      open
+R1        The commit pointer moved a whole frame at    high      Every crossing Gray value steps at most      Gray single-step assertions at every source, in every bench run
           EOF, so the core could decode a pointer                once per source cycle: a count of committed
           between two of its bits and read words                 frames crosses, freed space returns in
           not yet written                                        lines, with an assertion at each source
-R2        Reset registers on the chains cleared whole  high      Every driver of an asynchronous reset is     open
+R2        Reset registers on the chains cleared whole  high      Every driver of an asynchronous reset is     scan shift bench (resets toggled while shifting)
           regions while shifting                                 forced inactive by ``test_mode``
-R3        A core or rx stop left the credit loops      high      ``fab_ready``, credits reloaded at its       open
+R3        A core or rx stop left the credit loops      high      ``fab_ready``, credits reloaded at its       ``resets``; ``stop_restart`` (fails, listed)
           inconsistent (fabric credits lost, link                rise, an R_RDY for every received frame,
           credit reloaded above 3)                               a link reset after every restart
-R4        A partner-half reset cut frames that had     high      Committed ingress frames survive an rx       open
+R4        A partner-half reset cut frames that had     high      Committed ingress frames survive an rx       ``resets``, ``errors``; ``stop_restart`` (fails, listed)
           passed their checks, and a misframed frame             stop, the elastic buffer's core half
           left with a good CRC                                   abandons its frame, cut frames end in EOFa,
                                                                  cut fabric frames are discarded and counted
-R5        A configuration read of a stopped domain     high      An access to a domain in reset completes at  open
+R5        A configuration read of a stopped domain     high      An access to a domain in reset completes at  ``config``
           never completed and blocked the fabric                 once with the error bit
-R6        With fixed policer slots a frame could be    high      Keep the global 4-cycle grid and start the   open
+R6        With fixed policer slots a frame could be    high      Keep the global 4-cycle grid and start the   ``policing``
           decided at cycle 9                                     lookup from the status and header word 0
-R7        The status word cost a cycle per frame at    medium    128-bit ingress reads, the next frame read   open
+R7        The status word cost a cycle per frame at    medium    128-bit ingress reads, the next frame read   ``workload`` (64.00 both ways)
           the fabric (63.88 bits per cycle)                      and policed while the current one streams,
                                                                  status as the prefix beat
-R8        Tick synchronizer latency put a schedule     high      Compare with the tick plus a fixed lead,     open
+R8        Tick synchronizer latency put a schedule     high      Compare with the tick plus a fixed lead,     ``schedule``; walker unit test over 40 phases
           edge 5 to 7 core cycles from eligibility               predict the cycle start, count from the
                                                                  time-base tick
-R9        The core outline was too small for the       medium    Core sized from the trial synthesis at 62%,  open
+R9        The core outline was too small for the       medium    Core sized from the trial synthesis at 62%,  floorplan check; the macro rows set a 6.56 mm2 core, 46% start (listed)
           cells and the spine                                    die under 7 mm2
-R10       A frame selected under the guard band        high      A new selection only when the previous       open
+R10       A frame selected under the guard band        high      A new selection only when the previous       ``schedule``, 12 seeds
           reached the wire a backlog later and                   frame is within a set number of words of
           ended after its window                                 the wire, and the guard band adds it
-R11       R_RDY blocked by long transmitted frames     high      R_RDY first in every gap; the receive line   open
+R11       R_RDY blocked by long transmitted frames     high      R_RDY first in every gap; the receive line   ``workload`` (100% both ways)
           (8.3% of line rate)                                    rate condition is stated; workload runs
                                                                  minimum frames both ways
-R12       The status did not fit a word, and           medium    64-bit status carried as the prefix beat     open
+R12       The status did not fit a word, and           medium    64-bit status carried as the prefix beat     ``delimiters``
           delimiters were lost across the crossbar
-S1        A master time correction never reached the   high      Each cycle starts at the tick of the latest  open
+S1        A master time correction never reached the   high      Each cycle starts at the tick of the latest  ``schedule`` (correction case)
           schedule, because the walker predicted                 cycle-start event seen
           each start from the previous prediction
-S2        A reset arriving near a running clock edge   high      A running domain is made idle synchronously  open
+S2        A reset arriving near a running clock edge   high      A running domain is made idle synchronously  stop-before-reset assertions in fabric_out and ingress_buf; ``stop_restart`` sweeps
           could let the crossbar take a corrupted                and acknowledges before its reset; only a
           frame, or overwrite a committed ingress                stopped rx clock is reset without it
           frame
-S3        A core restart reloaded or lost the          high      A link reset runs after every core restart   open
+S3        A core restart reloaded or lost the          high      A link reset runs after every core restart   ``resets``
           transmit link credit                                   too, and no frame is selected until it ends
-S4        One unplugged cable filled the frame buffer  high      After ``FULL_TIMEOUT`` of a full buffer,     open
+S4        One unplugged cable filled the frame buffer  high      After ``FULL_TIMEOUT`` of a full buffer,     ``errors``, ``buffers``
           and blocked the fabric and the                         whole data frames are discarded and
           configuration path                                     counted, configuration frames still taken
-S5        A link reset granted three credits while     high      The link reset completes only with room for  open
+S5        A link reset granted three credits while     high      The link reset completes only with room for  ``buffers``
           kept frames filled the ingress buffer                  three maximum frames; owed R_RDYs from
                                                                  before it are dropped
+T1        On an idle link the SOF waits until 128      high      Wire time W + 19 + max(GUARD_WORDS,          ``schedule``, 12 seeds
+          words of the frame are in the elastic                  min(W, 128) + 4) ticks, judged at the
+          buffer, so a frame of more than 28 words               selection edge
+          could end after its window
+T2        A link reset started by an rx stop cut the   high      The frame on the wire finishes; only a tx    ``stop_restart`` (fails, listed)
+          frame on the transmit wire, a loss in a                stop or a core flush cuts it
+          running domain
 ========  ===========================================  ========  ===========================================  =====================

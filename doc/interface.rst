@@ -28,49 +28,49 @@ Ports
 Every input and output is registered inside the block, except the clocks, ``test_mode``
 and ``scan_en``.
 
-=====================  =====  ==========  ============================================
-Port                   Dir    Clock       Function
-=====================  =====  ==========  ============================================
-``core_clk``           in     n/a         127.5 MHz core clock
-``rx_clk``             in     n/a         106.25 MHz recovered receive clock, may stop
-``tx_clk``             in     n/a         106.25 MHz transmit reference
-``time_clk``           in     n/a         100 MHz time base clock, never stopped
-``por_n``              in     async       power-on reset, low active
-``port_en``            in     async       port enable, low disables the port
-``rx_data[31:0]``      in     rx_clk      decoded receive word
-``rx_k[3:0]``          in     rx_clk      K flag per byte
-``rx_cv``              in     rx_clk      code violation in this word
-``rx_los``             in     async       PCS loss of sync
-``tx_data[31:0]``      out    tx_clk      transmit word
-``tx_k[3:0]``          out    tx_clk      K flag per byte
-``fab_in_data[63:0]``  in     core_clk    beat from the crossbar
-``fab_in_be[7:0]``     in     core_clk    byte valid, bit 7 is byte 0
-``fab_in_sof``         in     core_clk    first beat of a frame (the prefix beat)
-``fab_in_eof``         in     core_clk    last beat of a frame
-``fab_in_qid[4:0]``    in     core_clk    output queue, valid with ``fab_in_sof``
-``fab_in_valid``       in     core_clk    beat valid
-``fab_in_credit``      out    core_clk    one beat credit returned to the crossbar
-``fab_ready``          out    core_clk    high while the core domain is out of reset
-``fab_out_data[63:0]`` out    core_clk    beat to the crossbar
-``fab_out_be[7:0]``    out    core_clk    byte valid
-``fab_out_sof``        out    core_clk    prefix beat
-``fab_out_eof``        out    core_clk    last beat
-``fab_out_qid[4:0]``   out    core_clk    output queue at the far port, valid with SOF
-``fab_out_valid``      out    core_clk    beat valid
-``fab_out_credit``     in     core_clk    one beat credit from the crossbar
-``sync_corr_valid``    in     time_clk    apply ``sync_corr`` in this cycle
-``sync_corr[31:0]``    in     time_clk    signed correction of local time, in ns
-``sync_cycle_start``   in     time_clk    one-cycle pulse at the start of each cycle
-``sync_rec_valid``     out    time_clk    one-cycle pulse, a timestamp record
-``sync_rec_tx``        out    time_clk    1 for a transmitted, 0 for a received frame
-``sync_rec_time[63:0]`` out   time_clk    local time of the frame's SOF, in ns
-``sync_rec_id[15:0]``  out    time_clk    OX_ID of the sync frame
-``scan_clk``           in     n/a         25 MHz scan clock
-``test_mode``          in     static      1 selects ``scan_clk`` in every domain
-``scan_en``            in     scan_clk    scan shift enable
-``scan_in[7:0]``       in     scan_clk    chain inputs
-``scan_out[7:0]``      out    scan_clk    chain outputs
-=====================  =====  ==========  ============================================
+=======================  ===  ========  ============================================
+Port                     Dir  Clock     Function
+=======================  ===  ========  ============================================
+``core_clk``             in   n/a       127.5 MHz core clock
+``rx_clk``               in   n/a       106.25 MHz recovered receive clock, may stop
+``tx_clk``               in   n/a       106.25 MHz transmit reference
+``time_clk``             in   n/a       100 MHz time base clock, never stopped
+``por_n``                in   async     power-on reset, low active
+``port_en``              in   async     port enable, low disables the port
+``rx_data[31:0]``        in   rx_clk    decoded receive word
+``rx_k[3:0]``            in   rx_clk    K flag per byte
+``rx_cv``                in   rx_clk    code violation in this word
+``rx_los``               in   async     PCS loss of sync
+``tx_data[31:0]``        out  tx_clk    transmit word
+``tx_k[3:0]``            out  tx_clk    K flag per byte
+``fab_in_data[63:0]``    in   core_clk  beat from the crossbar
+``fab_in_be[7:0]``       in   core_clk  byte valid, bit 7 is byte 0
+``fab_in_sof``           in   core_clk  first beat of a frame (the prefix beat)
+``fab_in_eof``           in   core_clk  last beat of a frame
+``fab_in_qid[4:0]``      in   core_clk  output queue, valid with ``fab_in_sof``
+``fab_in_valid``         in   core_clk  beat valid
+``fab_in_credit``        out  core_clk  one beat credit returned to the crossbar
+``fab_ready``            out  core_clk  high while the core domain is out of reset
+``fab_out_data[63:0]``   out  core_clk  beat to the crossbar
+``fab_out_be[7:0]``      out  core_clk  byte valid
+``fab_out_sof``          out  core_clk  prefix beat
+``fab_out_eof``          out  core_clk  last beat
+``fab_out_qid[4:0]``     out  core_clk  output queue at the far port, valid with SOF
+``fab_out_valid``        out  core_clk  beat valid
+``fab_out_credit``       in   core_clk  one beat credit from the crossbar
+``sync_corr_valid``      in   time_clk  apply ``sync_corr`` in this cycle
+``sync_corr[31:0]``      in   time_clk  signed correction of local time, in ns
+``sync_cycle_start``     in   time_clk  one-cycle pulse at the start of each cycle
+``sync_rec_valid``       out  time_clk  one-cycle pulse, a timestamp record
+``sync_rec_tx``          out  time_clk  1 for a transmitted, 0 for a received frame
+``sync_rec_time[63:0]``  out  time_clk  local time of the frame's SOF, in ns
+``sync_rec_id[15:0]``    out  time_clk  OX_ID of the sync frame
+``scan_clk``             in   n/a       25 MHz scan clock
+``test_mode``            in   static    1 selects ``scan_clk`` in every domain
+``scan_en``              in   scan_clk  scan shift enable
+``scan_in[7:0]``         in   scan_clk  chain inputs
+``scan_out[7:0]``        out  scan_clk  chain outputs
+=======================  ===  ========  ============================================
 
 In functional operation ``test_mode`` and ``scan_en`` are 0.
 
@@ -406,32 +406,32 @@ or ``e``. A write of ``h`` = 0 is held and the entry is written with the write o
 
 Space 0 (core):
 
-======  =================  ====  =========  ==========================================
-Offset  Name               R/W   Reset      Function
-======  =================  ====  =========  ==========================================
-0x000   ``ID``             R     0x46430001 block identification
-0x001   ``CTRL``           W     0          [0] link reset, [1] ``SWAP``; self-clearing
-0x002   ``STATUS``         R     n/a        [0] ``link_up``, [1] active table (0 A, 1 B),
-                                            [2] swap pending, [3] rx in reset,
-                                            [4] tx in reset
-0x003   ``BB_CREDIT``      RW    3          [3:0] link credit after a link reset
-0x004   ``CFG_QID``        RW    0          [4:0] qid of configuration answers
-0x005   ``CYCLE_TICKS``    RW    100000     [23:0] schedule cycle length
-0x006   ``SCHED_COUNT``    RW    0          [9:0] entries in the shadow table, taken as
-                                            the active table's count at a swap
-0x007   ``GUARD_WORDS``    RW    24         [7:0]
-0x008   ``FULL_TIMEOUT``   RW    65536      [23:0] core cycles
-0x010+q ``IDLE_SLOPE_q``   RW    0          [15:0] slope, [16] shaper on
-0x040   ``FAB_IN_FRAMES``  R     0          frames taken into queues
-0x041   ``FAB_IN_CUT``     R     0
-0x042   ``FAB_IN_DISCARDS`` R    0
-0x043   ``FAB_OUT_FRAMES`` R     0          frames sent to the crossbar
-0x044   ``POL_PASSES``     R     0
-0x045   ``POL_DROPS``      R     0
-0x046   ``CFG_FRAMES``     R     0          configuration frames answered
-0x047   ``TX_FEED_FRAMES`` R     0          frames moved to the elastic buffer
-0x048   ``TX_ABANDONED``   R     0          frames abandoned by a transmit stop
-======  =================  ====  =========  ==========================================
+=======  ===================  ===  ==========  =============================================
+Offset   Name                 R/W  Reset       Function
+=======  ===================  ===  ==========  =============================================
+0x000    ``ID``               R    0x46430001  block identification
+0x001    ``CTRL``             W    0           [0] link reset, [1] ``SWAP``; self-clearing
+0x002    ``STATUS``           R    n/a         [0] ``link_up``, [1] active table (0 A, 1 B),
+                                               [2] swap pending, [3] rx in reset,
+                                               [4] tx in reset
+0x003    ``BB_CREDIT``        RW   3           [3:0] link credit after a link reset
+0x004    ``CFG_QID``          RW   0           [4:0] qid of configuration answers
+0x005    ``CYCLE_TICKS``      RW   100000      [23:0] schedule cycle length
+0x006    ``SCHED_COUNT``      RW   0           [9:0] entries in the shadow table, taken as
+                                               the active table's count at a swap
+0x007    ``GUARD_WORDS``      RW   24          [7:0]
+0x008    ``FULL_TIMEOUT``     RW   65536       [23:0] core cycles
+0x010+q  ``IDLE_SLOPE_q``     RW   0           [15:0] slope, [16] shaper on
+0x040    ``FAB_IN_FRAMES``    R    0           frames taken into queues
+0x041    ``FAB_IN_CUT``       R    0
+0x042    ``FAB_IN_DISCARDS``  R    0
+0x043    ``FAB_OUT_FRAMES``   R    0           frames sent to the crossbar
+0x044    ``POL_PASSES``       R    0
+0x045    ``POL_DROPS``        R    0
+0x046    ``CFG_FRAMES``       R    0           configuration frames answered
+0x047    ``TX_FEED_FRAMES``   R    0           frames moved to the elastic buffer
+0x048    ``TX_ABANDONED``     R    0           frames abandoned by a transmit stop
+=======  ===================  ===  ==========  =============================================
 
 Space 4 (rx), read only, cleared by a core reset and kept over an rx stop:
 0 ``RX_FRAMES``, 1 ``RX_CRC_ERRORS``, 2 ``RX_CODE_ERRORS``, 3 ``RX_FORMAT_ERRORS``,
@@ -492,15 +492,15 @@ R_RDY received during a link reset             ignored, the credit is reloaded a
 Resets
 ------
 
-=================  ==============  =================================  ====================
-Cause              Source          Domains reset                      Minimum length
-=================  ==============  =================================  ====================
-power-on           ``por_n`` low   every domain                       8 ``time_clk`` cycles
-PCS loss of sync   ``rx_los`` high rx                                 8 ``time_clk`` cycles
-port disable       ``port_en`` low core, and the partner halves       8 ``time_clk`` cycles
-link reset         LR received     tx, link credit state              n/a
-                   or ``CTRL[0]``
-=================  ==============  =================================  ====================
+=================  ================  ===============================  =====================
+Cause              Source            Domains reset                    Minimum length
+=================  ================  ===============================  =====================
+power-on           ``por_n`` low     every domain                     8 ``time_clk`` cycles
+PCS loss of sync   ``rx_los`` high   rx                               8 ``time_clk`` cycles
+port disable       ``port_en`` low   core, and the partner halves     8 ``time_clk`` cycles
+link reset         LR received or    tx, link credit state            n/a
+                   ``CTRL[0]``
+=================  ================  ===============================  =====================
 
 An input shorter than its minimum length may be missed. Once taken, every domain reset
 is held for at least 64 ``time_clk`` cycles (64 cycles of any domain clock), which
