@@ -2062,6 +2062,22 @@ module fc_port_tb;
     send_rx(rx_frame(1, 0));
     wait_rx_delivered();
 
+    // lengths either side of MAX_WORDS decided back to back
+    p = open_param();
+    p.max_words = 7;
+    p.qid = 27;
+    set_vls(27, 1, p, 0);
+    wait_far_credit();
+    out_withhold = 1;
+    send_rx(rx_frame(1, 200));
+    for (int k = 0; k < 8; k++) send_rx(rx_frame(27, (k % 2 == 0) ? 0 : 2));
+    wait_rx_sent();
+    #(1500.0);
+    out_release_time = $realtime;
+    out_withhold = 0;
+    send_rx(rx_frame(1, 0));
+    wait_rx_delivered();
+
     check_pol_state(20);
     check_pol_state(21);
     check_pol_state(22);
@@ -2069,6 +2085,8 @@ module fc_port_tb;
     check_pol_state(24);
     check_pol_state(25);
     check_pol_state(26);
+    check_pol_state(27);
+    if (vls[27].drops != 4) fail($sformatf("model expects 4 drops on VL 27, has %0d", vls[27].drops));
     if (vls[25].drops != 0 || vls[26].drops != 3)
       fail($sformatf("model expects 0 and 3 drops on VLs 25 and 26, has %0d and %0d", vls[25].drops, vls[26].drops));
     if (vls[23].drops != 2) fail($sformatf("model expects 2 drops on VL 23, has %0d", vls[23].drops));
@@ -2161,7 +2179,11 @@ module fc_port_tb;
         send_fab(fab_frame(rand_range(10, NUM_QUEUES - 1), rand_range(0, 30)));
       end
     end
-    wait_tx_idle(20000.0);
+
+    // Two long frames of queue 9 do not fit in its 100-tick window together, so the second waits
+    // for the next cycle and a backlog of up to 12 frames can be left. One frame leaves per cycle
+    // at least, so allow 14 cycles.
+    wait_tx_idle(14 * 301 * 10.0);
 
     // swap at a cycle boundary, requested while the next cycle's entries are already fetched:
     // queue 5 waits for the new table, open from offset 0
@@ -3370,6 +3392,10 @@ module fc_port_tb;
     f.expect_discard = 1;
     send_fab(f);
     wait_fab_sent();
+
+    // Hold the link past FULL_TIMEOUT before any page is freed, otherwise the frame behind the
+    // eight must be taken.
+    repeat (400) @(negedge core_clk);
     far_hold_rrdy = 0;
     wait_tx_idle(80000.0);
     foreach (big[i])
