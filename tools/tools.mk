@@ -12,3 +12,12 @@ SYNTH_THREADS = 4
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version; $(PNR_EXE) --version 2>&1 | tail -1)
+
+# CHECKS ON THE TOOLS' OWN OUTPUT
+
+GRT_CHECK = tclsh tools/check_global_route.tcl
+
+# EQUIVALENCE
+
+EQUIV_THREADS = 4
+EQUIV_CMD = sh tools/equiv.sh
