@@ -4,6 +4,8 @@ include ci.mk
 FLOW_DIR ?= build/flow
 RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/fc_port/base
 STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/fc_port/base
+VIEWS := $(FLOW_DIR)/views
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/fc_port_func.sdc
 
@@ -11,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
 	OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: all synth floorplan place cts route gds check-floorplan test-check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route finish gds views clock-check check-global-route ci-flow check-floorplan test-check-floorplan clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -28,6 +30,10 @@ endef
 $(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/count_cells.tcl,))
 $(eval $(call stamp,floorplan,$(FLOW_DIR)/synth/fc_port.v,flow/config.mk flow/macro_place.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl flow/make_tracks.tcl flow/edges.tcl $(FUNC_SDC)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb,flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/edges.tcl flow/place_repair.tcl flow/write_views.tcl flow/report_timing.tcl flow/save_image.tcl))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb,flow/cts.mk flow/cts_repair.tcl $(FUNC_SDC)))
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,flow/route.mk flow/macro_antennas.tcl))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb,flow/route.mk tools/route_repair.tcl))
+$(eval $(call stamp,finish,$(RESULTS)/5_route.odb,flow/route.mk))
 
 # SYNTHESIS
 
@@ -60,18 +66,115 @@ $(FLOW_DIR)/fc_port.placed.def: $(STAMPS)/place.sha
 	FC_VIEW_DEF=$@ FC_IMAGE=$(FLOW_DIR)/fc_port.placed.png QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_splash -exit flow/save_image.tcl \
 		> $(FLOW_DIR)/image.log 2>&1 || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
 
-# LATER STAGES
+# CLOCK TREE
 
-cts route gds:
-	@echo "$@ is not part of the flow yet"; exit 1
+$(RESULTS)/3_place.odb: $(FLOW_DIR)/fc_port.placed.def ;
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl FC_STAGE=4_cts FC_TIMING_REPORT=$(CURDIR)/$(FLOW_DIR)/cts_timing.txt
+
+# ROUTING
+
+# Detailed routing starts only from a global route without overflow and with timing nearly met.
+GRT_SLACK_FLOOR = -0.05
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(ORFS) do-grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl FC_STAGE=5_1_grt FC_TIMING_REPORT=$(CURDIR)/$(FLOW_DIR)/grt_timing.txt
+
+check-global-route: $(RESULTS)/5_1_grt.odb
+	$(GRT_CHECK) $(LOGS)/5_1_grt.log $(FLOW_DIR)/grt_timing.txt $(GRT_SLACK_FLOOR)
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(GRT_CHECK) $(LOGS)/5_1_grt.log $(FLOW_DIR)/grt_timing.txt $(GRT_SLACK_FLOOR)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL LAYOUT AND GDS
+
+finish: $(FLOW_DIR)/fc_port.final.def
+
+$(FLOW_DIR)/fc_port.final.def: $(STAMPS)/finish.sha
+	$(ORFS) do-finish
+	cp $(RESULTS)/6_final.def $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl FC_STAGE=6_final FC_TIMING_REPORT=$(CURDIR)/$(FLOW_DIR)/final_timing.txt
+
+gds: $(FLOW_DIR)/fc_port.gds
+
+$(FLOW_DIR)/fc_port.gds: $(FLOW_DIR)/fc_port.final.def
+	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
+	$(ORFS) do-gds
+	$(PYTHON_EXE) scripts/check_gds_vias.py $(RESULTS)/6_final.gds $<
+	cp $(RESULTS)/6_final.gds $@
+
+# HAND-OFF VIEWS
+
+# Each corner's model comes from a session with that corner alone, and from constraints without
+# the port drivers, which would otherwise be counted into every arc of the model.
+VIEW_CORNERS = slow typ fast
+PNR_THREADS = 4
+PNR_SESSION = FC_ODB=$(RESULTS)/6_final.odb FC_SPEF=$(RESULTS)/6_final.spef $(PNR_EXE) -exit -threads $(PNR_THREADS)
+
+views: $(VIEWS)/fc_port.lef
+
+$(VIEWS)/fc_port.lef: $(FLOW_DIR)/fc_port.gds
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(FUNC_SDC) > $(FLOW_DIR)/fc_port_model.sdc
+	for corner in $(VIEW_CORNERS); do \
+		abstract=$$( [ $$corner = slow ] && echo FC_VIEW_LEF=$(VIEWS)/fc_port.lef.new ); \
+		env $$abstract FC_CORNER=$$corner FC_SDC=$(FLOW_DIR)/fc_port_model.sdc FC_VIEW_LIB=$(VIEWS)/fc_port_$$corner.lib \
+			$(PNR_SESSION) flow/write_timing_view.tcl > $(FLOW_DIR)/view_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/view_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS)/fc_port.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/fc_port.spef
+	cp constraints/fc_port_func.sdc constraints/fc_port_shift.sdc $(VIEWS)/
+	mv $@.new $@
+	FC_VIEW_DEF=$(FLOW_DIR)/fc_port.final.def FC_IMAGE=$(FLOW_DIR)/fc_port.routed.png QT_QPA_PLATFORM=offscreen \
+		$(VIEWER_EXE) -no_splash -exit flow/save_image.tcl > $(FLOW_DIR)/image_routed.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/image_routed.log; exit 1; }
 
 # CHECKS
+
+# Insertion delay and skew of every domain at each corner and mode, on the final layout.
+clock-check: $(FLOW_DIR)/fc_port.final.def
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in func shift; do \
+		FC_CORNER=$$corner FC_MODE=$$mode FC_SDC=constraints/fc_port_$$mode.sdc \
+		$(PNR_SESSION) scripts/check_clocks.tcl > $(FLOW_DIR)/clock_check_$${corner}_$$mode.log 2>&1 || status=1; \
+		sed -n '/^corner /,$$p' $(FLOW_DIR)/clock_check_$${corner}_$$mode.log | grep -v '^\[' ; \
+	done; done; exit $$status
+
 
 check-floorplan: $(FLOW_DIR)/fc_port.placed.def
 	FC_DEF=$< FC_CONFIG=flow/config.mk FC_SYNTH=$(FLOW_DIR)/synth $(VIEWER_EXE) -no_splash -exit scripts/check_floorplan.tcl
 
 test-check-floorplan: $(FLOW_DIR)/fc_port.placed.def
 	VIEWER_EXE=$(VIEWER_EXE) sh tests/cases/turned_macro.sh $< $(FLOW_DIR)/check_test
+
+# CONTINUOUS INTEGRATION FLOW
+
+# The flow through detailed routing, then its checks at each corner and mode (layout checks and
+# the routed netlist from the first session), then equivalence of that netlist with the RTL.
+CI_SESSION = FC_ODB=$(RESULTS)/5_route.odb FC_DRC_REPORT=$(FLOW_DIR)/reports/ihp-sg13g2/fc_port/base/5_route_drc.rpt \
+	$(PNR_EXE) -exit -threads $(PNR_THREADS)
+
+ci-flow: route
+	@rm -f $(FLOW_DIR)/fc_port.route.v; status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+		layout=$$( [ $$corner$$mode = slowfunc ] && echo FC_LAYOUT_CHECKS=1 FC_NETLIST=$(FLOW_DIR)/fc_port.route.v ); \
+		env $$layout FC_CORNER=$$corner FC_MODE=$$mode FC_SDC=constraints/fc_port_$$mode.sdc \
+			$(CI_SESSION) scripts/ci_checks.tcl > $(FLOW_DIR)/ci_$${corner}_$$mode.log 2>&1 || status=1; \
+		grep -E '^(FAIL|slack|  )' $(FLOW_DIR)/ci_$${corner}_$$mode.log; \
+	done; done; \
+	[ -s $(FLOW_DIR)/fc_port.route.v ] || { echo "FAIL: no routed netlist"; exit 1; }; \
+	$(EQUIV_CMD) $(FLOW_DIR)/fc_port.route.v $(FLOW_DIR)/equiv $(EQUIV_THREADS) $(RTL_FILES) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR)

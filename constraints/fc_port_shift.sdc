@@ -27,8 +27,12 @@ set_load 0.020 [all_outputs]
 
 # SCAN_CLK: TESTER
 
+# The tester budgets count from the mean scan_clk arrival at the registers, as the crossbar's do
+# in func, because scan_clk reaches the registers only through the domain trees.
+source /opt/signoff/sdc.tcl
 set tester_inputs [delete_from_list [all_inputs] [get_ports {scan_clk test_mode scan_en}]]
-set_input_delay -clock scan_clk -max 10.0 $tester_inputs
-set_input_delay -clock scan_clk -min 0.0 $tester_inputs
-set_output_delay -clock scan_clk -max 10.0 [all_outputs]
-set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+set tester_registers [at_mean_arrival scan_clk]
+set_input_delay {*}$tester_registers -max 10.0 $tester_inputs
+set_input_delay {*}$tester_registers -min 0.0 $tester_inputs
+set_output_delay {*}$tester_registers -max 10.0 [all_outputs]
+set_output_delay {*}$tester_registers -min 0.0 [all_outputs]

@@ -48,7 +48,18 @@ export PRE_IO_PLACEMENT_TCL = $(FC_ROOT)/flow/pins.tcl
 export POST_RESIZE_TCL = $(FC_ROOT)/flow/place_repair.tcl
 export FC_SCAN_CHAINS = core 5 rx 1 tx 1 time 1
 
-# CLOCK TREE
+# REPAIR MARGINS
 
-# Hold into the SRAM pins needs a margin of 0.1 ns to survive extraction.
-export HOLD_SLACK_MARGIN = 0.1
+# Sign-off reads the slow corner with 12% more wire capacitance than the flow's nominal
+# extraction. That cost a long core_clk wire 0.4 ns in the first routed run and put an SRAM
+# enable 4% over its slew limit, so every repair keeps 0.1 ns of setup and 10% of slew and load
+# in hand. The floorplan, placement and routing stages all read these.
+export SETUP_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
+# LATER STAGES
+
+# The clock tree and the routing have files of their own, so that a change there leaves the
+# placement as it is.
+include $(FC_ROOT)/flow/cts.mk $(FC_ROOT)/flow/route.mk

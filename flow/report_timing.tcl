@@ -1,6 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(FC_STAGE)] ? $::env(FC_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+
+# PARASITICS
+
+# Placement and tree stages are timed on estimated wires, the global route on its guides, and
+# the routed layout on extracted wires.
+switch -glob $stage {
+    3_* - 4_* { estimate_parasitics -placement }
+    5_1_* { estimate_parasitics -global_routing }
+    default { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+}
+if {![string match 3_* $stage]} { set_propagated_clock [all_clocks] }
 
 # WORST PATH PER CLOCK
 
@@ -22,10 +33,12 @@ with_output_to_variable totals {
     report_tns -digits 3
     report_design_area
 }
+with_output_to_variable hold { report_checks -path_delay min -format full -digits 3 }
 
 set report [open $::env(FC_TIMING_REPORT) w]
 puts $report "clock      wns_ns"
 puts $report [join $summary \n]
 puts $report "\n=== totals\n$totals"
 puts $report $details
+puts $report "=== hold\n$hold"
 close $report

@@ -5,3 +5,7 @@ r03,2026-12-24,place,0.355,2.444,1.879,2.471,0.000,-0.622,,,1239497,69044,49.6,p
 r04,2026-12-24,place,0.347,2.427,1.577,2.241,0.000,-0.631,,,1242661,69523,49.6,port register strips along the east and west edges
 r05,2026-12-24,place,0.347,2.212,1.641,2.508,0.000,-0.599,0,,1247749,69946,49.7,Metal5 core straps joined to TopMetal1 only; TopMetal1 pitch 25.2 um; overflow from a global route with clock nets held out
 r06,2026-12-24,place,0.346,2.231,1.371,2.304,0.000,-0.602,,,1253473,70520,49.8,RTL with later out_queue and sched_walk edits; 60453 synthesized cells; flow unchanged from r05
+r07,2026-12-24,cts,0.271,2.737,1.882,2.602,0.000,0.100,,,1268380,,50.0,first clock trees; 8 sinks a leaf; skew bound 0.35 ns; SDC read again before repair; estimated wires
+r07,2026-12-24,grt,0.054,1.284,1.314,2.583,0.000,0.097,0,,1323042,,51.0,4671 antenna diodes at SRAM pins; 5 gcell edges over derated capacity with free tracks
+r07,2026-12-24,route,0.329,2.461,1.899,3.246,0.000,-0.679,0,0,1323069,,51.0,flow report on extracted wires; hold into SRAM data pins
+r08,2026-12-24,route,0.329,2.461,1.899,3.246,0.000,-0.679,0,0,1326764,82588,51.0,repair on extracted wires after routing (467 hold buffers); flow report still shows the SRAM hold path

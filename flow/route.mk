@@ -1,0 +1,19 @@
+# GLOBAL ROUTE
+
+export PRE_GLOBAL_ROUTE_TCL = $(FC_ROOT)/flow/macro_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(FC_ROOT)/tools/route_repair.tcl
+# The stock route step drops the slack margins, so the routed repair takes them by names of its own.
+export FC_ROUTED_HOLD_MARGIN = 0.1
+export FC_ROUTED_SETUP_MARGIN = 0.1
+# Decap cells break rule M1.b of the kit's deck, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINISH
+
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,103 @@
+# LIMITS
+
+set insertion_limit {core 3.0 rx 2.7 tx 2.7 time 2.7}
+set skew_limit 0.6
+set corner $::env(FC_CORNER)
+set mode $::env(FC_MODE)
+set failures 0
+
+proc fail {message} {
+    upvar #0 failures failures
+    puts "FAIL: $message"
+    incr failures
+}
+
+source [file dirname [info script]]/../flow/read_corner.tcl
+
+# DOMAIN OF EACH SINK
+
+# A sink belongs to the root clock mux that its clock pin traces back to, through tree buffers
+# and clock gates. In shift mode scan_clk passes the same muxes, so the domains stay apart.
+set block [ord::get_db_block]
+set ::domain_of_net {}
+proc domain_of {net} {
+    set name [$net getName]
+    if {[dict exists $::domain_of_net $name]} { return [dict get $::domain_of_net $name] }
+    set domain ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {u_([a-z]+)_clk_mux} [$inst getName] -> domain]} break
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} { set domain [domain_of [$input getNet]] }
+    }
+    dict set ::domain_of_net $name $domain
+    return $domain
+}
+
+# LATENCY AND SKEW
+
+set arrivals {}
+set sinks 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {[regexp {lgcp} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { fail "[get_full_name $pin] has no clock net"; continue }
+    set domain [domain_of $net]
+    if {$domain eq ""} { fail "[get_full_name $pin] traces back to no root clock mux"; continue }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+        fail "[get_full_name $pin] has no clock arrival"
+        continue
+    }
+    dict lappend arrivals $domain [list $early $late [get_full_name $pin]]
+    incr sinks
+}
+if {$sinks == 0} { fail "no clock sinks found" }
+
+puts [format "%-6s %-6s %-6s %7s %9s %9s %9s  %s" corner mode domain sinks first_ns last_ns skew_ns "latest sink"]
+foreach domain [lsort [dict keys $insertion_limit]] {
+    if {![dict exists $arrivals $domain]} { fail "no sinks in the $domain domain"; continue }
+    set entries [dict get $arrivals $domain]
+    set by_late [lsort -real -index 1 $entries]
+    set first [lindex $by_late 0 1]
+    set last [lindex $by_late end 1]
+    set skew [expr {$last - $first}]
+    puts [format "%-6s %-6s %-6s %7d %9.3f %9.3f %9.3f  %s" $corner $mode $domain [llength $entries] $first $last $skew [lindex $by_late end 2]]
+    if {$last > [dict get $insertion_limit $domain]} {
+        fail [format "%s insertion %.3f ns is over %.1f ns (%s %s)" $domain $last [dict get $insertion_limit $domain] $corner $mode]
+    }
+    if {$skew > $skew_limit} {
+        fail [format "%s skew %.3f ns is over %.1f ns (%s %s)" $domain $skew $skew_limit $corner $mode]
+    }
+}
+
+# CLOCK SLEW
+
+# Only a limit that the constraints set on clock paths is checked here, at every pin of the tree.
+set handle [open $::env(FC_SDC)]
+set constraints [read $handle]
+close $handle
+if {[regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+.*-clock_path} $constraints -> slew_limit]} {
+    set worst 0.0
+    set worst_pin ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} continue
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+        }
+    }
+    puts [format "clock slew: worst %.3f ns at %s, limit %.3f ns" $worst $worst_pin $slew_limit]
+    if {$worst > $slew_limit} { fail [format "clock slew %.3f ns at %s is over %.3f ns" $worst $worst_pin $slew_limit] }
+} else {
+    puts "clock slew: the constraints set no clock-path limit"
+}
+
+exit [expr {$failures > 0}]
