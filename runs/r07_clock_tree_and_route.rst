@@ -102,3 +102,76 @@ Failing items and their causes:
   the tester inputs to the D pins of the first registers then fails by up to 5.2 ns, the port
   registers are spread 3.6 ns around their mean, and the shift budgets, which count from
   the pin, are read as [-4.937, 5.063] ns against the mean arrival.
+* ``rtl:registers``: 19 registers of ``u_fabric_in`` differ, and five ``u_policer.phase_q``
+  bits have no partner. The layout was synthesized from the RTL of 09:33, and ``fabric_in``,
+  ``fabric_out``, ``ingress_buf`` and ``buf_mgr`` were edited at 10:26 to 10:34, before the
+  sign-off run started. ``equiv`` (layout against its own synthesis) passes.
+* ``crossings:unlisted/func``: the configuration lists no ``[[crossing]]`` yet.
+* ``bench``, ``coverage`` and ``mutants``: the testbench on the RTL, not the layout.
+* ``record``: ``runs/signoff.csv`` has no row, since this run was not made with ``--record``.
+
+Passed: placement, antenna, grid, macros, routing (0 router violations, 610,088 vias),
+drc (0 markers, density not checked), lvs (12 of 12), equiv, power (94.2 mW) and ir. The IR
+drop is 0.05% (0.6 mV) with the supplies fed over all 120 TopMetal1 pin shapes, which says
+little about the drop from the chip's own feed points. The run took 79 minutes, 66 of them
+in the extra DRC rules. The excerpt of the report is ``runs/r08_signoff_excerpt.rst``.
+
+Own clock check of r08
+----------------------
+
+``scripts/check_clocks.tcl`` reads the final layout one corner at a time, with the flow's
+SPEF, and groups every register and SRAM clock pin by the root clock mux that it traces back
+to. Figures are late arrivals with the 5% derate.
+
+=======  ======  ============  =========  =========  =========
+Corner   Mode    Domain        Last ns    Skew ns    Result
+=======  ======  ============  =========  =========  =========
+slow     func    core          2.110      0.528      pass
+slow     func    rx            1.558      0.274      pass
+slow     func    tx            1.636      0.049      pass
+slow     func    time          0.934      0.068      pass
+fast     func    core          0.983      0.281      pass
+slow     shift   core          5.548      0.528      fail
+slow     shift   rx            3.112      0.274      fail
+slow     shift   tx            3.132      0.049      fail
+typ      shift   core          3.570      0.360      fail
+fast     shift   core          2.391      0.281      pass
+=======  ======  ============  =========  =========  =========
+
+Every func figure is within 3.0 ns (core) or 2.7 ns (others) and 0.6 ns of skew at every
+corner, and the rx skew includes the four ING write ports along row S. The core skew of
+0.528 ns at the slow corner leaves little room. In shift the insertion is over the limits
+at the slow and typical corners, for the scan_clk cause above. The tree builder made four
+copies of the time_clk root mux (``clone_1_u_time_clk_mux_u_mux`` to ``clone_4``), which the
+check follows by name.
+
+The constraints set no clock-path slew limit, so no slew is checked here. Sign-off
+measured 131 ps of clock slew at the typical corner.
+
+The CI flow (r09)
+-----------------
+
+``make ci-flow`` was first run on the RTL of 11:38, with the shift budgets counting from the
+mean scan_clk arrival, a setup margin of 0.1 ns and slew and load margins of 10%. It stopped
+after 2 minutes 24 seconds, at the global-route check:
+
+::
+
+   overflow: none (70 gcell edges over the derated capacity, all with free tracks)
+   core_clk   setup slack 0.179 ns
+   FAIL: rx_clk setup slack -0.662 ns is under -0.050 ns
+
+The worst rx_clk path, ``u_rx_frame.u_sync_cfg_req.sync_q`` to ``u_rx_frame.cfg_rdata_q[21]``,
+carries four ``sg13g2_dlygate4sd3_1`` hold cells (2.8 ns), and its clock arrives after 3.8 and
+3.4 ns, against 1.27 to 1.50 ns of rx_clk latency after the tree. The cause, a change of the
+rx tree at global route or the new RTL, is not known yet.
+
+Not checked yet
+---------------
+
+* Whether the SRAM hold path in the flow's report is a fault of the report, which reads
+  both corners in one session.
+* The CI flow past global route, its checks and the equivalence step, which have not run
+  end to end.
+* The hand-off views (``make views``) and the timing models.
+* The drop from the chip's feed points, and the workload activity at the typical corner.

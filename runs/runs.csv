@@ -9,3 +9,5 @@ r07,2026-12-24,cts,0.271,2.737,1.882,2.602,0.000,0.100,,,1268380,,50.0,first clo
 r07,2026-12-24,grt,0.054,1.284,1.314,2.583,0.000,0.097,0,,1323042,,51.0,4671 antenna diodes at SRAM pins; 5 gcell edges over derated capacity with free tracks
 r07,2026-12-24,route,0.329,2.461,1.899,3.246,0.000,-0.679,0,0,1323069,,51.0,flow report on extracted wires; hold into SRAM data pins
 r08,2026-12-24,route,0.329,2.461,1.899,3.246,0.000,-0.679,0,0,1326764,82588,51.0,repair on extracted wires after routing (467 hold buffers); flow report still shows the SRAM hold path
+r08,2026-12-24,signoff,-0.077,1.366,1.856,2.785,-0.077,-5.216,0,0,1348900,82588,51.2,first whole sign-off; SIGNOFF FAIL; drc lvs routing ir pass; shift hold and port skew from the scan_clk net; rtl older than the layout
+r09,2026-12-24,grt,0.179,-0.662,1.879,2.446,,0.092,0,,,,,ci-flow on the RTL of 11:38 with setup margin 0.1 ns and slew and load margins of 10%; stopped by the global-route check; rx_clk latency 3.4 to 3.8 ns at global route against 1.3 to 1.5 ns after the tree
