@@ -66,6 +66,11 @@ set_output_delay -clock time_clk -min 0.0 $sync_outputs
 set control_inputs [get_ports {por_n port_en rx_los}]
 # por_n, port_en and rx_los have no phase to any clock and enter through sync_cell or reset_sync in the
 # time domain. One time_clk period bounds the wire into the first stage, and hold has no meaning there.
+# The half-period budget of a port without one of its own gives them a launch clock, so that the
+# bound has an endpoint check. The bound, not the budget, decides their setup.
+set control_registers [at_mean_arrival time_clk]
+set_input_delay {*}$control_registers -max 5.0 $control_inputs
+set_input_delay {*}$control_registers -min 0.0 $control_inputs
 set_max_delay 10.000 -ignore_clock_latency -from $control_inputs
 set_false_path -hold -from $control_inputs
 

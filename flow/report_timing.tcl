@@ -9,7 +9,12 @@ load_design $stage.odb $stage.sdc
 switch -glob $stage {
     3_* - 4_* { estimate_parasitics -placement }
     5_1_* { estimate_parasitics -global_routing }
-    default { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+    default {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(RESULTS_DIR)/$stage.timing.spef
+        read_spef $::env(RESULTS_DIR)/$stage.timing.spef
+    }
 }
 if {![string match 3_* $stage]} { set_propagated_clock [all_clocks] }
 

@@ -60,7 +60,11 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 }
 if {$::unmatched} { fail "$::unmatched patterns of the $mode constraints match nothing" }
 set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file join [file dirname $::env(FC_ODB)] ci_${corner}_$mode.spef]
+write_spef $spef
+read_spef $spef
 
 # UNCONSTRAINED ENDPOINTS
 
@@ -89,7 +93,7 @@ proc listed {item} {
     return 0
 }
 foreach {kind side} {setup max hold min} {
-    set slack [sta::worst_slack_cmd $side]
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     set item "$kind/$mode/$corner"
     puts [format "slack %-22s %8.3f ns" $item $slack]
     if {$slack < 0} {
