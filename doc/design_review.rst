@@ -63,4 +63,8 @@ T1        On an idle link the SOF waits until 128      high      Wire time W + 1
 T2        A link reset started by an rx stop cut the   high      The frame on the wire finishes; only a tx    ``stop_restart`` (fails, listed)
           frame on the transmit wire, a loss in a                stop or a core flush cuts it
           running domain
+P1        With ``scan_clk`` on the north edge, the     high      ``scan_clk`` enters beside ``core_clk`` on   ``make clock-check`` in ``shift``
+          trunk to the core root mux alone is about              the east edge, with a buffered trunk to the  (run r13)
+          3.5 mm against the 3.0 ns core insertion               four root muxes
+          limit in ``shift``
 ========  ===========================================  ========  ===========================================  =====================

@@ -86,6 +86,7 @@ Ports                      Edge     Layer   Stretch
 ``rx_*``, ``tx_*``         west     Metal3  above row S and its halo
 ``fab_*``                  east     Metal3  below row N and its halo
 ``core_clk``               east     Metal3  within 20 um of the middle of the east edge
+``scan_clk``               east     Metal3  20 to 60 um above the middle of the east edge
 control, sync and test     north    Metal2  west of row N (the time window)
 =========================  =======  ======  =================================================
 
@@ -93,6 +94,12 @@ control, sync and test     north    Metal2  west of row N (the time window)
 stand within two halos of it, so that no pin wire has to climb over a macro. The root mux
 and gate of ``core_clk`` are fixed in the row at mid height, 40 um inside the east core
 edge, next to the pin.
+
+``scan_clk`` enters beside ``core_clk`` rather than with the other test pins. In ``shift`` it
+reaches every register through the four root muxes, and from the north-west the trunk to the
+core mux alone is about 3.5 mm against the 3.0 ns insertion limit. From the east edge the core
+mux hangs on the trunk's root, and the shallower rx, tx and time trees leave room for the
+longer branches (see Clock trees).
 
 Regions
 -------
@@ -145,6 +152,41 @@ a cut in the kit's LEF, so the drop follows the TopMetal1 pitch.
 
 These drops are estimates from placement without the workload's activity. The sign-off run
 at the typical corner decides against the 2.5% limit.
+
+Clock trees
+-----------
+
+The tree builder makes one tree below each root mux (and root gate), with at most 8 sinks to
+a leaf buffer for the kit's fanout limit, a skew bound of 0.35 ns and a slew bound of 0.2 ns
+(``flow/cts.mk``). The constraints are read again once the tree stands, because the port
+budgets count from the mean register clock, and setup and hold are then repaired.
+
+No repair runs on global-route parasitics. Their estimate of the clock nets read the rx tree
+about 1.8 times slower than extraction after routing, and hold repair on it put up to eight
+extra delay cells on each pin-timed ``rx_*`` input, which then missed setup by 1.14 ns. The
+global-route gate therefore takes its timing from the tree stage, and the last repair runs on
+extracted wires after detailed routing.
+
+``scan_clk`` has no tree of its own in ``func``, where the muxes block it, so placement buffers
+it as data. ``flow/scan_clock.tcl`` replaces those buffers after the tree is built with a trunk
+of ``sg13g2_buf_16`` every 600 um from a root beside the pin. The core mux hangs on the root.
+The rx branch runs down the east strip beside the spine and west along the receive band, and a
+branch along the transmit band splits for the tx and time muxes. The trunk is kept out of
+repair. The routed repair then runs a second time with the ``shift`` constraints for hold
+alone, because in that mode the synchronizer inputs, the chains and the tester ports are paths
+of one clock with the trunk's skew between domains.
+
+Insertion delay and skew on the routed layout of run r13 (``make clock-check``, latest register
+clock pin from the root port):
+
+=======  =====  ===================  ===================  ===============
+Corner   Mode   core (limit 3.0 ns)  rx, tx, time (2.7)   worst skew (0.6)
+=======  =====  ===================  ===================  ===============
+slow     func   1.933                1.771, 1.540, 1.074  0.428 (rx)
+slow     shift  2.132                2.309, 2.393, 1.981  0.428 (rx)
+fast     func   0.852                0.919, 0.687, 0.460  0.265 (rx)
+fast     shift  0.935                1.095, 1.077, 0.885  0.265 (rx)
+=======  =====  ===================  ===================  ===============
 
 Scan
 ----

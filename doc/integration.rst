@@ -39,9 +39,9 @@ Timing at the boundary
 Clocks
 ------
 
-* ``core_clk`` enters at the middle of the east edge. ``rx_clk``, ``tx_clk``,
-  ``time_clk`` and ``scan_clk`` enter on the west and north edges next to the pins that
-  they time.
+* ``core_clk`` enters at the middle of the east edge and ``scan_clk`` just above it.
+  ``rx_clk``, ``tx_clk`` and ``time_clk`` enter on the west and north edges next to the
+  pins that they time.
 * ``rx_clk`` may stop, for example on loss of sync. The block then resets its rx domain
   after 64 ``time_clk`` cycles and waits for the clock to return.
 * ``time_clk`` must never stop while the block is in use: it runs the reset controller.

@@ -1,3 +1,5 @@
+source [file dirname [info script]]/scan_clock.tcl
+
 # PORT BUDGETS ON THE TREE
 
 # The port delays count from the mean register clock arrival, which only exists once the tree

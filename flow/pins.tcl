@@ -15,7 +15,7 @@ proc region_of {edge} { format "%s:%.2f-%.2f" $edge {*}[open_stretch $edge] }
 
 set west_ports [port_names {rx_clk rx_data* rx_k* rx_cv rx_los tx_clk tx_data* tx_k*}]
 set east_ports [port_names {fab_*}]
-set north_ports [port_names {time_clk por_n port_en sync_* scan_clk test_mode scan_en scan_in* scan_out*}]
+set north_ports [port_names {time_clk por_n port_en sync_* test_mode scan_en scan_in* scan_out*}]
 
 set_io_pin_constraint -pin_names $west_ports -region [region_of left]
 set_io_pin_constraint -pin_names $east_ports -region [region_of right]
@@ -24,3 +24,7 @@ set_io_pin_constraint -pin_names $north_ports -region [region_of top]
 # The core clock enters at the middle of the east edge, beside its root mux and gate.
 set middle [expr {$die_height / 2}]
 set_io_pin_constraint -pin_names core_clk -region right:[expr {$middle - 20}]-[expr {$middle + 20}]
+
+# scan_clk enters beside core_clk: the core tree is the deepest, and the other domains' trees
+# leave room for the trunk from there in shift mode.
+set_io_pin_constraint -pin_names scan_clk -region right:[expr {$middle + 20}]-[expr {$middle + 60}]

@@ -209,8 +209,8 @@ if {$intruders == 0} { pass "no cell inside a $halo um macro halo" } else { fail
 
 set sides {
     west {rx_clk rx_data* rx_k* rx_cv rx_los tx_clk tx_data* tx_k*}
-    east {core_clk fab_*}
-    north {time_clk por_n port_en sync_* scan_clk test_mode scan_en scan_in* scan_out*}
+    east {core_clk scan_clk fab_*}
+    north {time_clk por_n port_en sync_* test_mode scan_en scan_in* scan_out*}
 }
 set misplaced 0
 set signal_pins 0
