@@ -1,5 +1,9 @@
 # GLOBAL ROUTE
 
+# No repair runs on global-route parasitics. Their estimate of the rx tree was 1.8 times its
+# extracted delay, so hold repair there put up to 8 extra delay cells on each pin-timed rx input
+# and broke its setup. Timing is repaired after the tree and again on extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FC_ROOT)/flow/macro_antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
@@ -10,6 +14,8 @@ export POST_DETAIL_ROUTE_TCL = $(FC_ROOT)/tools/route_repair.tcl
 # The stock route step drops the slack margins, so the routed repair takes them by names of its own.
 export FC_ROUTED_HOLD_MARGIN = 0.1
 export FC_ROUTED_SETUP_MARGIN = 0.1
+export FC_SHIFT_SDC = $(FC_ROOT)/constraints/fc_port_shift.sdc
+export FC_SHIFT_HOLD_MARGIN = 0.05
 # Decap cells break rule M1.b of the kit's deck, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
