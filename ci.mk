@@ -12,5 +12,8 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/fc_port.placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out build/signoff_early
 
-ci: signoff-function place check-floorplan test-check-floorplan signoff-early
+# The flow runs at full size through detailed routing with its checks and the equivalence proof;
+# the scan chains are then flushed on the routed netlist.
+ci: signoff-function place check-floorplan test-check-floorplan signoff-early ci-flow sim-four-state
+	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FLOW_DIR)/fc_port.route.v
 include sims.mk
