@@ -1,10 +1,11 @@
 # REPAIR ON EXTRACTED WIRES
 
-# Timing is repaired again on extracted wires, and the changed nets are routed anew. The flow's
-# own report after routing showed hold into the SRAM data pins missed by up to 0.59 ns.
+# Timing, load and slew are repaired again on extracted wires, and the changed nets are routed
+# anew. Hold into the SRAM data pins is mostly mended here, where the wires are known.
 set_propagated_clock [all_clocks]
 repair_routed_timing -hold_margin $::env(FC_ROUTED_HOLD_MARGIN) -setup_margin $::env(FC_ROUTED_SETUP_MARGIN) \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -design_args [list -cap_margin $::env(FC_ROUTED_LIMIT_MARGIN) -slew_margin $::env(FC_ROUTED_LIMIT_MARGIN)]
 
 # SHIFT MODE
 
