@@ -14,6 +14,9 @@ export POST_DETAIL_ROUTE_TCL = $(FC_ROOT)/tools/route_repair.tcl
 # The stock route step drops the slack margins, so the routed repair takes them by names of its own.
 export FC_ROUTED_HOLD_MARGIN = 0.1
 export FC_ROUTED_SETUP_MARGIN = 0.1
+# Sign-off extracts the slow corner with maximum RC, about 12% above the flow's nominal rules,
+# so load and slew are repaired to 15% under their limits on the routed wires.
+export FC_ROUTED_LIMIT_MARGIN = 15
 export FC_SHIFT_SDC = $(FC_ROOT)/constraints/fc_port_shift.sdc
 export FC_SHIFT_HOLD_MARGIN = 0.05
 # Decap cells break rule M1.b of the kit's deck, so the rows are filled with plain fill cells.

@@ -11,3 +11,9 @@ r07,2026-12-24,route,0.329,2.461,1.899,3.246,0.000,-0.679,0,0,1323069,,51.0,flow
 r08,2026-12-24,route,0.329,2.461,1.899,3.246,0.000,-0.679,0,0,1326764,82588,51.0,repair on extracted wires after routing (467 hold buffers); flow report still shows the SRAM hold path
 r08,2026-12-24,signoff,-0.077,1.366,1.856,2.785,-0.077,-5.216,0,0,1348900,82588,51.2,first whole sign-off; SIGNOFF FAIL; drc lvs routing ir pass; shift hold and port skew from the scan_clk net; rtl older than the layout
 r09,2026-12-24,grt,0.179,-0.662,1.879,2.446,,0.092,0,,,,,ci-flow on the RTL of 11:38 with setup margin 0.1 ns and slew and load margins of 10%; stopped by the global-route check; rx_clk latency 3.4 to 3.8 ns at global route against 1.3 to 1.5 ns after the tree
+r10,2026-12-24,grt,0.084,0.767,1.797,2.437,0.000,0.094,0,,,,51.0,current RTL; flow unchanged from r08; first CI flow through routing found the equivalence job unparsed and the routed reports timed without extraction
+r11,2026-12-24,route,0.225,-1.137,1.797,2.462,-37.993,0.237,0,0,,,51.0,scan_clk trunk from the east edge; routed checks on extracted wires; rx input hold over-repaired at global route (12 delay cells on rx_k[3]); shift hold -0.151 fast
+r12,2026-12-24,grt,-0.810,-1.613,1.639,2.506,,-0.904,0,,,,51.0,no repair on global-route parasitics; this estimate reads the rx tree 1.8 times slower than extraction
+r12,2026-12-24,route,0.254,2.093,1.797,2.450,0.000,0.125,0,0,,,51.0,routed and extracted; shift hold -0.036 fast (synchronizer inputs and chain links)
+r13,2026-12-24,route,0.254,2.093,1.797,2.450,0.000,0.125,0,0,,,51.0,shift-mode hold pass in the routed repair; shift hold +0.135 fast
+r13,2026-12-24,signoff,0.135,,,,0.000,0.078,0,,,,,partial sign-off (slack clocks sdc constrained exceptions crossings structure electrical); all pass but 4 load pins at slow (322.6 fF against 300)
