@@ -17,3 +17,5 @@ r12,2026-12-24,grt,-0.810,-1.613,1.639,2.506,,-0.904,0,,,,51.0,no repair on glob
 r12,2026-12-24,route,0.254,2.093,1.797,2.450,0.000,0.125,0,0,,,51.0,routed and extracted; shift hold -0.036 fast (synchronizer inputs and chain links)
 r13,2026-12-24,route,0.254,2.093,1.797,2.450,0.000,0.125,0,0,,,51.0,shift-mode hold pass in the routed repair; shift hold +0.135 fast
 r13,2026-12-24,signoff,0.135,,,,0.000,0.078,0,,,,,partial sign-off (slack clocks sdc constrained exceptions crossings structure electrical); all pass but 4 load pins at slow (322.6 fF against 300)
+r14,2026-12-24,signoff,0.135,,,,0.000,0.078,0,,,,,partial sign-off (electrical slack) after the routed load and slew margin; both pass
+cov1,2026-12-24,coverage,,,,,,,,,,,,signoff coverage on the RTL of this layout; lines 96.9% and branches 94.5% against 90%
