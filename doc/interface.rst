@@ -227,7 +227,8 @@ all of these hold, and the flag is registered:
 The link selects in one cycle among the registered flags, the highest eligible queue
 number first, while ``link_up`` holds, the link credit is above 0 and the transmit path
 takes a selection. Each selection takes one link credit, and each R_RDY received gives
-one back. After a link reset completes the credit is ``BB_CREDIT``.
+one back. After a link reset completes the credit is ``BB_CREDIT`` less the frames that
+were selected before it and have not yet ended on the wire, which are still sent.
 
 Credit-based shaper
 ~~~~~~~~~~~~~~~~~~~
@@ -516,15 +517,23 @@ releases the domain's reset, then releases the partner halves, then runs a link 
 What each reset does alone:
 
 * rx: frames committed to the ingress buffer are kept and later delivered. The frame
-  being received is lost and counted in ``RX_LOST``. The rx counters are kept.
+  being received is lost and counted in ``RX_LOST``. This includes a frame whose SOF the
+  block has taken when ``rx_clk`` stops, which is counted once the clock runs again. The
+  rx counters are kept.
 * core: ``fab_ready`` falls. Every frame held in the core (ingress buffer, frame
-  buffer, elastic buffer write side) is lost and counted in ``CORE_LOST``. The
-  transmit side ends a cut frame with EOFa. All core registers return to reset values.
+  buffer, elastic buffer write side) is lost and counted in ``CORE_LOST``. A frame from
+  the crossbar is held from the cycle in which its last beat is taken, and a received
+  frame until its last beat has left for the crossbar. A frame moved into the elastic
+  buffer is held until its EOF is sent. The transmit side ends the frame on the wire at
+  once with EOFa, so that frame is counted here too. All core registers return to reset
+  values.
 * tx: the frame on the wire ends with EOFa (``TX_LOST``), the frame being moved into the
-  elastic buffer is abandoned (``TX_ABANDONED``) and its pages freed. Queued frames are
-  kept.
+  elastic buffer is abandoned (``TX_ABANDONED``) and its pages freed. A frame that lies
+  whole in the elastic buffer and has not started is abandoned and counted in
+  ``TX_ABANDONED`` as well. A frame cut on the wire while it is still being moved counts
+  in both. Queued frames are kept.
 * link reset: the block sends LR (it starts) or LRR (it answers), sends no frame and no
-  R_RDY until the protocol completes, and reloads the link credit to ``BB_CREDIT``. It
+  R_RDY until the protocol completes, and reloads the link credit (see Output queues). It
   completes the protocol only when the ingress buffer has room for ``BB_CREDIT``
   maximum frames, and drops every R_RDY still owed from before. A link reset runs after
   every restart of rx, tx or core.

@@ -62,6 +62,7 @@ freed ingress lines                        core, rx           Gray count, one li
 elastic buffer pointers                    core, tx           Gray pointers, data in the macro
 R_RDY received                             rx, core           4-bit Gray count
 R_RDY released                             rx, tx             4-bit Gray count
+frames ended on the wire                   tx, core           4-bit Gray count
 tick count                                 time, rx and core  24-bit Gray count
 cycle start and its tick                   time, core         toggle with held data
 sync-frame arrival                         rx, time           toggle handshake with held data

@@ -52,6 +52,8 @@ module cfg_unit #(
     // CORE STOP
     input  wire [8:0]              bm_frames_held,
     input  wire [8:0]              ing_frames_held,
+    input  wire [3:0]              eb_frames_held,
+    input  wire [4:0]              fab_frames_held,
     output wire                    core_stop_ack,
     output wire [15:0]             core_lost_count,
 
@@ -146,23 +148,31 @@ module cfg_unit #(
 
     // CORE STOP
     reg        stop_seen_q;
+    reg [2:0]  stop_wait_q;
     reg        stop_ack_q;
     reg [15:0] lost_count_q;
 
+    // The ack waits 8 cycles, so that a frame that ends whole on the wire as the stop begins has
+    // left the count before it is taken.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stop_seen_q <= 1'b0;
+            stop_wait_q <= 3'd0;
             stop_ack_q <= 1'b0;
             lost_count_q <= 16'd0;
         end else begin
             if (core_stop)
                 stop_seen_q <= 1'b1;
 
-            if (stop_seen_q)
+            if (stop_seen_q && stop_wait_q != 3'd7)
+                stop_wait_q <= stop_wait_q + 3'd1;
+
+            if (stop_wait_q == 3'd7)
                 stop_ack_q <= 1'b1;
 
             if (stop_seen_q && !stop_ack_q)
-                lost_count_q <= {6'd0, {1'b0, bm_frames_held} + {1'b0, ing_frames_held}};
+                lost_count_q <= {6'd0, {1'b0, bm_frames_held} + {1'b0, ing_frames_held}
+                                       + {6'd0, eb_frames_held} + {5'd0, fab_frames_held}};
         end
     end
 

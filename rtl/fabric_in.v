@@ -39,7 +39,8 @@ module fabric_in #(
     // EVENTS
     output wire        ev_fab_in_frame,
     output wire        ev_fab_in_cut,
-    output wire        ev_fab_in_discard
+    output wire        ev_fab_in_discard,
+    output wire [4:0]  fab_frames_held
 );
 
     localparam DEPTH = 32;
@@ -70,7 +71,9 @@ module fabric_in #(
             in_qid_q   <= 5'd0;
             in_bad_q   <= 1'b0;
         end else begin
-            in_valid_q <= fab_in_valid & fab_ready & ~core_stop;
+            // A beat is taken in every cycle with fab_ready high, the first cycle of a stop included,
+            // because the crossbar counts it as sent.
+            in_valid_q <= fab_in_valid & fab_ready;
             if (fab_in_valid) begin
                 in_data_q <= fab_in_data;
                 in_sof_q  <= fab_in_sof;
@@ -374,6 +377,26 @@ module fabric_in #(
                 cfg_valid_q <= 1'b0;
         end
     end
+
+    // FRAMES HELD
+    // A frame counts from the entry of its EOF beat until its SOF is taken by the frame buffer,
+    // the configuration unit or a discard. A cut frame never brings its EOF, so the cut adds one.
+    // A frame whose SOF went ahead of its EOF shows as -1 against the one in the frame buffer.
+    reg  [5:0] frames_held_q;
+    wire       sof_resolved = (pop & head_sof & ~load_sof) | (wr_valid_q & wr_ready & wr_sof_q);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            frames_held_q <= 6'd0;
+        else
+            frames_held_q <= frames_held_q + {5'd0, in_valid_q & in_eof_q} + {5'd0, event_cut}
+                                           - {5'd0, sof_resolved};
+    end
+
+    // The input register is counted too, for an EOF taken in the first cycle of a stop.
+    wire [5:0] frames_held_now = frames_held_q + {5'd0, in_valid_q & in_eof_q};
+
+    assign fab_frames_held = frames_held_now[5] ? 5'd0 : frames_held_now[4:0];
 
     // CREDITS AND EVENTS
     reg credit_q;

@@ -353,6 +353,10 @@ module fc_port #(
     wire [8:0]  ing_frames_held;
     wire [9:0]  eb_wr_gray;
     wire [9:0]  eb_rd_gray;
+    wire [3:0]  tx_eof_gray;
+    wire [3:0]  tx_frames_pending;
+    wire [3:0]  eb_frames_held;
+    wire [4:0]  fab_frames_held;
 
     // TIME DOMAIN
     rst_ctrl u_rst_ctrl (
@@ -627,6 +631,8 @@ module fc_port #(
         .ev_tx_abandoned   (ev_tx_abandoned),
         .bm_frames_held    (bm_frames_held),
         .ing_frames_held   (ing_frames_held),
+        .eb_frames_held    (eb_frames_held),
+        .fab_frames_held   (fab_frames_held),
         .core_stop_ack     (core_stop_ack),
         .core_lost_count   (core_lost_count),
         .cfg_valid         (cfg_valid),
@@ -667,6 +673,7 @@ module fc_port #(
         .eb_read_data   (eb_read_data),
         .eb_wr_gray     (eb_wr_gray),
         .eb_rd_gray     (eb_rd_gray),
+        .tx_eof_gray    (tx_eof_gray),
         .rrdy_send_gray (rrdy_send_gray),
         .tx_stop        (tx_stop),
         .tx_stop_ack    (tx_stop_ack),
@@ -747,7 +754,8 @@ module fc_port #(
         .wr_data           (wr_data),
         .ev_fab_in_frame   (ev_fab_in_frame),
         .ev_fab_in_cut     (ev_fab_in_cut),
-        .ev_fab_in_discard (ev_fab_in_discard)
+        .ev_fab_in_discard (ev_fab_in_discard),
+        .fab_frames_held   (fab_frames_held)
     );
 
     buf_mgr #(
@@ -824,6 +832,9 @@ module fc_port #(
         .eb_write_data    (eb_write_data),
         .eb_wr_gray       (eb_wr_gray),
         .eb_rd_gray       (eb_rd_gray),
+        .tx_eof_gray      (tx_eof_gray),
+        .frames_pending   (tx_frames_pending),
+        .eb_frames_held   (eb_frames_held),
         .ev_tx_feed_frame (ev_tx_feed_frame),
         .ev_tx_abandoned  (ev_tx_abandoned)
     );
@@ -894,6 +905,7 @@ module fc_port #(
         .link_up        (link_up),
         .bb_credit_init (bb_credit_init),
         .rrdy_rx_gray   (rrdy_rx_gray),
+        .frames_pending (tx_frames_pending),
         .sel_ready      (sel_ready),
         .sel_valid      (sel_valid),
         .sel_qid        (sel_qid)

@@ -273,7 +273,7 @@ module ingress_buf (
             if (!active && open_q && !commit_pending_q) begin
                 open_q <= 1'b0;
                 lost_q <= 1'b1;
-            end else if (active && frame_sof) begin
+            end else if (frame_sof) begin
                 open_q <= 1'b1;
             end else if (commit_pending_q || (active && frame_end && !frame_good)) begin
                 open_q <= 1'b0;
@@ -582,7 +582,6 @@ module ingress_buf (
                     body_qid_q <= queue_qid_q[queue_read_q];
                 end else begin
                     body_line_q <= body_line_q + {2'd0, queue_lines_q[queue_read_q]};
-                    done_count_q <= done_count_q + 10'd1;
                 end
             end
 
@@ -590,10 +589,8 @@ module ingress_buf (
                 body_line_q <= body_line_q + 10'd1;
                 body_left_q <= body_left_q - 8'd1;
                 body_first_q <= 1'b0;
-                if (body_left_q == 8'd1) begin
+                if (body_left_q == 8'd1)
                     body_active_q <= 1'b0;
-                    done_count_q <= done_count_q + 10'd1;
-                end
             end
 
             // LINE FIFO
@@ -616,6 +613,12 @@ module ingress_buf (
                 fifo_count_q <= fifo_count_q + 3'd1;
             else if (pop && !line_done)
                 fifo_count_q <= fifo_count_q - 3'd1;
+
+            // FRAMES LEFT THE CORE
+            // A passed frame is held until fabric_out pops its last line, so a core stop also
+            // counts the frames in the read pipeline and the line FIFO.
+            done_count_q <= done_count_q + {9'd0, body_start && !queue_pass_q[queue_read_q]}
+                                         + {9'd0, pop && line_last};
 
             // FREED LINES
             if (freed_line_q != body_line_q) begin

@@ -14,6 +14,7 @@ module queue_select #(
     input  wire                  link_up,
     input  wire [3:0]            bb_credit_init,
     input  wire [3:0]            rrdy_rx_gray,
+    input  wire [3:0]            frames_pending,
 
     // TRANSMIT FEED
     input  wire                  sel_ready,
@@ -122,11 +123,15 @@ module queue_select #(
 
     wire [8:0] credit_sum = {1'b0, credit_q} + {5'd0, rrdy_new} - {8'd0, take};
 
+    // Frames selected before the link reset and not yet ended on the wire are sent after it,
+    // so they take their credit from the reloaded count.
+    wire [4:0] credit_reload = {1'b0, bb_credit_init} - {1'b0, frames_pending};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             credit_q <= 8'd0;
         else if (link_up && !link_up_q)
-            credit_q <= {4'd0, bb_credit_init};
+            credit_q <= credit_reload[4] ? 8'd0 : {4'd0, credit_reload[3:0]};
         else if (link_up)
             credit_q <= credit_sum[8] ? 8'hFF : credit_sum[7:0];
     end

@@ -413,7 +413,9 @@ module rst_ctrl (
 
             // Partner halves follow their domain and are released one wake period after it.
             rx_keep_rst_n_q <= !(core_in_hold || core_state_next == DOMAIN_RELEASE);
-            eb_rd_flush_q <= core_in_hold || core_state_next == DOMAIN_RELEASE;
+            // The read side is flushed from the stop on, so the frame on the wire ends at once and
+            // is lost together with the frames that the core held.
+            eb_rd_flush_q <= core_state_next == DOMAIN_STOP || core_in_hold || core_state_next == DOMAIN_RELEASE;
             eb_flush_q <= tx_in_hold || tx_state_next == DOMAIN_RELEASE;
 
             core_stop_q <= (core_state_next == DOMAIN_STOP) || (core_state_next == DOMAIN_HOLD);

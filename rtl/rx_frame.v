@@ -79,16 +79,12 @@ module rx_frame (
     reg [3:0]  k_in_q;
     reg        cv_in_q;
 
-    always @(posedge clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
-            data_in_q <= 32'd0;
-            k_in_q <= 4'd0;
-            cv_in_q <= 1'b0;
-        end else begin
-            data_in_q <= rx_data;
-            k_in_q <= rx_k;
-            cv_in_q <= rx_cv;
-        end
+    // The input register has no reset, so a SOF taken just before rx_clk stops is still here when
+    // the clock returns and can be counted as lost.
+    always @(posedge clk) begin
+        data_in_q <= rx_data;
+        k_in_q <= rx_k;
+        cv_in_q <= rx_cv;
     end
 
     // WORD DECODE
@@ -404,6 +400,32 @@ module rx_frame (
     assign rx_seen_lrr = seen_lrr_q;
     assign rx_seen_idle = seen_idle_q;
 
+    // SOF CUT BEFORE THE INGRESS BUFFER
+    // The flag follows a SOF through the two decode stages on the keep-alive reset, and a SOF
+    // that a reset of the working half finds there is counted once the clock runs.
+    reg running_q;
+    reg sof_flight_q;
+    reg input_loaded_q;                             // input register clocked since the keep-alive reset
+
+    always @(posedge clk or negedge rx_rst_n) begin
+        if (!rx_rst_n)
+            running_q <= 1'b0;
+        else
+            running_q <= 1'b1;
+    end
+
+    wire sof_cut = ~running_q & (sof_flight_q | (sof_word & input_loaded_q));
+
+    always @(posedge clk or negedge rx_keep_rst_n) begin
+        if (!rx_keep_rst_n) begin
+            sof_flight_q <= 1'b0;
+            input_loaded_q <= 1'b0;
+        end else begin
+            sof_flight_q <= running_q & (sof_word | is_sof_q);
+            input_loaded_q <= 1'b1;
+        end
+    end
+
     // ACTIVITY COUNTER
 
     reg [3:0] alive_q;
@@ -456,8 +478,7 @@ module rx_frame (
                 rrdy_q <= rrdy_q + 32'd1;
             if (seen_lr_q && !seen_lr_last_q)
                 lr_q <= lr_q + 32'd1;
-            if (ing_lost)
-                lost_q <= lost_q + 32'd1;
+            lost_q <= lost_q + {31'd0, ing_lost} + {31'd0, sof_cut};
         end
     end
 

@@ -36,6 +36,9 @@ module tx_feed (
     output wire [31:0] eb_write_data,
     output wire [9:0]  eb_wr_gray,
     input  wire [9:0]  eb_rd_gray,
+    input  wire [3:0]  tx_eof_gray,
+    output wire [3:0]  frames_pending,
+    output wire [3:0]  eb_frames_held,
 
     // EVENTS
     output wire        ev_tx_feed_frame,
@@ -54,6 +57,22 @@ module tx_feed (
                 .d     (eb_rd_gray[g]),
                 .q     (rd_gray_sync[g])
             );
+        end
+    endgenerate
+
+    wire [3:0] eof_gray_sync;
+    wire [3:0] eof_count;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_sync_tx_eof_gray
+            sync_cell u_sync_tx_eof_gray (
+                .clk   (clk),
+                .rst_n (rst_n),
+                .d     (tx_eof_gray[g]),
+                .q     (eof_gray_sync[g])
+            );
+
+            assign eof_count[g] = ^eof_gray_sync[3:g];
         end
     endgenerate
 
@@ -292,6 +311,40 @@ module tx_feed (
         end
     end
 
+    // FRAMES NOT YET ENDED ON THE WIRE
+    // The ended count is delayed one more cycle, so that eb_flush is always seen before the
+    // count falls to 0 at a transmit reset.
+    reg  [3:0] eof_count_q;
+    reg  [3:0] eof_seen_q;
+    reg  [3:0] pending_q;
+    wire [3:0] eof_new = eof_count_q - eof_seen_q;
+    wire [4:0] pending_sum = {1'b0, pending_q} + {4'd0, take};
+    wire       drain = eb_flush & (pending_q != 4'd0) & ~core_stop;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eof_count_q <= 4'd0;
+            eof_seen_q  <= 4'd0;
+            pending_q   <= 4'd0;
+        end else begin
+            eof_count_q <= eof_count;
+            eof_seen_q  <= eof_count_q;
+            // Counts seen just after a core reset are older frames, so the count stops at 0.
+            if (eb_flush)
+                pending_q <= pending_sum[3:0] - {3'd0, drain};
+            else if (pending_sum < {1'b0, eof_new})
+                pending_q <= 4'd0;
+            else
+                pending_q <= pending_sum[3:0] - eof_new;
+        end
+    end
+
+    // A frame taken from the frame buffer stays in its count until the last page is returned.
+    wire in_frame_buffer = busy_q & (~freed_all_q | free_req_q);
+
+    assign frames_pending = pending_q;
+    assign eb_frames_held = (pending_q == 4'd0) ? 4'd0 : pending_q - {3'd0, in_frame_buffer};
+
     // SELECTION READY AND EVENTS
     reg sel_ready_q;
     reg ev_frame_q;
@@ -308,7 +361,9 @@ module tx_feed (
             sel_ready_q    <= (~busy_q | finish) & ~sel_valid & ~eb_flush & ~deq_busy & ~core_stop
                               & (guard_margin < {3'd0, guard_words});
             ev_frame_q     <= frame_written & ~core_stop;
-            ev_abandoned_q <= busy_q & eb_flush & ~abandon_q & ~complete & ~core_stop;
+            // A transmit reset loses every frame taken and not ended on the wire, one event per
+            // cycle. A frame cut on the wire while it was still moved counts here as well.
+            ev_abandoned_q <= drain | (busy_q & eb_flush & ~abandon_q & ~complete & ~core_stop & (pending_q == 4'd0));
         end
     end
 

@@ -13,6 +13,7 @@ module tx_frame (
     input  wire [31:0] eb_read_data,
     input  wire [9:0]  eb_wr_gray,
     output wire [9:0]  eb_rd_gray,
+    output wire [3:0]  tx_eof_gray,
 
     // R_RDY RELEASED BY THE RECEIVE SIDE
     input  wire [3:0]  rrdy_send_gray,
@@ -546,6 +547,30 @@ module tx_frame (
     // The pointer returns to 0 in one step only while the write side is flushed.
     // verilator lint_off SYNCASYNCNET
     assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || eb_rd_flush) $countones(read_gray_q ^ $past(read_gray_q)) <= 1);
+    // verilator lint_on SYNCASYNCNET
+
+    // FRAMES ENDED ON THE WIRE
+    // A frame cut by the read flush of a core stop is left out, so the core counts it as lost.
+    // The core is reset after that stop and takes the count afresh.
+
+    reg [3:0] eof_count_q;
+    reg [3:0] eof_gray_q;
+    wire [3:0] eof_count_next = eof_count_q + 4'd1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eof_count_q <= 4'd0;
+            eof_gray_q  <= 4'd0;
+        end else if (frame_end & ~(frame_abort & eb_rd_flush)) begin
+            eof_count_q <= eof_count_next;
+            eof_gray_q  <= eof_count_next ^ (eof_count_next >> 1);
+        end
+    end
+
+    assign tx_eof_gray = eof_gray_q;
+
+    // verilator lint_off SYNCASYNCNET
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(eof_gray_q ^ $past(eof_gray_q)) <= 1);
     // verilator lint_on SYNCASYNCNET
 
     // STOP

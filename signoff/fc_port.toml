@@ -52,7 +52,7 @@ reason = "port enable, an asynchronous pin, enters the time domain through a syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_unit.link_reset_q", "u_cfg_unit.rx_req_q", "u_cfg_unit.stop_ack_q", "u_cfg_unit.time_req_q", "u_cfg_unit.tx_req_q", "u_ingress_buf.commit_gray_q", "u_ingress_buf.freed_gray_q", "u_ingress_buf.room_ok_q", "u_ingress_buf.rrdy_gray_q", "u_ingress_buf.stop_ack_q", "u_rst_ctrl.core_clk_en_q", "u_rst_ctrl.core_stop_q", "u_rst_ctrl.eb_flush_q", "u_rst_ctrl.eb_rd_flush_q", "u_rst_ctrl.link_up_q", "u_rst_ctrl.rx_in_reset_q", "u_rst_ctrl.rx_link_hold_q", "u_rst_ctrl.rx_stop_q", "u_rst_ctrl.tx_clk_en_q", "u_rst_ctrl.tx_in_reset_q", "u_rst_ctrl.tx_link_hold_q", "u_rst_ctrl.tx_send_lr_q", "u_rst_ctrl.tx_send_lrr_q", "u_rst_ctrl.tx_stop_q", "u_rx_frame.alive_q[3]", "u_rx_frame.cfg_ack_q", "u_rx_frame.rrdy_gray_q", "u_rx_frame.seen_idle_q", "u_rx_frame.seen_lr_q", "u_rx_frame.seen_lrr_q", "u_rx_frame.ts_req_q", "u_time_base.cfg_ack_q", "u_time_base.cyc_toggle_q", "u_time_base.rx_ack_q", "u_time_base.tick_gray_q", "u_time_base.tx_ack_q", "u_tx_feed.wr_gray_q", "u_tx_frame.cfg_ack_q", "u_tx_frame.cut_q", "u_tx_frame.read_gray_q", "u_tx_frame.stop_ack_q", "u_tx_frame.ts_req_q"]
+from = ["u_cfg_unit.link_reset_q", "u_cfg_unit.rx_req_q", "u_cfg_unit.stop_ack_q", "u_cfg_unit.time_req_q", "u_cfg_unit.tx_req_q", "u_ingress_buf.commit_gray_q", "u_ingress_buf.freed_gray_q", "u_ingress_buf.room_ok_q", "u_ingress_buf.rrdy_gray_q", "u_ingress_buf.stop_ack_q", "u_rst_ctrl.core_clk_en_q", "u_rst_ctrl.core_stop_q", "u_rst_ctrl.eb_flush_q", "u_rst_ctrl.eb_rd_flush_q", "u_rst_ctrl.link_up_q", "u_rst_ctrl.rx_in_reset_q", "u_rst_ctrl.rx_link_hold_q", "u_rst_ctrl.rx_stop_q", "u_rst_ctrl.tx_clk_en_q", "u_rst_ctrl.tx_in_reset_q", "u_rst_ctrl.tx_link_hold_q", "u_rst_ctrl.tx_send_lr_q", "u_rst_ctrl.tx_send_lrr_q", "u_rst_ctrl.tx_stop_q", "u_rx_frame.alive_q[3]", "u_rx_frame.cfg_ack_q", "u_rx_frame.rrdy_gray_q", "u_rx_frame.seen_idle_q", "u_rx_frame.seen_lr_q", "u_rx_frame.seen_lrr_q", "u_rx_frame.ts_req_q", "u_time_base.cfg_ack_q", "u_time_base.cyc_toggle_q", "u_time_base.rx_ack_q", "u_time_base.tick_gray_q", "u_time_base.tx_ack_q", "u_tx_feed.wr_gray_q", "u_tx_frame.cfg_ack_q", "u_tx_frame.cut_q", "u_tx_frame.eof_gray_q", "u_tx_frame.read_gray_q", "u_tx_frame.stop_ack_q", "u_tx_frame.ts_req_q"]
 reason = "single-bit levels, toggles and Gray counts that step once per source cycle, each through a two-flop sync_cell in the receiving domain"
 
 [[crossing]]
