@@ -9,12 +9,31 @@ set handle [open $log_file]
 set log [read $handle]
 close $handle
 set last ""
-foreach line [split $log \n] {
+set lines [split $log \n]
+foreach line $lines {
     if {[regexp {GRT-9010|GRT-9038\] Overflow:|GRT-0096} $line]} { set last $line }
+}
+# Where the final congestion table speaks last, its total row gives the overflow.
+set table_overflow ""
+if {[string match *GRT-0096* $last]} {
+    set start [lsearch -exact $lines $last]
+    foreach line [lrange $lines $start end] {
+        if {[regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+([0-9]+) / +([0-9]+) / +([0-9]+)} $line -> - - total]} {
+            set table_overflow $total
+            break
+        }
+    }
 }
 if {$last eq ""} {
     puts "FAIL: no overflow figure in $log_file"
     incr failures
+} elseif {$table_overflow ne ""} {
+    if {$table_overflow == 0} {
+        puts "overflow: none (final congestion report)"
+    } else {
+        puts "FAIL: overflow left: $table_overflow tracks in the final congestion report"
+        incr failures
+    }
 } elseif {[regexp {GRT-9010\] ([0-9]+) gcell edges.*all have free tracks} $last -> edges]} {
     puts "overflow: none ($edges gcell edges over the derated capacity, all with free tracks)"
 } elseif {[regexp {GRT-9038\] Overflow: ([0-9]+) tracks} $last -> tracks] && $tracks == 0} {
