@@ -30,7 +30,7 @@ endef
 $(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/count_cells.tcl,))
 $(eval $(call stamp,floorplan,$(FLOW_DIR)/synth/fc_port.v,flow/config.mk flow/macro_place.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl flow/make_tracks.tcl flow/edges.tcl $(FUNC_SDC)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb,flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/edges.tcl flow/place_repair.tcl flow/write_views.tcl flow/report_timing.tcl flow/save_image.tcl))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb,flow/cts.mk flow/cts_repair.tcl flow/scan_clock.tcl $(FUNC_SDC)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb,flow/cts.mk flow/cts_repair.tcl flow/scan_clock.tcl tools/tools.mk $(FUNC_SDC)))
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,flow/route.mk flow/macro_antennas.tcl))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb,flow/route.mk tools/route_repair.tcl constraints/fc_port_shift.sdc $(FUNC_SDC)))
 $(eval $(call stamp,finish,$(RESULTS)/5_route.odb,flow/route.mk))

@@ -3,7 +3,7 @@
 # The kit's fanout limit of 8 holds on the tree too, so leaf clusters take 8 sinks at most.
 # The skew bound leaves room for routing within the 0.6 ns allowed in each domain, and the slew
 # aim at the slow corner keeps the typical one under 150 ps.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35 -max_slew 0.20 -repair_clock_nets
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35 -max_slew 0.20 -repair_clock_nets $(FC_CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FC_ROOT)/flow/cts_repair.tcl
 export FC_FUNC_SDC = $(FC_ROOT)/constraints/fc_port_func.sdc

@@ -260,3 +260,58 @@ proc port_strip {name insts edge y_low y_high} {
 
 port_strip fabric_ports [port_registers {fab_*}] right $core_y0 $core_y1
 port_strip pcs_ports [port_registers {rx_data* rx_k* rx_cv tx_data* tx_k*}] left $core_y0 $window_y0
+
+# SRAM READ CAPTURE
+
+# An SRAM read leaves about 0.3 ns at the slow corner after the macro's 6.6 to 7.0 ns clock to
+# output, so the registers that take a read port's data stand in a strip along that macro's pin
+# edge, just outside its halo. Placement had pulled one ingress capture register 900 um away
+# towards its fanout, and that read path missed setup by 0.052 ns after the tree.
+proc read_capture_registers {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach load [net_loads $net] {
+                    set inst [$load getInst]
+                    if {[is_flop $inst] && [[$load getMTerm] getName] eq "D"} {
+                        lappend found $inst
+                    } elseif {[is_buffer $inst]} {
+                        lappend next [output_net $inst]
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    lsort -unique $found
+}
+
+set capture_strips 0
+dict for {wrapper macro} $::macro_of {
+    set registers [read_capture_registers $macro]
+    if {![llength $registers]} continue
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set width [expr {$x1 - $x0}]
+    set depth [expr {max(15.0, 4.0 * [cell_area $registers] / $width)}]
+    # The pins face the logic: north for a macro turned MX, south for one in R0.
+    if {[$macro getOrient] eq "MX"} {
+        set y0 [expr {[$box yMax] / double($dbu) + $halo}]
+        set y1 [expr {$y0 + $depth}]
+    } else {
+        set y1 [expr {[$box yMin] / double($dbu) - $halo}]
+        set y0 [expr {$y1 - $depth}]
+    }
+    set region [odb::dbRegion_create $block read_capture_$wrapper]
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    $region setRegionType INCLUSIVE
+    foreach inst $registers { $region addInst $inst }
+    incr capture_strips
+    utl::info FLW 914 [format "read_capture_%s: %d registers in %.0f x %.0f um" $wrapper [llength $registers] $width $depth]
+}

@@ -26,6 +26,7 @@ while {[llength $pending_nets]} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[regexp {u_([a-z]+)_clk_mux} [$inst getName] -> domain]} {
+            if {[dict exists $muxes $domain]} { utl::error FLW 926 "scan_clk reaches two root muxes of $domain" }
             dict set muxes $domain $iterm
         } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
             lappend old_cells $inst
