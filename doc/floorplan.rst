@@ -104,25 +104,34 @@ longer branches (see Clock trees).
 Regions
 -------
 
-Three inclusive regions hold cells near their pins. A port register is one that drives an
-output through buffers, or takes an input through buffers and at most one gate.
+Inclusive regions hold cells near their pins. A port register is one that drives an
+output through buffers, or takes an input through buffers and at most one gate. A read
+capture register is one whose D input an SRAM output drives through at most two buffers.
 
-=================  ============================================  ==================================
-Region             Members                                       Place
-=================  ============================================  ==================================
-``time_window``    ``time_base`` and ``rst_ctrl``                west of row N, from the core top
-                                                                 down as far as the units need at
-                                                                 half density (618 x 257 um)
-``fabric_ports``   port registers of ``fab_*`` (289 cells)       40 um strip along the east edge,
-                                                                 below row N
-``pcs_ports``      port registers of the PCS data (73 cells)     40 um strip along the west edge,
-                                                                 between row S and the time window
-=================  ============================================  ==================================
+===================  ============================================  ==================================
+Region               Members                                       Place
+===================  ============================================  ==================================
+``time_window``      ``time_base`` and ``rst_ctrl``                west of row N, from the core top
+                                                                   down as far as the units need at
+                                                                   half density (618 x 257 um)
+``fabric_ports``     port registers of ``fab_*`` (289 cells)       40 um strip along the east edge,
+                                                                   below row N
+``pcs_ports``        port registers of the PCS data (73 cells)     40 um strip along the west edge,
+                                                                   between row S and the time window
+``read_capture_*``   read capture registers of one SRAM (32 or     strip as long as the macro, just
+                     64 registers)                                 outside its halo on its pin side,
+                                                                   15 to 21 um deep
+===================  ============================================  ==================================
 
 A strip is as wide as its cells need at a quarter density, but at least 40 um, over twice the
 widest scan flop. Without the strips the ``fab_out`` registers stood a median 1469 um from
 their pins, and the 2.51 ns left of a crossbar budget had to cover a wire of that length. With
 them the median is 66 um.
+
+An SRAM read leaves about 0.3 ns at the slow corner after the macro's clock to output of
+6.6 to 7.0 ns. Without the read capture strips placement pulled one ingress capture register
+900 um from its SRAM pin towards its fanout, and that path missed setup by 0.052 ns after
+the tree (run r15). With them it met by 0.129 ns (run r17).
 
 Power grid
 ----------
@@ -176,16 +185,21 @@ repair. The routed repair then runs a second time with the ``shift`` constraints
 alone, because in that mode the synchronizer inputs, the chains and the tester ports are paths
 of one clock with the trunk's skew between domains.
 
-Insertion delay and skew on the routed layout of run r13 (``make clock-check``, latest register
+The tree builder may not copy a root mux, because the trunk ends on exactly one mux in each
+domain.
+
+Insertion delay and skew on the routed layout of run r17 (``make clock-check``, latest register
 clock pin from the root port):
 
 =======  =====  ===================  ===================  ===============
 Corner   Mode   core (limit 3.0 ns)  rx, tx, time (2.7)   worst skew (0.6)
 =======  =====  ===================  ===================  ===============
-slow     func   1.933                1.771, 1.540, 1.074  0.428 (rx)
-slow     shift  2.132                2.309, 2.393, 1.981  0.428 (rx)
-fast     func   0.852                0.919, 0.687, 0.460  0.265 (rx)
-fast     shift  0.935                1.095, 1.077, 0.885  0.265 (rx)
+slow     func   1.787                1.507, 1.674, 1.024  0.305 (core)
+slow     shift  1.988                2.045, 2.507, 2.010  0.305 (core)
+typical  func   1.158                1.004, 1.078, 0.658  0.201 (core)
+typical  shift  1.281                1.326, 1.613, 1.299  0.201 (core)
+fast     func   0.798                0.710, 0.730, 0.438  0.160 (core)
+fast     shift  0.882                0.923, 1.105, 0.898  0.160 (core)
 =======  =====  ===================  ===================  ===============
 
 Scan

@@ -19,3 +19,6 @@ r13,2026-12-24,route,0.254,2.093,1.797,2.450,0.000,0.125,0,0,,,51.0,shift-mode h
 r13,2026-12-24,signoff,0.135,,,,0.000,0.078,0,,,,,partial sign-off (slack clocks sdc constrained exceptions crossings structure electrical); all pass but 4 load pins at slow (322.6 fF against 300)
 r14,2026-12-24,signoff,0.135,,,,0.000,0.078,0,,,,,partial sign-off (electrical slack) after the routed load and slew margin; both pass
 cov1,2026-12-24,coverage,,,,,,,,,,,,signoff coverage on the RTL of this layout; lines 96.9% and branches 94.5% against 90%
+r15,2026-12-24,cts,-0.052,3.249,1.381,2.650,,0.100,,,,,51.0,RTL of the stop fixes (60971 synthesized cells); ingress read path short after the tree (capture register 900 um from its SRAM pin); stopped by the route gate
+r16,2026-12-24,route,0.133,,,,0.000,0.125,0,0,,,51.0,read-capture strips; core +0.129 after the tree; the tree builder copied the tx root mux and its scan input stayed open (equivalence and shift constraints failed)
+r17,2026-12-24,route,0.120,,,,0.000,0.127,0,0,,,51.1,root muxes kept uncopied; every CI flow check and the equivalence proof pass; clock check passes at every corner and mode
