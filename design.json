@@ -77,7 +77,8 @@
       "+test=sync",
       "+test=random +seed=1",
       "+test=random +seed=2 +ppm=1",
-      "+test=buffers"
+      "+test=buffers",
+      "+test=stop_restart +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -14,10 +14,10 @@ R1        The commit pointer moved a whole frame at    high      Every crossing 
           not yet written                                        lines, with an assertion at each source
 R2        Reset registers on the chains cleared whole  high      Every driver of an asynchronous reset is     scan shift bench (resets toggled while shifting)
           regions while shifting                                 forced inactive by ``test_mode``
-R3        A core or rx stop left the credit loops      high      ``fab_ready``, credits reloaded at its       ``resets``; ``stop_restart`` (fails, listed)
+R3        A core or rx stop left the credit loops      high      ``fab_ready``, credits reloaded at its       ``resets``; ``stop_restart``
           inconsistent (fabric credits lost, link                rise, an R_RDY for every received frame,
           credit reloaded above 3)                               a link reset after every restart
-R4        A partner-half reset cut frames that had     high      Committed ingress frames survive an rx       ``resets``, ``errors``; ``stop_restart`` (fails, listed)
+R4        A partner-half reset cut frames that had     high      Committed ingress frames survive an rx       ``resets``, ``errors``; ``stop_restart``
           passed their checks, and a misframed frame             stop, the elastic buffer's core half
           left with a good CRC                                   abandons its frame, cut frames end in EOFa,
                                                                  cut fabric frames are discarded and counted
@@ -60,7 +60,7 @@ T1        On an idle link the SOF waits until 128      high      Wire time W + 1
           words of the frame are in the elastic                  min(W, 128) + 4) ticks, judged at the
           buffer, so a frame of more than 28 words               selection edge
           could end after its window
-T2        A link reset started by an rx stop cut the   high      The frame on the wire finishes; only a tx    ``stop_restart`` (fails, listed)
+T2        A link reset started by an rx stop cut the   high      The frame on the wire finishes; only a tx    ``stop_restart``
           frame on the transmit wire, a loss in a                stop or a core flush cuts it
           running domain
 P1        With ``scan_clk`` on the north edge, the     high      ``scan_clk`` enters beside ``core_clk`` on   ``make clock-check`` in ``shift``

@@ -2557,9 +2557,17 @@ module fc_port_tb;
     foreach (rx_expect[i]) if (rx_expect[i].eof_time == 0 || rx_expect[i].eof_time > since) rx_expect[i].optional = 1;
   endtask
 
+  // A loss shows only once a later frame of its queue is sent, so frames that an earlier stop
+  // may have taken are passed over and do not use up the count.
   task automatic mark_tx_optional(int per_queue);
-    foreach (tx_expect[q])
-      for (int i = 0; i < tx_expect[q].size() && i < per_queue; i++) tx_expect[q][i].optional = 1;
+    foreach (tx_expect[q]) begin
+      int marked = 0;
+      for (int i = 0; i < tx_expect[q].size() && marked < per_queue; i++)
+        if (!tx_expect[q][i].optional) begin
+          tx_expect[q][i].optional = 1;
+          marked++;
+        end
+    end
     if (xbar_frame != null) xbar_frame.optional = 1;
     tx_loss_budget += 2;
   endtask
@@ -2754,7 +2762,6 @@ module fc_port_tb;
     epoch_stops[1]++;
     far_pause = 1;
     mark_rx_optional($realtime - 100.0);
-    mark_tx_optional(2);
     rx_los = 1;
     if (clock_ns > 0) begin
       #(rand_range(0, 200) * 1.0);
@@ -2775,9 +2782,18 @@ module fc_port_tb;
 
   task automatic stop_tx(input bit by_ctrl);
     int links = link_ups;
+    int aborts = tx_aborts_seen;
     stop_kind = 2;
     epoch_stops[2]++;
-    mark_tx_optional(2);
+    // The request reaches the port only later, through the crossbar or the LR handshake, and
+    // frames are still selected until then. The first EOFa or LR/LRR on tx_data shows the
+    // stop, and no frame is selected or ended between the stop and that word.
+    fork
+      begin
+        while (!port_quiet && tx_aborts_seen == aborts) @(negedge tx_clk);
+        mark_tx_optional(2);
+      end
+    join_none
     if (by_ctrl) reg_write(0, 1, 1);
     else enter_link_reset(FAR_START);
     wait_restart(links, by_ctrl ? "CTRL[0]" : "LR from the far end");
@@ -2825,8 +2841,12 @@ module fc_port_tb;
     while ((rx_pending.size() > 0 || rx_in_frame || rx_expect.size() > 0 || tx_outstanding() > 0)
            && $realtime - start < 60000.0)
       @(negedge core_clk);
-    // optional frames that are still queued get time to leave
-    #(4000.0);
+    // Optional frames that are still queued leave after the others, so the wait ends only
+    // once tx_data has carried no SOF for 4 us.
+    start = $realtime;
+    while ((tx_in_frame || $realtime - (tx_sof_launch > start ? tx_sof_launch : start) < 4000.0)
+           && $realtime - start < 60000.0)
+      @(negedge core_clk);
     if (rx_expect.size() > 0 || rx_pending.size() > 0)
       fail($sformatf("%0d receive frames not resolved", rx_expect.size() + rx_pending.size()));
     foreach (tx_expect[q]) begin
@@ -2882,9 +2902,9 @@ module fc_port_tb;
         if (tx_lost < delta[2] || tx_lost > delta[2] + eofa_tx)
           fail($sformatf("%0d transmit frames lost, TX_ABANDONED rose by %0d and %0d ended with EOFa",
                          tx_lost, delta[2], eofa_tx));
-        if (tx_lost > 2 * (epoch_stops[1] + epoch_stops[2]))
-          fail($sformatf("%0d transmit frames lost to %0d stops, more than the two in flight at each",
-                         tx_lost, epoch_stops[1] + epoch_stops[2]));
+        if (tx_lost > 2 * epoch_stops[2])
+          fail($sformatf("%0d transmit frames lost to %0d transmit stops, more than the two in flight at each",
+                         tx_lost, epoch_stops[2]));
       end
       if (8'(delta[5][7:0]) != 8'(epoch_stops[1]) || 8'(delta[5][23:16]) != 8'(epoch_stops[3])
           || 8'(delta[5][15:8]) < 8'(epoch_stops[2]))
