@@ -239,6 +239,9 @@ module fc_port_tb;
   int          far_rrdy_sent = 0;
   int          far_false_lrr = 0;   // words like LRR but for their last byte, sent before the answer
   int          far_lrr_sent = 0;    // LRRs of the current answer
+  bit          rrdy_prompt_on = 0;  // R_RDY of every frame released at its EOF
+  realtime     rrdy_prompt_eofs[$];
+  int          rrdy_prompt_base = 0;
   bit [31:0]   port_last_word = 0;
   int          lrr_from_port = 0;
 
@@ -263,6 +266,33 @@ module fc_port_tb;
   int          tx_sofs_since_up = 0;     // the transmit counters restart with every link reset
   int          tx_aborts_since_up = 0;
   int          tx_rrdy_since_up = 0;
+  bit          tx_gap_from_eof = 0;
+  int          rrdy_prompt_checked = 0;
+  real         rrdy_lag_least = 1.0e9;
+  real         rrdy_lag_most = 0.0;
+
+  // Released R_RDYs lead every gap. The first Idle of a gap must follow the R_RDY of every
+  // frame whose EOF went in RRDY_LAG_NS before it. The time covers the release path (120 to
+  // 150 ns) and one more minimum frame, for a release that lands just after an Idle.
+  localparam real RRDY_LAG_NS = 400.0;
+
+  function automatic void rrdy_prompt_check(realtime launch);
+    int due = rrdy_prompt_base;
+    if (!rrdy_prompt_on || far_state != FAR_UP) return;
+    foreach (rrdy_prompt_eofs[i]) if (rrdy_prompt_eofs[i] + RRDY_LAG_NS <= launch) due++;
+    rrdy_prompt_checked++;
+    if (rrdy_from_port < due)
+      fail($sformatf("first Idle of a gap sent after %0d R_RDYs, %0d were released", rrdy_from_port, due));
+  endfunction
+
+  function automatic void rrdy_prompt_lag(realtime launch);
+    int index = rrdy_from_port - rrdy_prompt_base - 1;
+    real lag;
+    if (!rrdy_prompt_on || index < 0 || index >= rrdy_prompt_eofs.size()) return;
+    lag = launch - rrdy_prompt_eofs[index];
+    if (lag < rrdy_lag_least) rrdy_lag_least = lag;
+    if (lag > rrdy_lag_most) rrdy_lag_most = lag;
+  endfunction
 
   // rx frame bookkeeping
   int          rx_fault_counts[8];
@@ -323,6 +353,7 @@ module fc_port_tb;
       if (wire_index == wire_data.size()) begin
         rx_in_frame = 0;
         rx_wire_frame.eof_time = $realtime;
+        if (rrdy_prompt_on) rrdy_prompt_eofs.push_back($realtime);
         gap_words = 0;
         gap_idles = 0;
         if (rx_wire_frame.fault == FAULT_NO_EOF) begin
@@ -435,12 +466,15 @@ module fc_port_tb;
           tx_in_frame = 0;
           tx_gap_words = 0;
           tx_gap_idles = 0;
+          tx_gap_from_eof = 1;
           tx_frame_done(eof_code_of(word), launch);
         end else begin
           fail($sformatf("K word %h (k %b) inside a transmitted frame", word, k));
           tx_in_frame = 0;
         end
       end else if (k == K_ORDERED && word == IDLE_WORD) begin
+        if (tx_gap_from_eof) rrdy_prompt_check(launch);
+        tx_gap_from_eof = 0;
         tx_gap_words++;
         tx_gap_idles++;
       end else if (k == K_ORDERED && word == RRDY_WORD) begin
@@ -451,6 +485,7 @@ module fc_port_tb;
         if (far_state == FAR_UP) begin
           rrdy_from_port++;
           far_credit++;
+          rrdy_prompt_lag(launch);
           if (rrdy_from_port > frames_to_port)
             fail($sformatf("%0d R_RDYs returned for %0d frames received", rrdy_from_port, frames_to_port));
         end
@@ -459,6 +494,7 @@ module fc_port_tb;
         port_quiet = 1;
         tx_gap_words = 0;
         tx_gap_idles = 0;
+        tx_gap_from_eof = 0;
       end else if (k == K_ORDERED && sof_code_of(word) >= 0) begin
         if (port_quiet) fail("SOF sent during a link reset");
         else begin
@@ -1923,6 +1959,32 @@ module fc_port_tb;
     $display("FIGURE rx_line_rate_pct %0.1f", rx_pct);
     $display("FIGURE tx_line_rate_pct %0.1f", tx_pct);
 
+    // R_RDYs ahead of the Idles while the next frame already waits
+    // A GUARD_WORDS of 128 takes each selection early, so every EOF finds the next frame
+    // whole in the elastic buffer. The far end sends minimum frames past its credit, so about
+    // nine R_RDYs are released during each frame, and all of them must lead its gap.
+    reg_write(0, 7, 128);
+    wait_far_credit();
+    rrdy_prompt_base = rrdy_from_port;
+    rrdy_prompt_eofs.delete();
+    rrdy_prompt_on = 1;
+    for (int i = 0; i < 4; i++) send_fab(fab_frame(i, 120));
+    #(1500.0);
+    for (int i = 0; i < 30; i++) begin
+      f = rx_frame(1 + i % 8, 0);
+      f.ignore_credit = 1;
+      send_rx(f);
+    end
+    wait_rx_delivered(40000.0);
+    wait_tx_idle();
+    rrdy_prompt_on = 0;
+    reg_write(0, 7, 24);
+    far_credit -= 30;
+    wait_far_credit();
+    if (rrdy_prompt_checked < 3) fail($sformatf("only %0d transmitted gaps checked for their R_RDYs", rrdy_prompt_checked));
+    note($sformatf("R_RDY lead: %0d gaps checked, R_RDYs %0.1f to %0.1f ns after their EOF",
+                   rrdy_prompt_checked, rrdy_lag_least, rrdy_lag_most));
+
     // burst of full-size frames from the crossbar, while the link keeps receiving
     in_burst_on = 1;
     for (int i = 0; i < 3; i++) send_fab(fab_frame(2 + i, 528));
@@ -1967,6 +2029,9 @@ module fc_port_tb;
 
   // POLICING
   int window_targets[4] = '{200, 270, 470, 540};
+  bit [63:0] param_reads[$];
+  bit [63:0] param_answers[$];
+  bit        param_reads_done = 0;
 
   task automatic test_policing();
     pol_param_t p;
@@ -2062,6 +2127,50 @@ module fc_port_tb;
     send_rx(rx_frame(1, 0));
     wait_rx_delivered();
 
+    // decisions while configuration reads of POL_PARAM use the same macro
+    // The entries read alternate between a window that always holds and one that never does.
+    p = open_param();
+    p.tt = 1;
+    p.win_open = 0;
+    p.win_width = 2047;
+    p.qid = 28;
+    set_vls(28, 1, p, 0);
+    p.win_open = 40;
+    p.win_width = 8;
+    p.qid = 29;
+    set_vls(29, 1, p, 0);
+    // A response of 160 commands kept data frames off fab_out for over 5 us, so each request
+    // holds 40 reads and the time-out is raised.
+    rx_timeout = 15000.0;
+    wait_far_credit();
+    for (int round = 0; round < 2; round++) begin
+      realtime start = $realtime;
+      param_reads.delete();
+      for (int k = 0; k < 40; k++) param_reads.push_back(cmd_read(1, 2 * (28 + k % 2) + (k / 2) % 2));
+      param_reads_done = 0;
+      fork
+        begin
+          cfg_exchange(param_reads, param_answers);
+          param_reads_done = 1;
+        end
+      join_none
+      for (int k = 0; k < 30 && !param_reads_done; k++) begin
+        send_rx(rx_frame(28 + k % 2, 0));
+        wait_rx_sent();
+      end
+      wait_until(param_reads_done, 40000.0, "POL_PARAM reads");
+      if (round == 0) note($sformatf("40 POL_PARAM reads answered in %0.1f ns", $realtime - start));
+      foreach (param_answers[k]) begin
+        bit [63:0] entry = pack_param(vls[28 + k % 2].param);
+        bit [31:0] half = ((k / 2) % 2) ? entry[63:32] : entry[31:0];
+        if (param_answers[k][62] || param_answers[k][31:0] != half)
+          fail($sformatf("POL_PARAM read %0d during traffic answered %h, expected %h", k, param_answers[k], half));
+      end
+    end
+    send_rx(rx_frame(1, 0));
+    wait_rx_delivered();
+    rx_timeout = 5000.0;
+
     // lengths either side of MAX_WORDS decided back to back
     p = open_param();
     p.max_words = 7;
@@ -2086,6 +2195,9 @@ module fc_port_tb;
     check_pol_state(25);
     check_pol_state(26);
     check_pol_state(27);
+    check_pol_state(28);
+    check_pol_state(29);
+    if (vls[28].drops != 0) fail($sformatf("model expects no drops on VL 28, has %0d", vls[28].drops));
     if (vls[27].drops != 4) fail($sformatf("model expects 4 drops on VL 27, has %0d", vls[27].drops));
     if (vls[25].drops != 0 || vls[26].drops != 3)
       fail($sformatf("model expects 0 and 3 drops on VLs 25 and 26, has %0d and %0d", vls[25].drops, vls[26].drops));
