@@ -12,10 +12,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(FC_ROOT)/tools/route_repair.tcl
 # The stock route step drops the slack margins, so the routed repair takes them by names of its own.
+# Sign-off times the slow corner with maximum RC, 12% more wire capacitance than the flow's
+# rules, which took a long counter path from +0.120 ns in the flow to -0.153 ns (run r17), so
+# setup is repaired to 0.3 ns on the routed wires.
 export FC_ROUTED_HOLD_MARGIN = 0.1
-export FC_ROUTED_SETUP_MARGIN = 0.1
-# Sign-off extracts the slow corner with maximum RC, about 12% above the flow's nominal rules,
-# so load and slew are repaired to 15% under their limits on the routed wires.
+export FC_ROUTED_SETUP_MARGIN = 0.3
+# For the same reason load and slew are repaired to 15% under their limits.
 export FC_ROUTED_LIMIT_MARGIN = 15
 export FC_SHIFT_SDC = $(FC_ROOT)/constraints/fc_port_shift.sdc
 export FC_SHIFT_HOLD_MARGIN = 0.05
