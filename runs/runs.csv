@@ -22,3 +22,5 @@ cov1,2026-12-24,coverage,,,,,,,,,,,,signoff coverage on the RTL of this layout; 
 r15,2026-12-24,cts,-0.052,3.249,1.381,2.650,,0.100,,,,,51.0,RTL of the stop fixes (60971 synthesized cells); ingress read path short after the tree (capture register 900 um from its SRAM pin); stopped by the route gate
 r16,2026-12-24,route,0.133,,,,0.000,0.125,0,0,,,51.0,read-capture strips; core +0.129 after the tree; the tree builder copied the tx root mux and its scan input stayed open (equivalence and shift constraints failed)
 r17,2026-12-24,route,0.120,,,,0.000,0.127,0,0,,,51.1,root muxes kept uncopied; every CI flow check and the equivalence proof pass; clock check passes at every corner and mode
+r17,2026-12-24,signoff,-0.153,,,,-0.153,,0,,,,,whole sign-off stopped in DRC; one counter path short at maximum RC; LVS IR routing antenna clocks sdc pass
+r18,2026-12-24,route,0.188,,,,0.000,0.127,0,0,,,51.1,routed setup margin 0.3 ns; partial sign-off (slack electrical) passes: setup +0.083 hold +0.077
