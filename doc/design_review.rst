@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the fix in the specification and the test
-or run that covers it. A row whose last column says open has no test yet.
+or run that covers it. A row whose last column says open has no test yet. Rows P1 onwards
+come from the layout and from the stop/restart work after the review; the L rows are known
+limits of the design that no fix has removed yet.
 
 ========  ===========================================  ========  ===========================================  =====================
 Case      Failing case                                 Severity  Fix                                          Covered by
@@ -67,4 +69,10 @@ P1        With ``scan_clk`` on the north edge, the     high      ``scan_clk`` en
           trunk to the core root mux alone is about              the east edge, with a buffered trunk to the  (run r13)
           3.5 mm against the 3.0 ns core insertion               four root muxes
           limit in ``shift``
+L1        The frame on the wire at a core stop can be  low       none yet                                     open
+          counted one off in ``CORE_LOST`` if it ends
+          or runs dry within a few cycles of the stop
+L2        A discarded or configuration frame in the    low       none yet; the count is high, never low       open
+          crossbar beat buffer at a core stop counts
+          in ``CORE_LOST``
 ========  ===========================================  ========  ===========================================  =====================
