@@ -30,7 +30,9 @@ Timing at the boundary
 
 * The crossbar's budgets of 5.1 ns in and out count from this block's mean core clock
   arrival at its registers, so the chip's core clock tree must give the crossbar's
-  registers the same insertion delay as this block's (at most 3.0 ns).
+  registers the same insertion delay as this block's (at most 3.0 ns). The block's mean
+  core clock arrival at its registers is 1.745 ns at the slow corner, 1.123 ns typical and
+  0.768 ns fast (sign-off of run r18).
 * The PCS budgets (3.8 ns) and the sync master's (4.5 ns) count from the clock pins.
 * ``por_n``, ``port_en`` and ``rx_los`` are asynchronous. Each must stay at its new level
   for at least 8 ``time_clk`` cycles.
