@@ -3,8 +3,48 @@ Sign-off report of r18, excerpt
 
 Verdict of ``signoff run signoff/fc_port.toml -j 8 --record`` on the r18 layout (routed,
 streamed, RTL frozen). Every check passed; record failed only on its own pending row, which
-was removed after the run wrote ``runs/signoff.csv``. A whole run without ``--record`` on the
-same files followed.
+was removed after the run wrote ``runs/signoff.csv``. The whole run without ``--record`` on
+the same files that followed ends as below.
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 15 s
+   PASS  structure    6 of 6 items passed, 39 s
+   PASS  bench        19 of 19 items passed, 63 s
+   PASS  placement    3 of 3 items passed, 163 s
+   PASS  equiv        6 of 6 items passed, 165 s
+   PASS  crossings    18 of 18 items passed, 184 s
+   PASS  parasitics   3 of 3 items passed, 218 s
+   PASS  electrical   19 of 19 items passed, 218 s
+   PASS  corners      12 of 12 items passed, 220 s
+   PASS  slack        36 of 36 items passed, 221 s
+   PASS  grid         7 of 7 items passed, 252 s
+   PASS  antenna      1 of 1 items passed, 252 s
+   PASS  coverage     3 of 3 items passed, 319 s
+   PASS  constrained  19 of 19 items passed, 395 s
+   PASS  clocks       19 of 19 items passed, 395 s
+   PASS  exceptions   3 of 3 items passed, 396 s
+   PASS  sdc          24 of 24 items passed, 397 s
+   PASS  macros       15 of 15 items passed, 499 s
+   PASS  gatesim      24 of 24 items passed, 513 s
+   PASS  power        6 of 6 items passed, 517 s
+   PASS  routing      6 of 6 items passed, 720 s
+   PASS  ir           2 of 2 items passed, 734 s
+   PASS  mutants      2 of 2 items passed, 753 s
+   PASS  lvs          12 of 12 items passed, 1209 s
+   PASS  rtl          7 of 7 items passed, 1471 s
+   PASS  drc          3 of 3 items passed, 4318 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fc_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The recorded run:
 
 ::
 

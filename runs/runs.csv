@@ -24,3 +24,4 @@ r16,2026-12-24,route,0.133,,,,0.000,0.125,0,0,,,51.0,read-capture strips; core +
 r17,2026-12-24,route,0.120,,,,0.000,0.127,0,0,,,51.1,root muxes kept uncopied; every CI flow check and the equivalence proof pass; clock check passes at every corner and mode
 r17,2026-12-24,signoff,-0.153,,,,-0.153,,0,,,,,whole sign-off stopped in DRC; one counter path short at maximum RC; LVS IR routing antenna clocks sdc pass
 r18,2026-12-24,route,0.188,,,,0.000,0.127,0,0,,,51.1,routed setup margin 0.3 ns; partial sign-off (slack electrical) passes: setup +0.083 hold +0.077
+r18,2026-12-24,signoff,0.083,,,,0.000,0.077,0,0,1345936,82593,51.1,whole sign-off SIGNOFF PASS (30 checks) after the recorded run; DRC LVS IR 0.046% power 94.4 mW
