@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 200000                      # twice the planned 100,000 cells
+cells = 122000                      # twice the 61,000 cells synthesized at RTL freeze
 
 [limits]
 ir_drop_pct = 2.5
@@ -97,3 +97,9 @@ min = 64
 [[goal]]
 figure = "bench_fabric_out_bits_per_cycle"   # FIGURE fabric_out_bits_per_cycle
 min = 64
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"             # 1.4:1 core at 62% of 3.18 mm2 (scan-swapped cells and macros), 10 um pin margin
+max = 5250000
