@@ -11,60 +11,140 @@ layer and scan rules below.
 Outline
 -------
 
-We size the core twice and take the larger result.
+The outline follows *Block specification*, Floorplan, Outline at RTL freeze: a 1.4:1 core at
+62% starting utilization. Starting utilization counts the synthesized cells with every flop
+already swapped for its scan twin, and the macros.
 
-* By area: 62% of the synthesized area (cells and macros) needs a core of 4.855 mm2, which
-  is 2607 x 1862 um at 1.4:1.
-* By the macro rows: row M2 is 3 x 784.48 + 416.64 um of macros with three 20 um gaps,
-  2830.08 um in all, and it needs a channel of at least 100 um at each end. The core must
-  then be 3030.08 um wide.
+==========================  ============  ==============================================
+Figure                      Value         Source
+==========================  ============  ==============================================
+synthesized area            3.0318 mm2    cells and macros, ``build/flow/synth/results.txt``
+macro area                  2.004 mm2     5 x 0.1507 (2P 512x32), 8 x 0.1501, 1 x 0.0495
+scan swap                   +0.1691 mm2   11,592 ``dfrbpq_1`` and 60 ``dfrbpq_2``
+starting area               3.2009 mm2    the sum
+core                        5.1211 mm2    2677.44 x 1912.68 um, 5578 sites, 506 rows
+starting utilization        62.5%         starting area over the core
+die                         5.2133 mm2    2697.44 x 1932.68 um, 1.396:1, 10 um margin
+==========================  ============  ==============================================
 
-The macro rows win. The core is 3032.16 x 2162.16 um (6317 sites of 0.48 um, 572 rows of
-3.78 um), 6.556 mm2 at 1.402:1, inside a 10 um margin. The die is 3052.16 x 2182.16 um,
-6.660 mm2 at 1.399:1. No power ring is used, so the margin only has to hold the pins.
-
-==========================  ===========  ==============================================
-Figure                      Value        Source
-==========================  ===========  ==============================================
-macro area                  2.004 mm2    5 x 0.1507 (2P 512x32), 8 x 0.1501, 1 x 0.0495
-cell area after synthesis   1.007 mm2    ``build/flow/synth/results.txt`` less macros
-scan swap                   +0.168 mm2   11,588 flops at about 14.5 um2 each
-starting utilization        46.0%        synthesized area over the core
-placed utilization          49.7%        cells, buffers and macros over the core
-==========================  ===========  ==============================================
-
-The 62% start cannot be reached with these rows. Row S (2801.96 um with its gaps) and row
-M2 with its channels are both wider than a 62% core, so a smaller core needs a new macro
-plan, such as a fifth row or DESC moved out of the spine. The floorplan check therefore
-accepts a starting utilization under 62% only while the core is no wider than the spine
-row and its two channels. The rows leave about 1180 um of height for the two bands, and the
-cells fill them to under half. A global route of the placed layout, with the clock nets held
-out, ends without overflow.
+At exactly 62% the die would be 5.255 mm2, over the 5.25 mm2 limit, so we take the half point
+above it. ``scripts/check_floorplan.tcl`` holds the starting utilization to 61 to 63% and the
+die to 1.4:1 within 0.02.
 
 Macro rows
 ----------
 
-Every signal pin of all three macro types, the 2P 512x32 included, lies on Metal2 along the
-bottom edge of the LEF view, and the supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright
-on Metal4. So R0 turns the pins south and MX turns them north, and the orientations in *Block
-specification*, Floorplan, face every pin towards the logic without change.
+Every signal pin of all three macro types lies on Metal2 along the bottom edge of the LEF view,
+and the supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4. So R0 turns the
+pins south and MX turns them north. The macros are 685.49 x 219.77 um (2P 512x32), 784.48 x
+191.34 um (1P 512x64) and 416.64 x 118.78 um (1P 256x32). Three large macros and two 20 um gaps
+take 2393 um of the 2677 um core, so no row holds more than three, and the four ingress macros
+(2802 um) no longer fit in one row. The 14 macros therefore stand in five rows, and the rows
+face each other in pairs across the bands that hold the logic they serve.
 
-=====  ==================================  ======  ===========================================
-Row    Macros, west to east                Turn    Place
-=====  ==================================  ======  ===========================================
-N      SCHED_A, FB1, FB0                   R0      on the north core edge, flush east
-M2     SCHED_B, DESC, FB3, FB2             MX      spine, centred, 100.8 and 101.1 um channels
-M1     TX_EB, POL_PARAM, POL_STATE         R0      spine, TX_EB at the west end of M2 and the
-                                                   policer pair flush with its east end
-S      ING0, ING1, ING2, ING3              MX      on the south core edge, flush west
-=====  ==================================  ======  ===========================================
+====  ===========================  =====  ========================  ==============
+Row   Macros, west to east         Turn   Place (core, um)          Pins face
+====  ===========================  =====  ========================  ==============
+N     SCHED_A, FB1, FB0            R0     north edge, flush east    buffer band
+U     SCHED_B, FB3, FB2            MX     centred, y 1103.76        buffer band
+T     TX_EB, DESC                  MX     west end of R, y 665.28   transmit band
+R     ING3, POL_PARAM, POL_STATE   R0     centred, y 423.36         receive band
+S     ING0, ING1, ING2             MX     south edge, flush west    receive band
+====  ===========================  =====  ========================  ==============
+
+::
+
+                      north: sync, control and test pins
+    +---------+-------------+-------------+-------------+
+    | time,   | SCHED_A  R0 |   FB1  R0   |   FB0  R0   |  row N
+    | rst     +-------------+-------------+-------------+
+    | window   buffer band: buf_mgr, sched_walk,        |
+    |          fabric_in                                |
+    |   +-------------+-------------+-------------+     |
+    |   | SCHED_B  MX |   FB3  MX   |   FB2  MX   |     |  row U
+    W   +-------------+-------------+-------------+     E  core_clk, scan_clk
+    |      transmit band: queues, configuration,        |
+    |      tx_feed                                      |
+    |    +----------+------+                            |
+    |    | TX_EB MX |DESC MX   (free)                   |  row T
+    |    +----------+------+---------+-----------+      |
+    |    | ING3  R0 | POL_PARAM  R0  | POL_STATE R0     |  row R
+    |    +----------+----------------+-----------+      |
+    | rx_frame   receive band: ingress read, policer,   |
+    +----------+----------+----------+  fabric_out      |
+    | ING0  MX | ING1  MX | ING2  MX |                  |  row S
+    +----------+----------+----------+------------------+
+
+The receive path runs west to east along the south, as in the plan: the PCS pins and
+``rx_frame`` on the west edge, the ingress macros in S and at the west end of R, the policer
+pair east of ING3, and the crossbar pins on the east edge. The frame buffer banks and
+``SCHED_A``/``SCHED_B`` face each other across the buffer band, where ``fabric_in`` writes and
+``buf_mgr`` and ``sched_walk`` work. The transmit band holds the queues, the configuration unit
+and ``tx_feed``, under the elastic buffer and the descriptor macro that it writes and reads.
+``tx_frame`` stays on the west edge, next to the read port of ``TX_EB``.
 
 ``flow/macro_place.tcl`` finds each macro by its master and the wrapper name in its path
 (``u_ingress_buf.ING0.u_sram``) and places the rows by these rules, with 20 um between
-neighbours. The spine height shares the free height between the bands in proportion to the
-cell area of their units (receive band: ``ingress_buf``, ``policer``, ``fabric_out``), within
-35 to 65% for the receive band. The trial synthesis gives 0.196 mm2 south and 0.730 mm2
-north, so the share is held at 35% and M1 stands at y = 703 um.
+neighbours.
+
+Channels
+--------
+
+* R and T are centred: 191.0 um at the west end and 192.2 um at the east end, 171 um clear of
+  the halos. The west one carries the PCS strip, ``rx_frame`` and ``tx_frame`` and the elastic
+  buffer's read side, the east one the crossbar strip and the receive side of the crossbar pins.
+* U is centred with 141.6 and 142.3 um at its ends, 122 um clear, so the transmit and buffer
+  bands meet at both ends: on the west beside the time window and on the east beside the
+  crossbar pins.
+* Row S ends 561 um short of the east edge. That corner joins the receive band to the east
+  channel and holds ``fabric_out``.
+* Row T covers 1122 um of the 2294 um of R. The rest of its height is free and joins the
+  transmit band.
+
+Band heights
+------------
+
+The free height between the rows, 731 um, is shared between the three bands so that each fills
+to about the same density. The receive band counts the free end of row S and the transmit band
+the free part of row T. The receive band keeps at least 150 um (``FC_BAND_MIN``): each facing
+pin row has a read-capture strip of 15 to 21 um outside its 20 um halo, and about 100 um is left
+between them for the ingress read and the policer.
+
+========  ================================  ============  ============  ===========
+Band      Units                             Cells (um2)   Height (um)   Density
+========  ================================  ============  ============  ===========
+receive   ``ingress_buf``, ``policer``,     195,587       150 (152)     43%
+          ``fabric_out``
+transmit  the other core units              312,138       178 (179)     43%
+buffer    ``buf_mgr``, ``sched_walk``,      489,670       399 (392)     43%
+          ``fabric_in``
+========  ================================  ============  ============  ===========
+
+Heights in brackets are those between the halos once the rows are snapped to the row grid. The
+densities count scan flops and no tree or repair cells, which have added 15 to 20% in earlier
+runs. The time window (263 x 605 um, ``time_base`` and ``rst_ctrl``) and the edge units fill to
+about half.
+
+Reach
+-----
+
+* ``core_clk`` enters at the middle of the east edge (y 966), in the transmit band. The farthest
+  core sinks are the read ports of ING0 in the south-west corner, about 2640 um west and 735 um
+  south of the root, 3375 um in all. In run r18 the farthest sinks were 4070 um from the root
+  and the slow-corner insertion was 1.79 ns against 3.0 ns.
+* ``rx_clk`` enters on the west edge between rows S and U. The farthest ingress write port is
+  the one of ING2, at most 2100 um east and 150 um north of the pin stretch's foot, where r18
+  had ING3 about 2800 um east. Its insertion was 1.51 ns against 2.7 ns.
+* ``scan_clk`` enters beside ``core_clk``. Its trunk runs west through the transmit band, about
+  2540 um, and branches in the west channels to the rx, tx and time root muxes, at most 900 um
+  further. In ``shift`` every sink of the four trees is one domain, held to 2.7 ns and 0.6 ns
+  of skew (see Clock trees).
+* An SRAM read leaves about 0.3 ns at the slow corner. Its capture registers stand in a strip
+  directly outside the macro's pin-side halo, so the wire from pin to register is under 60 um.
+* The core reset leaves ``u_core_rst_sync`` and passes one registered stage per unit group
+  before it reaches the unit's flops, so each of the two hops has a full 7.843 ns period. The
+  longest hop is at most the core's half perimeter, 4590 um, or about 2.5 ns of buffered wire at
+  the slow corner.
 
 Halos and keep-outs
 -------------------
@@ -73,9 +153,8 @@ Halos and keep-outs
   the macro and its halo, because global placement does not see cut rows and had left cells
   in halos that legalization then moved up to 250 um.
 * A gap between two facing macros narrower than two halos and 20 um is blocked whole. This
-  closes the 8 um strip between the spine rows above the policer pair.
-* The pocket between TX_EB and POL_PARAM in row M1 and the one above DESC in row M2 keep
-  their rows, since each opens onto a band.
+  closes the 10.6 um strip between rows R and T above the policer pair.
+* The free part of row T, east of DESC, keeps its rows, since it opens onto the transmit band.
 
 Pins
 ----
@@ -83,8 +162,8 @@ Pins
 =========================  =======  ======  =================================================
 Ports                      Edge     Layer   Stretch
 =========================  =======  ======  =================================================
-``rx_*``, ``tx_*``         west     Metal3  above row S and its halo
-``fab_*``                  east     Metal3  below row N and its halo
+``rx_*``, ``tx_*``         west     Metal3  between row S and row U's halo
+``fab_*``                  east     Metal3  below row N and its halo (1696 um)
 ``core_clk``               east     Metal3  within 20 um of the middle of the east edge
 ``scan_clk``               east     Metal3  20 to 60 um above the middle of the east edge
 control, sync and test     north    Metal2  west of row N (the time window)
@@ -113,8 +192,8 @@ Region               Members                                       Place
 ===================  ============================================  ==================================
 ``time_window``      ``time_base`` and ``rst_ctrl``                west of row N, from the core top
                                                                    down as far as the units need at
-                                                                   half density (618 x 257 um)
-``fabric_ports``     port registers of ``fab_*`` (289 cells)       40 um strip along the east edge,
+                                                                   half density (263 x 605 um)
+``fabric_ports``     port registers of ``fab_*`` (296 cells)       40 um strip along the east edge,
                                                                    below row N
 ``pcs_ports``        port registers of the PCS data (73 cells)     40 um strip along the west edge,
                                                                    between row S and the time window

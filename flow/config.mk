@@ -20,12 +20,14 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 
-# Core of 3032.16 x 2162.16 um (6317 sites, 572 rows) inside a 10 um margin, sized in the floorplan note.
-export DIE_AREA = 0 0 3052.16 2182.16
-export CORE_AREA = 10 10 3042.16 2172.16
+# Core of 2677.44 x 1912.68 um (5578 sites, 506 rows) inside a 10 um margin, sized in the floorplan note
+# for 62.5% starting utilization at 1.4:1.
+export DIE_AREA = 0 0 2697.44 1932.68
+export CORE_AREA = 10 10 2687.44 1922.68
 export FC_MACRO_HALO = 20
 export FC_MACRO_GAP = 20
 export FC_CHANNEL_MIN = 100
+export FC_BAND_MIN = 150
 export MACRO_PLACE_HALO = $(FC_MACRO_HALO) $(FC_MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(FC_ROOT)/flow/macro_place.tcl
 export TAPCELL_TCL = $(FC_ROOT)/flow/tapcell.tcl

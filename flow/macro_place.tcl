@@ -1,17 +1,21 @@
 # MACRO ROWS
 
-# Each row lists its wrappers west to east. N and S stand on the core edges, M1 and M2 form the
-# spine, back to back. R0 leaves the pins on the south edge and MX turns them north, to the logic.
+# Each row lists its wrappers west to east, from the north edge down. N and S stand on the core
+# edges. U faces N across the buffer band, R faces S across the receive band, and T stands back
+# to back with R, facing the transmit band. R0 leaves the pins on the south edge and MX turns them
+# north, to the logic.
 set rows {
-    N  {orient R0 wrappers {SCHED_A FB1 FB0}}
-    M2 {orient MX wrappers {SCHED_B DESC FB3 FB2}}
-    M1 {orient R0 wrappers {TX_EB POL_PARAM POL_STATE}}
-    S  {orient MX wrappers {ING0 ING1 ING2 ING3}}
+    N {orient R0 wrappers {SCHED_A FB1 FB0}}
+    U {orient MX wrappers {SCHED_B FB3 FB2}}
+    T {orient MX wrappers {TX_EB DESC}}
+    R {orient R0 wrappers {ING3 POL_PARAM POL_STATE}}
+    S {orient MX wrappers {ING0 ING1 ING2}}
 }
 
-# Units whose cells fill the band south of the spine. All other units but the west framing and
-# the time window go north of it.
+# Units whose cells fill each band. The transmit band takes all others but the west framing and
+# the time window.
 set receive_units {ingress_buf policer fabric_out}
+set buffer_units {buf_mgr sched_walk fabric_in}
 set edge_units {rx_frame tx_frame time_base rst_ctrl}
 
 set block [ord::get_db_block]
@@ -21,15 +25,20 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_x1 - $core_x0}]
 set halo $::env(FC_MACRO_HALO)
 set gap $::env(FC_MACRO_GAP)
 set channel $::env(FC_CHANNEL_MIN)
+set band_min $::env(FC_BAND_MIN)
 set row [lindex [$block getRows] 0]
 set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
 set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
 
 proc snap {value step origin} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+proc snap_up {value step origin} {
+    expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
 }
 
 # FIND MACROS
@@ -61,36 +70,52 @@ proc row_width_of {wrappers gap} {
     foreach wrapper $wrappers { set width [expr {$width + [macro_width [dict get $::macro_of $wrapper]]}] }
     return $width
 }
+foreach name {N U T R S} {
+    set wrappers [dict get $rows $name wrappers]
+    set height_of($name) [row_height_of $wrappers]
+    set width_of($name) [row_width_of $wrappers $gap]
+}
 
-# SPINE HEIGHT
+# BAND HEIGHTS
 
-# The free height between the edge rows is shared between the two bands in proportion to the
-# cell area of their units, so that both fill to about the same density.
-set receive_area 0.0
-set transmit_area 0.0
+# The free height between the rows goes to three bands: receive (S to R), transmit (T to U) and
+# buffer (U to N). Each band gets the height that fills it to the same density as the others,
+# counting the free end of row S towards the receive band and the free part of row T towards the
+# transmit band. The receive band keeps at least band_min for the two facing pin rows and their
+# capture strips.
+set area(receive) 0.0
+set area(transmit) 0.0
+set area(buffer) 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK"} continue
     set unit [lindex [split [$inst getName] ./] 0]
     regsub {^u_} $unit {} unit
-    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set cell_area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     if {$unit in $receive_units} {
-        set receive_area [expr {$receive_area + $area}]
+        set area(receive) [expr {$area(receive) + $cell_area}]
+    } elseif {$unit in $buffer_units} {
+        set area(buffer) [expr {$area(buffer) + $cell_area}]
     } elseif {$unit ni $edge_units} {
-        set transmit_area [expr {$transmit_area + $area}]
+        set area(transmit) [expr {$area(transmit) + $cell_area}]
     }
 }
-set n_height [row_height_of [dict get $rows N wrappers]]
-set s_height [row_height_of [dict get $rows S wrappers]]
-set m1_height [row_height_of [dict get $rows M1 wrappers]]
-set m2_height [row_height_of [dict get $rows M2 wrappers]]
-set free [expr {($core_y1 - $core_y0) - $n_height - $s_height - $m1_height - $m2_height - 4 * $halo - $gap}]
-set receive_share [expr {$receive_area / max(1.0, $receive_area + $transmit_area)}]
-set receive_share [expr {min(0.65, max(0.35, $receive_share))}]
-set m1_y [snap [expr {$core_y0 + $s_height + 2 * $halo + $free * $receive_share}] $row_height $core_y0]
-set m2_y [snap [expr {$m1_y + $m1_height + $gap}] $row_height $core_y0]
-utl::info FLW 904 [format "receive band %.0f um2, transmit band %.0f um2, spine at y %.2f um" \
-    $receive_area $transmit_area $m1_y]
+set free [expr {$core_y1 - $core_y0 - $height_of(N) - $height_of(U) - $height_of(T) - $height_of(R) - $height_of(S) \
+    - 6 * $halo - $gap}]
+set extra(receive) [expr {($core_width - $width_of(S) - $halo) * ($height_of(S) + $halo)}]
+set extra(transmit) [expr {($width_of(R) - $width_of(T) - $halo) * $height_of(T)}]
+set extra(buffer) 0.0
+set density [expr {($area(receive) + $area(transmit) + $area(buffer)) / ($free * $core_width + $extra(receive) + $extra(transmit))}]
+foreach band {receive transmit buffer} {
+    set band_height($band) [expr {max(0.0, $area($band) / $density - $extra($band)) / $core_width}]
+}
+if {$band_height(receive) < $band_min} {
+    set band_height(buffer) [expr {$band_height(buffer) - ($band_min - $band_height(receive))}]
+    set band_height(receive) $band_min
+}
+utl::info FLW 904 [format "bands at %.0f%%: receive %.0f um (%.0f um2), transmit %.0f um (%.0f um2), buffer %.0f um (%.0f um2)" \
+    [expr {100 * $density}] $band_height(receive) $area(receive) $band_height(transmit) $area(transmit) \
+    $band_height(buffer) $area(buffer)]
 
 # PLACE ROWS
 
@@ -104,28 +129,33 @@ proc place_row {wrappers x y orient gap site_width core_x0} {
     }
 }
 
-set m2_wrappers [dict get $rows M2 wrappers]
-set m2_width [row_width_of $m2_wrappers $gap]
-set spine_x0 [expr {$core_x0 + (($core_x1 - $core_x0) - $m2_width) / 2}]
-set spine_x1 [expr {$spine_x0 + $m2_width}]
-if {$spine_x0 - $core_x0 < $channel} {
-    utl::error FLW 905 [format "spine leaves only %.1f um of channel" [expr {$spine_x0 - $core_x0}]]
+# S stands flush west on the south edge, so that its free end opens the receive band to the
+# east edge. R is centred and T starts at its west end. U is centred, with a channel at each end
+# between the transmit and buffer bands, and N stands flush east, leaving the north-west corner
+# to the time window.
+set r_x0 [expr {$core_x0 + ($core_width - $width_of(R)) / 2}]
+set u_x0 [expr {$core_x0 + ($core_width - $width_of(U)) / 2}]
+foreach {name x0} [list R $r_x0 U $u_x0] {
+    if {$x0 - $core_x0 < $channel} {
+        utl::error FLW 905 [format "row %s leaves only %.1f um of channel" $name [expr {$x0 - $core_x0}]]
+    }
+}
+set r_y [snap_up [expr {$core_y0 + $height_of(S) + 2 * $halo + $band_height(receive)}] $row_height $core_y0]
+set t_y [snap_up [expr {$r_y + $height_of(R) + $gap}] $row_height $core_y0]
+set u_y [snap_up [expr {$t_y + $height_of(T) + 2 * $halo + $band_height(transmit)}] $row_height $core_y0]
+set n_y [snap [expr {$core_y1 - $height_of(N)}] $row_height $core_y0]
+if {$n_y - ($u_y + $height_of(U)) < 2 * $halo + $band_min} {
+    utl::error FLW 915 [format "the buffer band is only %.1f um high" [expr {$n_y - $u_y - $height_of(U) - 2 * $halo}]]
 }
 
-set n_wrappers [dict get $rows N wrappers]
-set n_y [expr {$core_y1 - $n_height}]
-set n_y [expr {$core_y0 + floor(($n_y - $core_y0) / $row_height) * $row_height}]
-place_row $n_wrappers [expr {$core_x1 - [row_width_of $n_wrappers $gap]}] $n_y R0 $gap $site_width $core_x0
-
-place_row $m2_wrappers $spine_x0 $m2_y MX $gap $site_width $core_x0
-
-# TX_EB sits at the west end of the spine and the policer pair ends flush with its east end.
-set m1_wrappers [dict get $rows M1 wrappers]
-place_row [lrange $m1_wrappers 0 0] $spine_x0 $m1_y R0 $gap $site_width $core_x0
-set policer_wrappers [lrange $m1_wrappers 1 end]
-place_row $policer_wrappers [expr {$spine_x1 - [row_width_of $policer_wrappers $gap]}] $m1_y R0 $gap $site_width $core_x0
-
 place_row [dict get $rows S wrappers] $core_x0 $core_y0 MX $gap $site_width $core_x0
+place_row [dict get $rows R wrappers] $r_x0 $r_y R0 $gap $site_width $core_x0
+place_row [dict get $rows T wrappers] $r_x0 $t_y MX $gap $site_width $core_x0
+place_row [dict get $rows U wrappers] $u_x0 $u_y MX $gap $site_width $core_x0
+set n_wrappers [dict get $rows N wrappers]
+set n_height $height_of(N)
+place_row $n_wrappers [expr {$core_x1 - $width_of(N)}] $n_y R0 $gap $site_width $core_x0
+utl::info FLW 916 [format "rows at y: S %.2f, R %.2f, T %.2f, U %.2f, N %.2f um" $core_y0 $r_y $t_y $u_y $n_y]
 
 # TIME WINDOW
 
