@@ -2,10 +2,9 @@
 
 # scan_clk is no clock in the func constraints, so placement buffered it as data, with up to
 # 4 ns to the core root mux. It is built again here as a trunk of clock buffers from its pin
-# beside the core root to the four root muxes. Each branch runs through the macro-free bands and
-# the east strip, because a buffer dropped on a macro would be legalised far off its line.
+# beside the core root to the four root muxes.
 # The flow sources this inside a procedure, so the names that the procedures below share are global.
-global block dbu trunk_master trunk_step muxes trunk_buffers
+global block dbu trunk_master trunk_step muxes trunk_buffers row_of
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -54,35 +53,23 @@ utl::info FLW 922 "removed [llength $old_cells] data buffers from scan_clk"
 
 # CHANNELS
 
-# The receive band lies between rows S and M1, the transmit band between M2 and N, and the east
-# strip between the spine and the core edge.
+# The trunk runs west through the transmit band, between rows T and U, to the west channel that
+# rows R, T and U leave at the core edge. The rx, tx and time branches leave it there.
 set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
 set core_x1 [um [$core xMax]]
-set core_y0 [um [$core yMin]]
-set core_y1 [um [$core yMax]]
-set south_top $core_y0
-set spine_bottom $core_y1
-set spine_top $core_y0
-set north_bottom $core_y1
-set spine_east 0.0
+set row_of {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    set box [$inst getBBox]
-    set y0 [um [$box yMin]]
-    set y1 [um [$box yMax]]
-    if {$y0 - $core_y0 < 1.0} {
-        set south_top [expr {max($south_top, $y1)}]
-    } elseif {$core_y1 - $y1 < 2 * $::env(FC_MACRO_HALO)} {
-        set north_bottom [expr {min($north_bottom, $y0)}]
-    } else {
-        set spine_bottom [expr {min($spine_bottom, $y0)}]
-        set spine_top [expr {max($spine_top, $y1)}]
-        set spine_east [expr {max($spine_east, [um [$box xMax]])}]
-    }
+    if {![regexp {(?:^|[./])([A-Z][A-Z0-9_]*)[./]u_sram$} [$inst getName] -> wrapper]} continue
+    dict set row_of $wrapper [$inst getBBox]
 }
-set south_y [expr {($south_top + $spine_bottom) / 2}]
-set north_y [expr {($spine_top + $north_bottom) / 2}]
-set strip_x [expr {($spine_east + $core_x1) / 2}]
+foreach wrapper {TX_EB SCHED_B ING3} {
+    if {![dict exists $row_of $wrapper]} { utl::error FLW 927 "no SRAM $wrapper to find the trunk's channels by" }
+}
+set transmit_y [expr {([um [[dict get $row_of TX_EB] yMax]] + [um [[dict get $row_of SCHED_B] yMin]]) / 2}]
+set channel_x1 [expr {min([um [[dict get $row_of SCHED_B] xMin]], [um [[dict get $row_of ING3] xMin]]) - $::env(FC_MACRO_HALO)}]
+set west_x [expr {($core_x0 + $channel_x1) / 2}]
 
 # BUFFERS
 
@@ -126,27 +113,40 @@ proc mux_point {domain} {
 
 # TRUNK
 
-# The core mux stands beside the pin and hangs on the root itself, since its tree is the
-# deepest. The time and transmit branches share the run along the transmit band.
+# The core mux stands beside the pin and hangs on the root. Its tree is the deepest, and
+# FC_SCAN_CORE_STAGES buffers next to the root hold its branch back towards the others in shift.
 set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set trunk_buffers 1
 set root_net [trunk_buffer scan_clk_root [expr {$core_x1 - 20}] $pin_y $port_net]
-[dict get $muxes core] connect $root_net
+set core_net $root_net
+for {set stage 1} {$stage <= $::env(FC_SCAN_CORE_STAGES)} {incr stage} {
+    set core_net [trunk_buffer scan_clk_core_$stage [expr {$core_x1 - 20 - 12 * $stage}] $pin_y $core_net]
+    incr trunk_buffers
+}
+[dict get $muxes core] connect $core_net
 
-lassign [mux_point rx] rx_x rx_y
-[dict get $muxes rx] connect [trunk_path rx [list $strip_x $pin_y $strip_x $south_y $rx_x $south_y $rx_x $rx_y] $root_net]
+set west_net [trunk_path west [list [expr {$core_x1 - 20}] $pin_y [expr {$core_x1 - 20}] $transmit_y $west_x $transmit_y] $root_net]
+foreach domain {rx tx time} {
+    lassign [mux_point $domain] mux_x mux_y
+    [dict get $muxes $domain] connect [trunk_path $domain [list $west_x $transmit_y $west_x $mux_y $mux_x $mux_y] $west_net]
+}
 
-lassign [mux_point tx] tx_x tx_y
-lassign [mux_point time] time_x time_y
-set split_x [expr {max($tx_x, $time_x)}]
-set north_net [trunk_path north [list $strip_x $pin_y $strip_x $north_y $split_x $north_y] $root_net]
-[dict get $muxes tx] connect [trunk_path tx [list $split_x $north_y $tx_x $north_y $tx_x $tx_y] $north_net]
-[dict get $muxes time] connect [trunk_path time [list $split_x $north_y $time_x $north_y $time_x $time_y] $north_net]
+# A trunk buffer on a macro or in its halo would be legalized far off its line.
+set halo $::env(FC_MACRO_HALO)
+foreach inst [$block getInsts] {
+    if {![string match scan_clk_* [$inst getName]]} continue
+    lassign [lmap value [$inst getLocation] { um $value }] x y
+    dict for {wrapper box} $row_of {
+        if {$x > [um [$box xMin]] - $halo && $x < [um [$box xMax]] + $halo && $y > [um [$box yMin]] - $halo && $y < [um [$box yMax]] + $halo} {
+            utl::error FLW 928 [format "trunk buffer %s at %.1f %.1f lies on %s" [$inst getName] $x $y $wrapper]
+        }
+    }
+}
 
 global_connect
-utl::info FLW 923 [format "scan_clk trunk: %d buffers, receive band at y %.1f, transmit band at y %.1f, east strip at x %.1f" \
-    $trunk_buffers $south_y $north_y $strip_x]
+utl::info FLW 923 [format "scan_clk trunk: %d buffers, transmit band at y %.1f, west channel at x %.1f" \
+    $trunk_buffers $transmit_y $west_x]
 
 # The trunk is sized for shift mode, which the flow does not time, so repair must leave it alone.
 set trunk_nets {}

@@ -17,7 +17,8 @@ source [file dirname [info script]]/../flow/read_corner.tcl
 # DOMAIN OF EACH SINK
 
 # A sink belongs to the root clock mux that its clock pin traces back to, through tree buffers
-# and clock gates. In shift mode scan_clk passes the same muxes, so the domains stay apart.
+# and clock gates. In shift mode scan_clk passes the same muxes, and the trees are also
+# judged together below.
 set block [ord::get_db_block]
 set ::domain_of_net {}
 proc domain_of {net} {
@@ -38,11 +39,20 @@ proc domain_of {net} {
 
 # LATENCY AND SKEW
 
+# Every register clock pin and every SRAM port clock counts. The register list holds the SRAM
+# clocks already; the BIST clocks are tied off and have no arrival.
+set clock_pins [all_registers -clock_pins -edge_triggered]
+
 set arrivals {}
 set sinks 0
-foreach pin [all_registers -clock_pins -edge_triggered] {
+set macro_sinks 0
+foreach pin $clock_pins {
     set inst [$block findInst [get_full_name [$pin instance]]]
     if {[regexp {lgcp} [[$inst getMaster] getName]]} continue
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        if {[get_property $pin lib_pin_name] ni {A_CLK B_CLK}} continue
+        incr macro_sinks
+    }
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
     if {$net eq "NULL"} { fail "[get_full_name $pin] has no clock net"; continue }
@@ -58,6 +68,15 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     incr sinks
 }
 if {$sinks == 0} { fail "no clock sinks found" }
+
+if {$macro_sinks != 19} { fail "found $macro_sinks SRAM clock pins, not 19" }
+
+# In shift mode scan_clk reaches the four trees through their root muxes, and all its sinks form
+# one domain, held to the limit of a domain other than core.
+if {$mode eq "shift"} {
+    dict set insertion_limit scan 2.7
+    dict set arrivals scan [concat {*}[dict values $arrivals]]
+}
 
 puts [format "%-6s %-6s %-6s %7s %9s %9s %9s  %s" corner mode domain sinks first_ns last_ns skew_ns "latest sink"]
 foreach domain [lsort [dict keys $insertion_limit]] {

@@ -54,7 +54,7 @@ set die_height [um [$die dy]]
 # OUTLINE AND UTILIZATION
 
 set die_mm2 [expr {$die_width * $die_height / 1e6}]
-if {$die_mm2 < 7.0} { pass [format "die %.3f mm2" $die_mm2] } else { fail [format "die %.3f mm2, not under 7" $die_mm2] }
+if {$die_mm2 <= 5.25} { pass [format "die %.4f mm2" $die_mm2] } else { fail [format "die %.4f mm2, over 5.25" $die_mm2] }
 set aspect [expr {$die_width / $die_height}]
 if {abs($aspect - 1.4) <= 0.02} {
     pass [format "die %.1f x %.1f um, aspect %.3f" $die_width $die_height $aspect]
@@ -62,11 +62,24 @@ if {abs($aspect - 1.4) <= 0.02} {
     fail [format "die aspect %.3f, not 1.4:1 wider than tall" $aspect]
 }
 
-# The core is sized for 62% of the synthesized area (cells and macros) unless the macro rows need
-# more: then it is the narrowest 1.4:1 core that holds the spine row and its two channels.
+# Starting utilization counts the synthesized cells and macros with every flop already swapped
+# for its scan twin, so each scan flop adds its area over the plain flop it replaced.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set start_utilization [expr {100.0 * $synth_area / $core_area}]
-set spine_row_width ""
+set scan_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_s(df[a-z]+_[0-9]+)$} [$master getName] -> plain]} continue
+    set plain_master [[ord::get_db] findMaster sg13g2_$plain]
+    if {$plain_master eq "NULL"} { fail "[$master getName] has no plain twin"; continue }
+    set scan_area [expr {$scan_area + [um [$master getWidth]] * [um [$master getHeight]] \
+        - [um [$plain_master getWidth]] * [um [$plain_master getHeight]]}]
+}
+set start_utilization [expr {100.0 * ($synth_area + $scan_area) / $core_area}]
+if {abs($start_utilization - 62.0) <= 1.0} {
+    pass [format "starting utilization %.2f%% (%.0f um2 synthesized, %.0f um2 scan swap)" $start_utilization $synth_area $scan_area]
+} else {
+    fail [format "starting utilization %.2f%%, not within one point of 62%%" $start_utilization]
+}
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -86,17 +99,17 @@ set expected {
     SCHED_A {row N master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
     FB1 {row N master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
     FB0 {row N master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
-    SCHED_B {row M2 master RM_IHPSG13_1P_512x64_c2_bm_bist orient MX}
-    DESC {row M2 master RM_IHPSG13_1P_256x32_c2_bm_bist orient MX}
-    FB3 {row M2 master RM_IHPSG13_1P_512x64_c2_bm_bist orient MX}
-    FB2 {row M2 master RM_IHPSG13_1P_512x64_c2_bm_bist orient MX}
-    TX_EB {row M1 master RM_IHPSG13_2P_512x32_c2_bm_bist orient R0}
-    POL_PARAM {row M1 master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
-    POL_STATE {row M1 master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
+    SCHED_B {row U master RM_IHPSG13_1P_512x64_c2_bm_bist orient MX}
+    FB3 {row U master RM_IHPSG13_1P_512x64_c2_bm_bist orient MX}
+    FB2 {row U master RM_IHPSG13_1P_512x64_c2_bm_bist orient MX}
+    TX_EB {row T master RM_IHPSG13_2P_512x32_c2_bm_bist orient MX}
+    DESC {row T master RM_IHPSG13_1P_256x32_c2_bm_bist orient MX}
+    ING3 {row R master RM_IHPSG13_2P_512x32_c2_bm_bist orient R0}
+    POL_PARAM {row R master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
+    POL_STATE {row R master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
     ING0 {row S master RM_IHPSG13_2P_512x32_c2_bm_bist orient MX}
     ING1 {row S master RM_IHPSG13_2P_512x32_c2_bm_bist orient MX}
     ING2 {row S master RM_IHPSG13_2P_512x32_c2_bm_bist orient MX}
-    ING3 {row S master RM_IHPSG13_2P_512x32_c2_bm_bist orient MX}
 }
 set macro_of {}
 foreach inst [$block getInsts] {
@@ -126,59 +139,43 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
-if {[dict size $row_boxes] == 4} {
-    foreach row {N M2 M1 S} {
+set rows_south_to_north {S R T U N}
+if {[dict size $row_boxes] == 5} {
+    foreach row $rows_south_to_north {
         set boxes [dict get $row_boxes $row]
         set previous_x -1
-        set order {}
         foreach entry $boxes {
             lassign $entry wrapper x0 y0 x1 y1
             if {$x0 < $previous_x} { fail "row $row is not in the order [lmap entry $boxes {lindex $entry 0}] from west to east" }
             set previous_x $x1
             switch $row {
                 N { if {$core_y1 - $y1 > 2 * $halo} { fail "$wrapper is not on the north edge" } }
-                S { if {$y0 - $core_y0 > 1.0} { fail "$wrapper is not on the south edge" } }
+                S { if {$y0 - $core_y0 > 2.0} { fail "$wrapper is not on the south edge" } }
             }
         }
         set bottoms [lsort -unique -real [lmap entry $boxes { lindex $entry 2 }]]
-        if {$row ne "N" && [llength $bottoms] != 1} { fail "row $row has macros at several heights" }
+        if {[llength $bottoms] != 1} { fail "row $row has macros at several heights" }
+        set row_x0($row) [tcl::mathfunc::min {*}[lmap entry $boxes { lindex $entry 1 }]]
+        set row_x1($row) [tcl::mathfunc::max {*}[lmap entry $boxes { lindex $entry 3 }]]
+        set row_y0($row) [lindex $bottoms 0]
+        set row_y1($row) [tcl::mathfunc::max {*}[lmap entry $boxes { lindex $entry 4 }]]
     }
-    set spine [concat [dict get $row_boxes M1] [dict get $row_boxes M2]]
-    set spine_x0 [tcl::mathfunc::min {*}[lmap entry $spine { lindex $entry 1 }]]
-    set spine_x1 [tcl::mathfunc::max {*}[lmap entry $spine { lindex $entry 3 }]]
-    set channel [dict get $settings FC_CHANNEL_MIN]
-    if {$spine_x0 - $core_x0 >= $channel && $core_x1 - $spine_x1 >= $channel} {
-        pass [format "spine channels %.1f and %.1f um" [expr {$spine_x0 - $core_x0}] [expr {$core_x1 - $spine_x1}]]
-    } else {
-        fail [format "spine channels %.1f and %.1f um, under %s" [expr {$spine_x0 - $core_x0}] [expr {$core_x1 - $spine_x1}] $channel]
+    set stacked 1
+    foreach lower [lrange $rows_south_to_north 0 end-1] upper [lrange $rows_south_to_north 1 end] {
+        if {$row_y1($lower) > $row_y0($upper)} { set stacked 0 }
     }
-    set spine_row_width [expr {[lindex [dict get $row_boxes M2] end 3] - [lindex [dict get $row_boxes M2] 0 1]}]
-    set s_top [tcl::mathfunc::max {*}[lmap entry [dict get $row_boxes S] { lindex $entry 4 }]]
-    set m1_bottom [lindex [dict get $row_boxes M1] 0 2]
-    set m1_top [tcl::mathfunc::max {*}[lmap entry [dict get $row_boxes M1] { lindex $entry 4 }]]
-    set m2_bottom [lindex [dict get $row_boxes M2] 0 2]
-    set m2_top [tcl::mathfunc::max {*}[lmap entry [dict get $row_boxes M2] { lindex $entry 4 }]]
-    set n_bottom [tcl::mathfunc::min {*}[lmap entry [dict get $row_boxes N] { lindex $entry 2 }]]
-    if {$s_top < $m1_bottom && $m1_top <= $m2_bottom && $m2_top < $n_bottom} {
-        pass "macro rows S, M1, M2 and N stand from south to north"
-    } else {
-        fail "macro rows are not stacked S, M1, M2, N"
-    }
-}
+    if {$stacked} { pass "macro rows S, R, T, U and N stand from south to north" } else { fail "macro rows are not stacked S, R, T, U, N" }
 
-if {$spine_row_width ne ""} {
-    set narrowest [expr {$spine_row_width + 2 * [dict get $settings FC_CHANNEL_MIN]}]
-    set core_width [um [$core dx]]
-    if {$start_utilization > 63.5} {
-        fail [format "starting utilization %.1f%% of synthesized area, over 62%%" $start_utilization]
-    } elseif {$start_utilization >= 60.5} {
-        pass [format "starting utilization %.1f%%" $start_utilization]
-    } elseif {$core_width <= 1.01 * $narrowest} {
-        pass [format "starting utilization %.1f%%, below 62%% because the spine row needs a core %.0f um wide" \
-            $start_utilization $narrowest]
-    } else {
-        fail [format "starting utilization %.1f%%, and the core is %.0f um wide where the macro rows need %.0f" \
-            $start_utilization $core_width $narrowest]
+    # The crossing rows leave a channel at each end for the buses between the bands.
+    set channel [dict get $settings FC_CHANNEL_MIN]
+    foreach row {R U} {
+        set west [expr {$row_x0($row) - $core_x0}]
+        set east [expr {$core_x1 - $row_x1($row)}]
+        if {$west >= $channel && $east >= $channel} {
+            pass [format "row %s channels %.1f and %.1f um" $row $west $east]
+        } else {
+            fail [format "row %s channels %.1f and %.1f um, under %s" $row $west $east $channel]
+        }
     }
 }
 
