@@ -519,7 +519,9 @@ What each reset does alone:
 * rx: frames committed to the ingress buffer are kept and later delivered. The frame
   being received is lost and counted in ``RX_LOST``. This includes a frame whose SOF the
   block has taken when ``rx_clk`` stops, which is counted once the clock runs again. The
-  rx counters are kept.
+  block takes receive words only at rising edges of ``rx_clk``, so a SOF that the PCS
+  presents after the last rising edge before the clock stops is not taken and not counted.
+  The rx counters are kept.
 * core: ``fab_ready`` falls. Every frame held in the core (ingress buffer, frame
   buffer, elastic buffer write side) is lost and counted in ``CORE_LOST``. A frame from
   the crossbar is held from the cycle in which its last beat is taken, and a received

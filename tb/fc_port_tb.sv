@@ -172,6 +172,7 @@ module fc_port_tb;
 
   // The recovered clock stops with the PCS for some rx stops.
   bit rx_clock_stopped = 0;
+  bit rx_word_held = 0;             // the far end leaves rx_data to a test
 
   task automatic run_rx_clock(input real phase);
     #(phase);
@@ -337,7 +338,7 @@ module fc_port_tb;
     return 1;
   endfunction
 
-  always @(negedge rx_clk) begin
+  always @(negedge rx_clk) if (!rx_word_held) begin
     bit [31:0] word;
     bit [3:0] k;
     bit cv;
@@ -2833,6 +2834,33 @@ module fc_port_tb;
     #(500.0);
     drain();
     wait_tx_idle();
+
+    // A SOF that the PCS presents after the last rising edge of rx_clk is not taken. It is
+    // driven 1 ns after an edge, inside the PCS budget, so a falling-edge sample would see it.
+    note("resets: SOF presented after the last rx_clk edge");
+    far_pause = 1;
+    while (rx_in_frame) @(negedge rx_clk);
+    repeat (8) @(negedge rx_clk);
+    links = link_ups;
+    @(posedge rx_clk);
+    #(1.0);
+    rx_word_held = 1;
+    rx_clock_stopped = 1;
+    rx_data = sof_word(0);
+    rx_k = K_ORDERED;
+    rx_cv = 0;
+    rx_los = 1;
+    #(rx_period);
+    rx_data = IDLE_WORD;
+    rx_word_held = 0;
+    #(1000.0);
+    rx_clock_stopped = 0;
+    #(200.0);
+    rx_los = 0;
+    wait_restart(links, "an rx stop with rx_clk stopped");
+    far_pause = 0;
+    reg_read_ok(4, 7, data, "RX_LOST");
+    if (data != 0) fail($sformatf("RX_LOST %0d after a SOF that no rx_clk edge took", data));
     allow_eofa = 0;
   endtask
 
