@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the fix in the specification and the test
 or run that covers it. A row whose last column says open has no test yet. Rows P1 onwards
-come from the layout and from the stop/restart work after the review; the L rows are known
-limits of the design that no fix has removed yet.
+come from the layout and from the stop/restart work after the review. Rows F1 onwards come
+from a review of the floorplan for the outline at RTL freeze, before its first placement. The
+L rows are known limits of the design that no fix has removed yet.
 
 ========  ===========================================  ========  ===========================================  =====================
 Case      Failing case                                 Severity  Fix                                          Covered by
@@ -69,6 +70,31 @@ P1        With ``scan_clk`` on the north edge, the     high      ``scan_clk`` en
           trunk to the core root mux alone is about              the east edge, with a buffered trunk to the  (run r13)
           3.5 mm against the 3.0 ns core insertion               four root muxes
           limit in ``shift``
+F1        Row U of three macros cut the buffer and     high      U holds FB3 and FB2 only, flush west with a  global route of run r19 without overflow
+          transmit bands apart: no upright wire                  120 um channel, and the bands meet over 930
+          crosses an SRAM (Metal1 to Metal3 blocked,             um east of it; SCHED_B moves to the east
+          no clear Metal4 track), and its 142 um end             end of row T, under SCHED_A
+          channels carry about 1120 tracks against
+          about 1420 nets between the bands
+F2        In ``shift`` all sinks of the four trees     high      The clock check judges them together, and    ``make clock-check`` in ``shift``, run r19
+          are one domain; on run r18 they spread                 each branch of the scan trunk can end in a
+          0.825 ns (tx latest 2.508 ns, core SRAM                chain of buffers before its root mux that
+          clocks 1.683 ns) against 0.6 ns                        holds it back
+F3        A read-capture strip as long as its macro    medium    Each strip is cut into segments about 100    setup at the slow corner, run r19
+          lets a capture register stand up to 760 um             um long, and each register goes to the
+          sideways of its pin                                    segment over its pin
+F4        The receive band minimum took its height     medium    The minimum comes from the transmit band,    ``FLW-0904`` densities, run r19
+          from the buffer band, which also holds the             and the window width is taken out of the
+          time window, so the densities were 36%, 43%            buffer band
+          and 52%
+F5        The west pin stretch ran up to the time      medium    The PCS pins and the strip end at row U's    floorplan check, run r19
+          window, 600 um above the PCS port strip                halo
+F6        The core of the plan was not on the site     low       The core corners lie on the site grid: 5578  floorplan check, run r19
+          grid, so the flow took 505 rows and 5577               sites, 506 rows
+          sites (5.110 mm2)
+F7        The time window and the port strips          low       The window starts above row U's capture      ``FLW-0908``, ``FLW-0909``, run r19
+          overlapped the read-capture strips of                  strip and the port strips stop 25 um clear
+          SCHED_B, ING0 and FB0                                  of the edge rows' strips
 L1        The frame on the wire at a core stop can be  low       none yet                                     open
           counted one off in ``CORE_LOST`` if it ends
           or runs dry within a few cycles of the stop

@@ -20,10 +20,10 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 
-# Core of 2677.44 x 1912.68 um (5578 sites, 506 rows) inside a 10 um margin, sized in the floorplan note
-# for 62.5% starting utilization at 1.4:1.
-export DIE_AREA = 0 0 2697.44 1932.68
-export CORE_AREA = 10 10 2687.44 1922.68
+# Core of 2677.44 x 1912.68 um (5578 sites, 506 rows) on the site grid inside a 10 um margin, sized
+# in the floorplan note for 62.5% starting utilization at 1.4:1.
+export DIE_AREA = 0 0 2697.60 1934.04
+export CORE_AREA = 10.08 11.34 2687.52 1924.02
 export FC_MACRO_HALO = 20
 export FC_MACRO_GAP = 20
 export FC_CHANNEL_MIN = 100

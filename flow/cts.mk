@@ -11,6 +11,6 @@ export FC_FUNC_SDC = $(FC_ROOT)/constraints/fc_port_func.sdc
 # Hold into the SRAM pins needs a margin of 0.1 ns to survive extraction.
 export HOLD_SLACK_MARGIN = 0.1
 
-# Buffers between the scan clock's root and the core root mux, which balance the core tree
-# against the other three in shift mode (see the floorplan note, Clock trees).
-export FC_SCAN_CORE_STAGES = 0
+# Buffers ahead of each root mux on the scan clock trunk, which balance the four trees against
+# each other in shift mode (see the floorplan note, Clock trees).
+export FC_SCAN_STAGES = core 0 rx 0 tx 0 time 0

@@ -3,11 +3,12 @@
 # Each row lists its wrappers west to east, from the north edge down. N and S stand on the core
 # edges. U faces N across the buffer band, R faces S across the receive band, and T stands back
 # to back with R, facing the transmit band. R0 leaves the pins on the south edge and MX turns them
-# north, to the logic.
+# north, to the logic. U holds two macros only, so that the buffer and transmit bands meet over
+# 930 um east of it: about 1400 nets pass between them.
 set rows {
-    N {orient R0 wrappers {SCHED_A FB1 FB0}}
-    U {orient MX wrappers {SCHED_B FB3 FB2}}
-    T {orient MX wrappers {TX_EB DESC}}
+    N {orient R0 wrappers {FB1 FB0 SCHED_A}}
+    U {orient MX wrappers {FB3 FB2}}
+    T {orient MX wrappers {TX_EB DESC SCHED_B}}
     R {orient R0 wrappers {ING3 POL_PARAM POL_STATE}}
     S {orient MX wrappers {ING0 ING1 ING2}}
 }
@@ -80,9 +81,10 @@ foreach name {N U T R S} {
 
 # The free height between the rows goes to three bands: receive (S to R), transmit (T to U) and
 # buffer (U to N). Each band gets the height that fills it to the same density as the others,
-# counting the free end of row S towards the receive band and the free part of row T towards the
-# transmit band. The receive band keeps at least band_min for the two facing pin rows and their
-# capture strips.
+# counting the free end of row S towards the receive band, the free part of row T and the
+# opening east of row U towards the transmit band, and the time window out of the buffer band.
+# The receive band keeps at least band_min for the two facing pin rows and their capture strips,
+# taken from the transmit band.
 set area(receive) 0.0
 set area(transmit) 0.0
 set area(buffer) 0.0
@@ -102,15 +104,25 @@ foreach inst [$block getInsts] {
 }
 set free [expr {$core_y1 - $core_y0 - $height_of(N) - $height_of(U) - $height_of(T) - $height_of(R) - $height_of(S) \
     - 6 * $halo - $gap}]
+set window_width [expr {$core_width - $width_of(N) - $halo}]
 set extra(receive) [expr {($core_width - $width_of(S) - $halo) * ($height_of(S) + $halo)}]
-set extra(transmit) [expr {($width_of(R) - $width_of(T) - $halo) * $height_of(T)}]
+set extra(transmit) [expr {($width_of(R) - $width_of(T) - 2 * $halo) * $height_of(T) \
+    + ($core_width - $channel - $width_of(U) - $halo) * ($height_of(U) + 2 * $halo)}]
 set extra(buffer) 0.0
-set density [expr {($area(receive) + $area(transmit) + $area(buffer)) / ($free * $core_width + $extra(receive) + $extra(transmit))}]
-foreach band {receive transmit buffer} {
-    set band_height($band) [expr {max(0.0, $area($band) / $density - $extra($band)) / $core_width}]
+set band_width(receive) $core_width
+set band_width(transmit) $core_width
+set band_width(buffer) [expr {$core_width - $window_width}]
+set density [expr {($area(receive) + $area(transmit) + $area(buffer)) / \
+    ($free * $core_width + $extra(receive) + $extra(transmit))}]
+for {set round 0} {$round < 20} {incr round} {
+    foreach band {receive transmit buffer} {
+        set band_height($band) [expr {max(0.0, $area($band) / $density - $extra($band)) / $band_width($band)}]
+    }
+    set total [expr {$band_height(receive) + $band_height(transmit) + $band_height(buffer)}]
+    set density [expr {$density * $total / $free}]
 }
 if {$band_height(receive) < $band_min} {
-    set band_height(buffer) [expr {$band_height(buffer) - ($band_min - $band_height(receive))}]
+    set band_height(transmit) [expr {$band_height(transmit) - ($band_min - $band_height(receive))}]
     set band_height(receive) $band_min
 }
 utl::info FLW 904 [format "bands at %.0f%%: receive %.0f um (%.0f um2), transmit %.0f um (%.0f um2), buffer %.0f um (%.0f um2)" \
@@ -130,11 +142,11 @@ proc place_row {wrappers x y orient gap site_width core_x0} {
 }
 
 # S stands flush west on the south edge, so that its free end opens the receive band to the
-# east edge. R is centred and T starts at its west end. U is centred, with a channel at each end
-# between the transmit and buffer bands, and N stands flush east, leaving the north-west corner
-# to the time window.
+# east edge. R is centred. T starts at its west end, with SCHED_B flush with its east end under
+# SCHED_A. U leaves a channel at its west end beside the time window and the opening to the east,
+# and N stands flush east, leaving the north-west corner to the time window.
 set r_x0 [expr {$core_x0 + ($core_width - $width_of(R)) / 2}]
-set u_x0 [expr {$core_x0 + ($core_width - $width_of(U)) / 2}]
+set u_x0 [expr {$core_x0 + $channel + 2 * $halo}]
 foreach {name x0} [list R $r_x0 U $u_x0] {
     if {$x0 - $core_x0 < $channel} {
         utl::error FLW 905 [format "row %s leaves only %.1f um of channel" $name [expr {$x0 - $core_x0}]]
@@ -150,7 +162,10 @@ if {$n_y - ($u_y + $height_of(U)) < 2 * $halo + $band_min} {
 
 place_row [dict get $rows S wrappers] $core_x0 $core_y0 MX $gap $site_width $core_x0
 place_row [dict get $rows R wrappers] $r_x0 $r_y R0 $gap $site_width $core_x0
-place_row [dict get $rows T wrappers] $r_x0 $t_y MX $gap $site_width $core_x0
+set t_wrappers [dict get $rows T wrappers]
+place_row [lrange $t_wrappers 0 end-1] $r_x0 $t_y MX $gap $site_width $core_x0
+place_row [lrange $t_wrappers end end] [expr {$r_x0 + $width_of(R) - [macro_width [dict get $::macro_of [lindex $t_wrappers end]]]}] \
+    $t_y MX $gap $site_width $core_x0
 place_row [dict get $rows U wrappers] $u_x0 $u_y MX $gap $site_width $core_x0
 set n_wrappers [dict get $rows N wrappers]
 set n_height $height_of(N)
@@ -176,6 +191,8 @@ set window_x1 [expr {[[[dict get $::macro_of [lindex $n_wrappers 0]] getBBox] xM
 set window_width [expr {$window_x1 - $core_x0}]
 set window_height [expr {max($n_height + $halo, 2.0 * $window_area / $window_width)}]
 set window_y0 [snap [expr {$core_y1 - $window_height}] $row_height $core_y0]
+# It stays clear of the read-capture strip over row U.
+set window_y0 [expr {max($window_y0, [snap_up [expr {$u_y + $height_of(U) + $halo + 25}] $row_height $core_y0])}]
 set window [odb::dbRegion_create $block time_window]
 odb::dbBox_create $window [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $window_y0] \
     [ord::microns_to_dbu $window_x1] [ord::microns_to_dbu $core_y1]
@@ -288,8 +305,12 @@ proc port_strip {name insts edge y_low y_high} {
     utl::info FLW 909 [format "%s: %d cells in %.0f x %.0f um" $name [llength $insts] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
 
-port_strip fabric_ports [port_registers {fab_*}] right $core_y0 $core_y1
-port_strip pcs_ports [port_registers {rx_data* rx_k* rx_cv tx_data* tx_k*}] left $core_y0 $window_y0
+# The strips stay clear of the read-capture strips of rows S and N, and the PCS strip ends below
+# row U, as the west pins do.
+set capture_clear 25
+port_strip fabric_ports [port_registers {fab_*}] right $core_y0 [expr {$n_y - $halo - $capture_clear}]
+port_strip pcs_ports [port_registers {rx_data* rx_k* rx_cv tx_data* tx_k*}] left \
+    [expr {$core_y0 + $height_of(S) + $halo + $capture_clear}] [expr {$u_y - $halo}]
 
 # SRAM READ CAPTURE
 
@@ -301,6 +322,8 @@ proc read_capture_registers {macro} {
     set found {}
     foreach iterm [$macro getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] ok pin_x
+        if {!$ok} { utl::error FLW 917 "[$macro getName]/[[$iterm getMTerm] getName] has no pin shape" }
         set nets [list [$iterm getNet]]
         for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
             set next {}
@@ -308,7 +331,7 @@ proc read_capture_registers {macro} {
                 foreach load [net_loads $net] {
                     set inst [$load getInst]
                     if {[is_flop $inst] && [[$load getMTerm] getName] eq "D"} {
-                        lappend found $inst
+                        dict set found [$inst getName] [list $inst [expr {[ord::dbu_to_microns $pin_x]}]]
                     } elseif {[is_buffer $inst]} {
                         lappend next [output_net $inst]
                     }
@@ -317,9 +340,12 @@ proc read_capture_registers {macro} {
             set nets $next
         }
     }
-    lsort -unique $found
+    dict values $found
 }
 
+# Each strip is cut into segments of about capture_segment um, and each register goes to the
+# segment over the pin that drives it, so that it cannot drift along the macro's whole edge.
+set capture_segment 100.0
 set capture_strips 0
 dict for {wrapper macro} $::macro_of {
     set registers [read_capture_registers $macro]
@@ -328,7 +354,7 @@ dict for {wrapper macro} $::macro_of {
     set x0 [expr {[$box xMin] / double($dbu)}]
     set x1 [expr {[$box xMax] / double($dbu)}]
     set width [expr {$x1 - $x0}]
-    set depth [expr {max(15.0, 4.0 * [cell_area $registers] / $width)}]
+    set depth [expr {max(15.0, 4.0 * [cell_area [lmap entry $registers {lindex $entry 0}]] / $width)}]
     # The pins face the logic: north for a macro turned MX, south for one in R0.
     if {[$macro getOrient] eq "MX"} {
         set y0 [expr {[$box yMax] / double($dbu) + $halo}]
@@ -337,11 +363,22 @@ dict for {wrapper macro} $::macro_of {
         set y1 [expr {[$box yMin] / double($dbu) - $halo}]
         set y0 [expr {$y1 - $depth}]
     }
-    set region [odb::dbRegion_create $block read_capture_$wrapper]
-    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-    $region setRegionType INCLUSIVE
-    foreach inst $registers { $region addInst $inst }
+    set segments [expr {max(1, round($width / $capture_segment))}]
+    set step [expr {$width / $segments}]
+    set members {}
+    foreach entry $registers {
+        lassign $entry inst pin_x
+        set index [expr {min($segments - 1, max(0, int(($pin_x - $x0) / $step)))}]
+        dict lappend members $index $inst
+    }
+    dict for {index insts} $members {
+        set region [odb::dbRegion_create $block read_capture_${wrapper}_$index]
+        odb::dbBox_create $region [ord::microns_to_dbu [expr {$x0 + $index * $step}]] [ord::microns_to_dbu $y0] \
+            [ord::microns_to_dbu [expr {$x0 + ($index + 1) * $step}]] [ord::microns_to_dbu $y1]
+        $region setRegionType INCLUSIVE
+        foreach inst $insts { $region addInst $inst }
+    }
     incr capture_strips
-    utl::info FLW 914 [format "read_capture_%s: %d registers in %.0f x %.0f um" $wrapper [llength $registers] $width $depth]
+    utl::info FLW 914 [format "read_capture_%s: %d registers in %d segments of %.0f x %.0f um" $wrapper \
+        [llength $registers] [dict size $members] $step $depth]
 }

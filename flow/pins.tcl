@@ -17,7 +17,12 @@ set west_ports [port_names {rx_clk rx_data* rx_k* rx_cv rx_los tx_clk tx_data* t
 set east_ports [port_names {fab_*}]
 set north_ports [port_names {time_clk por_n port_en sync_* test_mode scan_en scan_in* scan_out*}]
 
-set_io_pin_constraint -pin_names $west_ports -region [region_of left]
+# The PCS pins stay below row U, beside the framing units and the PCS port strip.
+set row_u [[ord::get_db_block] findInst u_buf_mgr.FB3.u_sram]
+if {$row_u eq "NULL"} { utl::error FLW 929 "no SRAM FB3 to bound the west pins by" }
+lassign [open_stretch left] west_low west_high
+set west_high [expr {min($west_high, [ord::dbu_to_microns [[$row_u getBBox] yMin]] - $::env(FC_MACRO_HALO))}]
+set_io_pin_constraint -pin_names $west_ports -region [format "left:%.2f-%.2f" $west_low $west_high]
 set_io_pin_constraint -pin_names $east_ports -region [region_of right]
 set_io_pin_constraint -pin_names $north_ports -region [region_of top]
 

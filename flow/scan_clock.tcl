@@ -64,11 +64,11 @@ foreach inst [$block getInsts] {
     if {![regexp {(?:^|[./])([A-Z][A-Z0-9_]*)[./]u_sram$} [$inst getName] -> wrapper]} continue
     dict set row_of $wrapper [$inst getBBox]
 }
-foreach wrapper {TX_EB SCHED_B ING3} {
+foreach wrapper {TX_EB FB3 ING3} {
     if {![dict exists $row_of $wrapper]} { utl::error FLW 927 "no SRAM $wrapper to find the trunk's channels by" }
 }
-set transmit_y [expr {([um [[dict get $row_of TX_EB] yMax]] + [um [[dict get $row_of SCHED_B] yMin]]) / 2}]
-set channel_x1 [expr {min([um [[dict get $row_of SCHED_B] xMin]], [um [[dict get $row_of ING3] xMin]]) - $::env(FC_MACRO_HALO)}]
+set transmit_y [expr {([um [[dict get $row_of TX_EB] yMax]] + [um [[dict get $row_of FB3] yMin]]) / 2}]
+set channel_x1 [expr {min([um [[dict get $row_of FB3] xMin]], [um [[dict get $row_of ING3] xMin]]) - $::env(FC_MACRO_HALO)}]
 set west_x [expr {($core_x0 + $channel_x1) / 2}]
 
 # BUFFERS
@@ -113,23 +113,28 @@ proc mux_point {domain} {
 
 # TRUNK
 
-# The core mux stands beside the pin and hangs on the root. Its tree is the deepest, and
-# FC_SCAN_CORE_STAGES buffers next to the root hold its branch back towards the others in shift.
+# The core mux stands beside the pin and hangs on the root. In shift every sink of the four trees
+# is one domain, so each branch can end in a chain of buffers beside its mux (FC_SCAN_STAGES, a
+# count for each domain) that holds its tree back towards the latest one.
 set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set trunk_buffers 1
 set root_net [trunk_buffer scan_clk_root [expr {$core_x1 - 20}] $pin_y $port_net]
-set core_net $root_net
-for {set stage 1} {$stage <= $::env(FC_SCAN_CORE_STAGES)} {incr stage} {
-    set core_net [trunk_buffer scan_clk_core_$stage [expr {$core_x1 - 20 - 12 * $stage}] $pin_y $core_net]
-    incr trunk_buffers
-}
-[dict get $muxes core] connect $core_net
 
+proc hold_back {domain net} {
+    lassign [mux_point $domain] x y
+    for {set stage 1} {$stage <= [dict get $::env(FC_SCAN_STAGES) $domain]} {incr stage} {
+        set net [trunk_buffer scan_clk_${domain}_stage_$stage [expr {$x + 12 * $stage}] $y $net]
+        incr ::trunk_buffers
+    }
+    [dict get $::muxes $domain] connect $net
+}
+
+hold_back core $root_net
 set west_net [trunk_path west [list [expr {$core_x1 - 20}] $pin_y [expr {$core_x1 - 20}] $transmit_y $west_x $transmit_y] $root_net]
 foreach domain {rx tx time} {
     lassign [mux_point $domain] mux_x mux_y
-    [dict get $muxes $domain] connect [trunk_path $domain [list $west_x $transmit_y $west_x $mux_y $mux_x $mux_y] $west_net]
+    hold_back $domain [trunk_path $domain [list $west_x $transmit_y $west_x $mux_y $mux_x $mux_y] $west_net]
 }
 
 # A trunk buffer on a macro or in its halo would be legalized far off its line.
