@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
 	OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: all synth floorplan place cts grt route finish gds views clock-check check-global-route ci-flow check-floorplan test-check-floorplan signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route finish gds views clock-check check-global-route ci-flow check-floorplan test-check-floorplan signoff integration-tables test-integration-tables clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -188,6 +188,27 @@ SIGNOFF_FLAGS ?=
 
 signoff: clock-check $(FLOW_DIR)/fc_port.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_FLAGS)
+
+# INTEGRATION NOTES
+
+# The pin, clock, scan and sign-off tables of the integration notes are written from the final DEF
+# and the whole sign-off of that DEF. RUN names the run in every table, for example RUN=r19.
+# Neither target rebuilds the layout, so they read exactly the files that were signed off.
+SIGNOFF_DIR ?= build/signoff
+FINAL_DEF ?= $(FLOW_DIR)/fc_port.final.def
+GENERATED := doc/generated
+
+integration-tables:
+	$(if $(RUN),,$(error give the run name, for example make integration-tables RUN=r19))
+	python3 scripts/pin_tables.py $(FINAL_DEF) --run $(RUN) --pins $(GENERATED)/pins.rst --chains $(GENERATED)/scan_chains.rst
+	python3 scripts/signoff_tables.py $(SIGNOFF_DIR) --def $(FINAL_DEF) --run $(RUN) \
+		--timing $(GENERATED)/boundary_timing.rst --power $(GENERATED)/power.rst
+	python3 -c "import docutils.core; docutils.core.publish_string(open('doc/integration.rst').read(), \
+		source_path='doc/integration.rst', writer_name='null', settings_overrides={'report_level': 2, 'halt_level': 2})"
+
+test-integration-tables:
+	sh tests/cases/broken_chain.sh $(FINAL_DEF) build/integration_test
+	sh tests/cases/stale_signoff.sh $(SIGNOFF_DIR) $(FINAL_DEF) build/integration_test
 
 clean:
 	rm -rf $(FLOW_DIR)
