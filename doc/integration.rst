@@ -2,8 +2,16 @@ Integration notes
 =================
 
 These notes are for the chip team that places eight copies of ``fc_port`` around the
-crossbar. The port behaviour is in *Interface and register specification*. What follows
+crossbar. ``fc_port`` is one flat hardened block in IHP SG13G2 with 14 SRAMs, four
+functional clocks (``core_clk``, ``rx_clk``, ``tx_clk``, ``time_clk``) and ``scan_clk`` in
+mode ``shift``. The port behaviour is in *Interface and register specification*. What follows
 is what the chip and the crossbar must do for the block to work as specified.
+
+Every figure names the run it comes from. The tables are written by scripts from the final
+DEF and from the whole sign-off of that DEF (``make integration-tables RUN=name``), so they
+follow the layout. The figures below are those of run r18, which passed the whole sign-off in
+a die of 6.66 mm2. The die will shrink with the new macro plan, and the pin positions, the
+clock arrivals, the scan chain lengths and the power figures will move with it.
 
 Crossbar
 --------
@@ -25,40 +33,157 @@ Crossbar
   frame buffer has been full for ``FULL_TIMEOUT`` core cycles discards whole data frames
   until it has room again.
 
+Pins
+----
+
+The PCS pins are on the west edge, the crossbar pins on the east edge, and the sync master,
+control and test pins on the north edge west of the macro row there. Signal pins are on
+Metal3 (west and east) and Metal2 (north). The supply pins are the block's TopMetal1 straps,
+which run the full core height.
+
+.. include:: generated/pins.rst
+
+``core_clk`` enters at the middle of the east edge, and its root mux and root gate are fixed in
+the row next to the pin. ``scan_clk`` enters just above it and reaches all four root muxes
+through a trunk of clock buffers. The rx, tx and time root muxes are placed with the logic they
+clock, so the wire from ``rx_clk``, ``tx_clk`` and ``time_clk`` to their muxes (up to about
+2 mm for ``rx_clk`` in run r18) is part of the block's insertion delay below. The chip sees
+only the pins.
+
 Timing at the boundary
 ----------------------
 
-* The crossbar's budgets of 5.1 ns in and out count from this block's mean core clock
-  arrival at its registers, so the chip's core clock tree must give the crossbar's
-  registers the same insertion delay as this block's (at most 3.0 ns). The block's mean
-  core clock arrival at its registers is 1.745 ns at the slow corner, 1.123 ns typical and
-  0.768 ns fast (sign-off of run r18).
-* The PCS budgets (3.8 ns) and the sync master's (4.5 ns) count from the clock pins.
-* ``por_n``, ``port_en`` and ``rx_los`` are asynchronous. Each must stay at its new level
-  for at least 8 ``time_clk`` cycles.
-* ``test_mode`` is static. In functional operation it and ``scan_en`` are 0.
+Sign-off times the block flat at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
+corners with a 5% derate on cells and nets, every input driven by ``sg13g2_buf_4`` and every
+output loaded with 20 fF. Arrivals are in ns from the clock pin.
 
-Clocks
-------
+.. include:: generated/boundary_timing.rst
 
-* ``core_clk`` enters at the middle of the east edge and ``scan_clk`` just above it.
-  ``rx_clk``, ``tx_clk`` and ``time_clk`` enter on the west and north edges next to the
-  pins that they time.
-* ``rx_clk`` may stop, for example on loss of sync. The block then resets its rx domain
-  after 64 ``time_clk`` cycles and waits for the clock to return.
-* ``time_clk`` must never stop while the block is in use: it runs the reset controller.
+* The crossbar budgets (5.1 ns in and out) count from the block's mean core clock arrival at
+  its registers, 1.745 ns slow, 1.123 ns typical and 0.768 ns fast in run r18. The chip's core
+  clock tree must therefore give the crossbar's registers the same arrival, that is the
+  arrival at this block's ``core_clk`` pin plus the mean arrival above, within the crossbar's
+  own skew allowance. The insertion limit of the block is 3.0 ns for the core domain and
+  2.7 ns for the others (*Block specification*, Clocks and modes).
+* The PCS budgets (3.8 ns) and the sync master's (4.5 ns) count from the clock pins. The chip
+  must deliver ``rx_data``, ``rx_k`` and ``rx_cv`` within 3.8 ns of the ``rx_clk`` edge at the
+  block's pin and hold them until that edge, and its path from ``tx_data`` and ``tx_k`` to the
+  PCS may take up to 3.8 ns, counted from the ``tx_clk`` edge at the pin. The sync master's
+  pins work the same way with 4.5 ns on ``time_clk``.
+* ``por_n``, ``port_en`` and ``rx_los`` are asynchronous. Only the wire to their
+  synchronizers is timed (at most 10 ns), and they have no hold check.
+* In ``func`` the scan ports are timed against half a period of their chain's clock, only
+  to leave no port unconstrained. They carry nothing in functional operation.
+
+Clocks and resets
+-----------------
+
+* The four functional clocks are asynchronous to each other. Every crossing inside the block
+  goes through a synchronizer or a handshake, so the chip may run them from unrelated sources.
+  Sign-off takes the default 50% duty cycle of each clock.
+* ``rx_clk`` may stop, for example on loss of sync. The block then resets its rx domain after
+  64 ``time_clk`` cycles without an acknowledge and waits for the clock to return.
+* ``time_clk`` must never stop while the block is in use, because it runs the reset
+  controller.
+* Only ``rx_clk`` may stop in operation (*Interface and register specification*, Ports). The
+  reset controller gates ``core_clk`` and ``tx_clk`` inside the block while their domains are
+  stopped, so the chip needs no gate of its own for them.
+* ``por_n`` low, ``rx_los`` high and ``port_en`` low must each last at least 8 ``time_clk``
+  cycles, or they may be missed. Once taken, a domain reset is held for at least 64
+  ``time_clk`` cycles.
 
 Power
 -----
 
-The block's supply pins are on TopMetal1 (vertical straps). TopMetal2 is free for the
-chip's grid, which connects to the TopMetal1 straps. The whole static IR-drop budget of
-2.5% is used inside this block, so the chip grid must feed the TopMetal1 straps with a
-negligible drop of its own, or the budget must be shared out again.
+The block's supply pins are its TopMetal1 straps, 120 for ``VDD`` and 120 for ``VSS`` in run
+r18 (table above). Inside the block the straps feed Metal5 straps and the Metal1 rails. The
+block draws nothing on TopMetal2 (no wire above Metal5 for signals, none above TopMetal1 for
+supplies), and its abstract leaves TopMetal2 open.
+
+.. include:: generated/power.rst
+
+The specification gives each rail a static drop of at most 2.5% (30 mV of 1.2 V) at the
+typical corner, fed at the TopMetal1 pins. The block used 0.046% of it in run r18, which leaves
+2.454% (29.4 mV) for the chip's grid, so the chip must provide the following on TopMetal2:
+
+* straps across the block for ``VDD`` and ``VSS`` that cross every TopMetal1 strap of their net
+  and join it with TopVia2. The block's drop was computed with all 120 strap pins of each rail
+  held at the supply, so a strap left unjoined voids that figure.
+* a drop of at most 29.4 mV per rail from the chip's supply to the TopMetal1 pins of every copy
+  at the workload current (78.6 mA a block in run r18, about 0.63 A for eight copies), or a
+  smaller share if the chip keeps part of the 2.5% for its bumps and pads.
+
+The drop is static. Dynamic drop, glitch power and the current at peak activity were not
+measured, so the chip grid should hold a margin over these figures.
+
+Fill and density
+----------------
+
+The block's GDS contains no metal, Activ or GatPoly fill, and the sign-off did not check
+density. The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole block, and
+only TopMetal2 is left open. A fill step that reads the abstract therefore sees no room on any
+layer but TopMetal2, so the chip must fill over the block from the block's own GDS after the
+merge, on every layer that the kit's density rules cover (Activ, GatPoly, Metal1 to Metal5,
+TopMetal1 and TopMetal2), and then check density over the whole chip.
+
+The 14 SRAMs are the kit's macros and were treated as black boxes by DRC. Their LEFs obstruct
+Metal1 and Metal3 over the whole macro and Metal2 and Metal4 in part, and nothing above Metal4.
+Fill over an SRAM should stay off the layers that its LEF obstructs (Metal1 to Metal4) and may
+use Metal5, TopMetal1 and TopMetal2 where the block's straps over the macro (Metal5, 2 um wide
+every 15 um) leave room.
+
+Test
+----
+
+Every register is a scan flop on one of eight chains, each in one clock domain, so no chain
+needs a lockup latch.
+
+.. include:: generated/scan_chains.rst
+
+The shift protocol is:
+
+* ``test_mode`` high selects ``scan_clk`` in every root mux, makes the core and tx root gates
+  transparent, holds every domain reset inactive and disables the SRAMs.
+* ``scan_en`` high makes every scan flop load its scan input. Both pins are static in shift,
+  so they must settle while ``scan_clk`` is stopped.
+* ``scan_clk`` (25 MHz, 40 ns) then shifts every chain. The root muxes block the functional
+  clocks, and the scan shift bench runs with them stopped.
+
+In functional operation ``test_mode`` and ``scan_en`` are both held at 0. Neither has a timed
+path in ``func``, and ``por_n``, ``port_en`` and ``rx_los`` can toggle during shift without
+disturbing a chain (scan shift bench on the routed netlist).
+
+Mode ``shift`` has no timing model of its own in the hand-off views, so the chip times the scan
+ports and ``scan_clk`` from the constraints of mode ``shift``, which are these:
+
+* ``scan_clk`` has a 40 ns period with 1.2 ns of setup uncertainty and 0.05 ns of hold
+  uncertainty, and reaches every register through the block's domain trees (arrivals above).
+* Every input but ``scan_clk``, ``test_mode`` and ``scan_en`` (the scan inputs, and the
+  functional inputs, which are plain data in this mode) may arrive up to 10 ns after the mean
+  ``scan_clk`` arrival at the registers and must hold until that arrival (minimum 0).
+* Every output is given 10 ns outside the block, counted from the same mean arrival, with no
+  hold requirement beyond 0.
+
+A chip that joins the chains of two copies, or of a copy and its own logic, must time that
+joint itself with the arrivals above, because the block's budgets assume a tester at the
+pins. Capture cycles (``scan_en`` low with ``test_mode`` high) are not timed by the sign-off.
 
 Hand-off views
 --------------
 
-The Makefile builds the GDS, the LEF abstract, Liberty timing models at the slow, typical
-and fast corners, the netlist, the SPEF and the constraints of both modes. Each timing
-model is written in a session with only its own corner loaded.
+The Makefile builds the GDS, the LEF abstract, Liberty timing models of mode ``func`` at the
+slow, typical and fast corners, the netlist, the SPEF and the constraints of both modes. Each
+timing model is written in a session with only its own corner loaded.
+
+Not checked
+-----------
+
+* Density and fill. The block has no fill and the sign-off did not check density (see Fill
+  and density).
+* The inside of the SRAMs, which DRC and LVS take as black boxes.
+* The kit's stricter antenna deck, which does not count a driver that is joined only on a higher
+  metal. The sign-off antenna check passes.
+* The width and spacing of the chip's TopMetal2 straps over the block, and their vias to the
+  TopMetal1 straps.
+* Dynamic IR drop, glitch power and electromigration.
+* Capture in test mode, and crossings in mode ``shift``, which the sign-off did not search.
