@@ -47,15 +47,15 @@ which run the full core height.
 the row next to the pin. ``scan_clk`` enters just above it and reaches all four root muxes
 through a trunk of clock buffers. The rx, tx and time root muxes are placed with the logic they
 clock, so the wire from ``rx_clk``, ``tx_clk`` and ``time_clk`` to their muxes (up to about
-2 mm for ``rx_clk`` in run r18) is part of the block's insertion delay below. The chip sees
-only the pins.
+2 mm for ``rx_clk`` in run r18) is part of the block's insertion delay below. The chip only
+has to bring each clock to its pin.
 
 Timing at the boundary
 ----------------------
 
-Sign-off times the block flat at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
-corners with a 5% derate on cells and nets, every input driven by ``sg13g2_buf_4`` and every
-output loaded with 20 fF. Arrivals are in ns from the clock pin.
+Sign-off times the block flat at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C) corners with a 5% derate on cells and nets, every input driven by
+``sg13g2_buf_4`` and every output loaded with 20 fF. Arrivals are in ns from the clock pin.
 
 .. include:: generated/boundary_timing.rst
 
@@ -63,8 +63,8 @@ output loaded with 20 fF. Arrivals are in ns from the clock pin.
   its registers, 1.745 ns slow, 1.123 ns typical and 0.768 ns fast in run r18. The chip's core
   clock tree must therefore give the crossbar's registers the same arrival, that is the
   arrival at this block's ``core_clk`` pin plus the mean arrival above, within the crossbar's
-  own skew allowance. The insertion limit of the block is 3.0 ns for the core domain and
-  2.7 ns for the others (*Block specification*, Clocks and modes).
+  own skew allowance. The block's clock check holds the latest register clock to 3.0 ns in
+  the core domain and 2.7 ns in the others, in both modes.
 * The PCS budgets (3.8 ns) and the sync master's (4.5 ns) count from the clock pins. The chip
   must deliver ``rx_data``, ``rx_k`` and ``rx_cv`` within 3.8 ns of the ``rx_clk`` edge at the
   block's pin and hold them until that edge, and its path from ``tx_data`` and ``tx_k`` to the
@@ -102,8 +102,8 @@ supplies), and its abstract leaves TopMetal2 open.
 
 .. include:: generated/power.rst
 
-The specification gives each rail a static drop of at most 2.5% (30 mV of 1.2 V) at the
-typical corner, fed at the TopMetal1 pins. The block used 0.046% of it in run r18, which leaves
+*Block specification*, Power grid, gives each rail a static drop of at most 2.5% (30 mV of
+1.2 V) at the typical corner, fed at the TopMetal1 pins. The block used 0.046% of it in run r18, which leaves
 2.454% (29.4 mV) for the chip's grid, so the chip must provide the following on TopMetal2:
 
 * straps across the block for ``VDD`` and ``VSS`` that cross every TopMetal1 strap of their net
@@ -125,6 +125,28 @@ only TopMetal2 is left open. A fill step that reads the abstract therefore sees 
 layer but TopMetal2, so the chip must fill over the block from the block's own GDS after the
 merge, on every layer that the kit's density rules cover (Activ, GatPoly, Metal1 to Metal5,
 TopMetal1 and TopMetal2), and then check density over the whole chip.
+
+The kit's density deck, run on the GDS of run r18 alone (``run_drc.py --density_only``, the
+block's extent taken as the chip area), shows how far the block is from the rules without fill:
+
+==========  ==============  ===================  ======================================
+Layer       Density %       Kit's global range   Markers of the 800 um window rule
+                            %                    (at least 25%)
+==========  ==============  ===================  ======================================
+Activ       31.7            35 to 55             n/a
+GatPoly     23.9            at least 15          n/a
+Metal1      24.7            35 to 60             17
+Metal2      15.8            35 to 60             35
+Metal3      18.9            35 to 60             34
+Metal4      19.6            35 to 60             34
+Metal5      15.9            35 to 60             35
+TopMetal1   28.0            25 to 70             n/a
+TopMetal2   0.0             25 to 70             n/a
+==========  ==============  ===================  ======================================
+
+Activ and Metal1 to Metal5 are under the global minimum and fail the window rule over most of
+the block, so the chip's fill over the block must reach at least 35% on those layers. TopMetal2
+holds only what the chip puts there, its grid and fill.
 
 The 14 SRAMs are the kit's macros and were treated as black boxes by DRC. Their LEFs obstruct
 Metal1 and Metal3 over the whole macro and Metal2 and Metal4 in part, and nothing above Metal4.
@@ -178,8 +200,8 @@ timing model is written in a session with only its own corner loaded.
 Not checked
 -----------
 
-* Density and fill. The block has no fill and the sign-off did not check density (see Fill
-  and density).
+* Density and fill in the sign-off. The block has no fill, and the density run of the r18
+  GDS alone fails on Activ and Metal1 to Metal5 (see Fill and density).
 * The inside of the SRAMs, which DRC and LVS take as black boxes.
 * The kit's stricter antenna deck, which does not count a driver that is joined only on a higher
   metal. The sign-off antenna check passes.
