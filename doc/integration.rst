@@ -73,7 +73,8 @@ Sign-off times the block flat at the slow (1.08 V, 125 C), typical (1.20 V, 25 C
 * ``por_n``, ``port_en`` and ``rx_los`` are asynchronous. Only the wire to their
   synchronizers is timed (at most 10 ns), and they have no hold check.
 * In ``func`` the scan ports are timed against half a period of their chain's clock, only
-  to leave no port unconstrained. They carry nothing in functional operation.
+  to leave no port unconstrained. ``scan_in`` is ignored in functional operation, and
+  ``scan_out`` shows the last register of its chain.
 
 Clocks and resets
 -----------------
@@ -81,13 +82,13 @@ Clocks and resets
 * The four functional clocks are asynchronous to each other. Every crossing inside the block
   goes through a synchronizer or a handshake, so the chip may run them from unrelated sources.
   Sign-off takes the default 50% duty cycle of each clock.
-* ``rx_clk`` may stop, for example on loss of sync. The block then resets its rx domain after
-  64 ``time_clk`` cycles without an acknowledge and waits for the clock to return.
 * ``time_clk`` must never stop while the block is in use, because it runs the reset
   controller.
-* Only ``rx_clk`` may stop in operation (*Interface and register specification*, Ports). The
-  reset controller gates ``core_clk`` and ``tx_clk`` inside the block while their domains are
-  stopped, so the chip needs no gate of its own for them.
+* ``rx_clk`` is the only clock that may stop in operation (*Interface and register
+  specification*, Ports), for example on loss of sync. The block then resets its rx domain
+  after 64 ``time_clk`` cycles without an acknowledge and waits for the clock to return.
+* The reset controller gates ``core_clk`` and ``tx_clk`` inside the block while their domains
+  are stopped, so the chip needs no gate of its own for them.
 * ``por_n`` low, ``rx_los`` high and ``port_en`` low must each last at least 8 ``time_clk``
   cycles, or they may be missed. Once taken, a domain reset is held for at least 64
   ``time_clk`` cycles.
