@@ -37,7 +37,7 @@ Pins
 ----
 
 The PCS pins are on the west edge, the crossbar pins on the east edge, and the sync master,
-control and test pins on the north edge west of the macro row there. Signal pins are on
+control and test pins on the north edge. Signal pins are on
 Metal3 (west and east) and Metal2 (north). The supply pins are the block's TopMetal1 straps,
 which run the full core height.
 
