@@ -24,7 +24,7 @@ scan swap                   +0.1691 mm2   11,592 ``dfrbpq_1`` and 60 ``dfrbpq_2`
 starting area               3.2009 mm2    the sum
 core                        5.1211 mm2    2677.44 x 1912.68 um, 5578 sites, 506 rows
 starting utilization        62.5%         starting area over the core
-die                         5.2133 mm2    2697.44 x 1932.68 um, 1.396:1, 10 um margin
+die                         5.2172 mm2    2697.60 x 1934.04 um, 1.395:1
 ==========================  ============  ==============================================
 
 At exactly 62% the die would be 5.255 mm2, over the 5.25 mm2 limit, so we take the half point
@@ -42,46 +42,51 @@ take 2393 um of the 2677 um core, so no row holds more than three, and the four 
 (2802 um) no longer fit in one row. The 14 macros therefore stand in five rows, and the rows
 face each other in pairs across the bands that hold the logic they serve.
 
-====  ===========================  =====  ========================  ==============
-Row   Macros, west to east         Turn   Place (core, um)          Pins face
-====  ===========================  =====  ========================  ==============
-N     SCHED_A, FB1, FB0            R0     north edge, flush east    buffer band
-U     SCHED_B, FB3, FB2            MX     centred, y 1103.76        buffer band
-T     TX_EB, DESC                  MX     west end of R, y 665.28   transmit band
-R     ING3, POL_PARAM, POL_STATE   R0     centred, y 423.36         receive band
-S     ING0, ING1, ING2             MX     south edge, flush west    receive band
-====  ===========================  =====  ========================  ==============
+====  ===========================  =====  ===============================  ==============
+Row   Macros, west to east         Turn   Place (die, um)                  Pins face
+====  ===========================  =====  ===============================  ==============
+N     FB1, FB0, SCHED_A            R0     north edge, flush east           buffer band
+U     FB3, FB2                     MX     x 149.76, y 1047.06              buffer band
+T     TX_EB, DESC, SCHED_B         MX     y 665.28, ends flush with R      transmit band
+R     ING3, POL_PARAM, POL_STATE   R0     centred, y 423.36                receive band
+S     ING0, ING1, ING2             MX     south edge, flush west           receive band
+====  ===========================  =====  ===============================  ==============
 
 ::
 
-                      north: sync, control and test pins
-    +---------+-------------+-------------+-------------+
-    | time,   | SCHED_A  R0 |   FB1  R0   |   FB0  R0   |  row N
-    | rst     +-------------+-------------+-------------+
-    | window   buffer band: buf_mgr, sched_walk,        |
-    |          fabric_in                                |
-    |   +-------------+-------------+-------------+     |
-    |   | SCHED_B  MX |   FB3  MX   |   FB2  MX   |     |  row U
-    W   +-------------+-------------+-------------+     E  core_clk, scan_clk
-    |      transmit band: queues, configuration,        |
-    |      tx_feed                                      |
-    |    +----------+------+                            |
-    |    | TX_EB MX |DESC MX   (free)                   |  row T
-    |    +----------+------+---------+-----------+      |
-    |    | ING3  R0 | POL_PARAM  R0  | POL_STATE R0     |  row R
-    |    +----------+----------------+-----------+      |
-    | rx_frame   receive band: ingress read, policer,   |
-    +----------+----------+----------+  fabric_out      |
-    | ING0  MX | ING1  MX | ING2  MX |                  |  row S
-    +----------+----------+----------+------------------+
+                    north: sync, control and test pins
+    +--------+-------------+-------------+-------------+
+    | time,  |   FB1  R0   |   FB0  R0   | SCHED_A R0  |  row N
+    | rst    +-------------+-------------+-------------+
+    | window   buffer band: buf_mgr, fabric_in,        |
+    |          sched_walk                              |
+    |  +-------------+-------------+                   |
+    |  |   FB3  MX   |   FB2  MX   |     opening       |  row U
+    W  +-------------+-------------+                   E  core_clk, scan_clk
+    |     transmit band: queues, configuration,        |
+    |     +----------+------+      +-------------+     |
+    |     | TX_EB MX |DESC  |      | SCHED_B MX  |     |  row T
+    |     +----------+------+------+-------------+     |
+    |     | ING3  R0 | POL_PARAM R0| POL_STATE R0|     |  row R
+    |     +----------+-------------+-------------+     |
+    | rx_frame  receive band: ingress read, policer    |
+    +----------+----------+----------+  fabric_out     |
+    | ING0  MX | ING1  MX | ING2  MX |                 |  row S
+    +----------+----------+----------+-----------------+
 
 The receive path runs west to east along the south, as in the plan: the PCS pins and
 ``rx_frame`` on the west edge, the ingress macros in S and at the west end of R, the policer
-pair east of ING3, and the crossbar pins on the east edge. The frame buffer banks and
-``SCHED_A``/``SCHED_B`` face each other across the buffer band, where ``fabric_in`` writes and
-``buf_mgr`` and ``sched_walk`` work. The transmit band holds the queues, the configuration unit
-and ``tx_feed``, under the elastic buffer and the descriptor macro that it writes and reads.
-``tx_frame`` stays on the west edge, next to the read port of ``TX_EB``.
+pair east of ING3, and the crossbar pins on the east edge. The frame buffer banks face each
+other across the buffer band, where ``fabric_in`` writes and ``buf_mgr`` works. SCHED_A and
+SCHED_B face each other across the opening east of row U, with ``sched_walk`` between them. The
+transmit band holds the queues, the configuration unit and ``tx_feed``, beside the elastic
+buffer and the descriptor macro. ``tx_frame`` stays on the west edge, next to the read port of
+``TX_EB``.
+
+Row U held SCHED_B, FB3 and FB2 in the first plan, but no upright wire crosses an SRAM (its
+LEF blocks Metal1 to Metal3 and leaves no clear Metal4 track), and about 1400 nets pass between
+the buffer and transmit bands against about 1100 tracks in the two channels at its ends
+(*Design review*, F1). With two macros in U the bands meet over 929 um.
 
 ``flow/macro_place.tcl`` finds each macro by its master and the wrapper name in its path
 (``u_ingress_buf.ING0.u_sram``) and places the rows by these rules, with 20 um between
@@ -90,57 +95,59 @@ neighbours.
 Channels
 --------
 
-* R and T are centred: 191.0 um at the west end and 192.2 um at the east end, 171 um clear of
-  the halos. The west one carries the PCS strip, ``rx_frame`` and ``tx_frame`` and the elastic
-  buffer's read side, the east one the crossbar strip and the receive side of the crossbar pins.
-* U is centred with 141.6 and 142.3 um at its ends, 122 um clear, so the transmit and buffer
-  bands meet at both ends: on the west beside the time window and on the east beside the
-  crossbar pins.
-* Row S ends 561 um short of the east edge. That corner joins the receive band to the east
+* R is centred: 191.0 um at each end, 171 um clear of the halos. The west channel carries the
+  PCS strip, ``rx_frame`` and ``tx_frame`` and the elastic buffer's read side, the east one the
+  crossbar strip and the receive side of the crossbar pins.
+* U leaves a 139.7 um channel (119.7 um clear) at the west edge, beside the time window, and
+  the 929 um opening to the east.
+* Row S ends 562 um short of the east edge. That corner joins the receive band to the east
   channel and holds ``fabric_out``.
-* Row T covers 1122 um of the 2294 um of R. The rest of its height is free and joins the
-  transmit band.
+* Row T leaves 388 um free between DESC and SCHED_B, which joins the transmit band.
 
 Band heights
 ------------
 
 The free height between the rows, 731 um, is shared between the three bands so that each fills
-to about the same density. The receive band counts the free end of row S and the transmit band
-the free part of row T. The receive band keeps at least 150 um (``FC_BAND_MIN``): each facing
-pin row has a read-capture strip of 15 to 21 um outside its 20 um halo, and about 100 um is left
-between them for the ingress read and the policer.
+to about the same density. The receive band counts the free end of row S, the transmit band
+the free part of row T and the opening east of row U, and the buffer band loses the width of
+the time window. The receive band keeps at least 150 um (``FC_BAND_MIN``), taken from the
+transmit band: each facing pin row has a read-capture strip of 15 to 21 um outside its 20 um
+halo, and about 100 um is left between them for the ingress read and the policer.
 
-========  ================================  ============  ============  ===========
-Band      Units                             Cells (um2)   Height (um)   Density
-========  ================================  ============  ============  ===========
-receive   ``ingress_buf``, ``policer``,     195,587       150 (152)     43%
+========  ================================  ============  ============
+Band      Units                             Cells (um2)   Height (um)
+========  ================================  ============  ============
+receive   ``ingress_buf``, ``policer``,     195,587       150 (152)
           ``fabric_out``
-transmit  the other core units              312,138       178 (179)     43%
-buffer    ``buf_mgr``, ``sched_walk``,      489,670       399 (392)     43%
+transmit  the other core units              312,138       120 (122)
+buffer    ``buf_mgr``, ``sched_walk``,      489,670       461 (453)
           ``fabric_in``
-========  ================================  ============  ============  ===========
+========  ================================  ============  ============
 
-Heights in brackets are those between the halos once the rows are snapped to the row grid. The
-densities count scan flops and no tree or repair cells, which have added 15 to 20% in earlier
-runs. The time window (263 x 605 um, ``time_base`` and ``rst_ctrl``) and the edge units fill to
-about half.
+The bands fill to 44% (``FLW-0904``), counting scan flops and no tree or repair cells, which
+have added 15 to 20% in earlier runs. Heights in brackets are those between the halos once the
+rows are snapped to the row grid. The time window (264 x 605 um, ``time_base`` and ``rst_ctrl``)
+and the edge units fill to about half. The placer is not held to the bands, and in run r19
+it filled the opening with buffer and transmit cells alike.
 
 Reach
 -----
 
-* ``core_clk`` enters at the middle of the east edge (y 966), in the transmit band. The farthest
-  core sinks are the read ports of ING0 in the south-west corner, about 2640 um west and 735 um
-  south of the root, 3375 um in all. In run r18 the farthest sinks were 4070 um from the root
-  and the slow-corner insertion was 1.79 ns against 3.0 ns.
+* ``core_clk`` enters at the middle of the east edge (y 967), in the opening. The farthest core
+  sinks are the read ports of ING0 in the south-west corner, about 2640 um west and 735 um south
+  of the root, 3375 um in all. In run r18 the farthest sinks were 4070 um from the root and the
+  slow-corner insertion was 1.79 ns against 3.0 ns.
 * ``rx_clk`` enters on the west edge between rows S and U. The farthest ingress write port is
-  the one of ING2, at most 2100 um east and 150 um north of the pin stretch's foot, where r18
-  had ING3 about 2800 um east. Its insertion was 1.51 ns against 2.7 ns.
-* ``scan_clk`` enters beside ``core_clk``. Its trunk runs west through the transmit band, about
-  2540 um, and branches in the west channels to the rx, tx and time root muxes, at most 900 um
-  further. In ``shift`` every sink of the four trees is one domain, held to 2.7 ns and 0.6 ns
-  of skew (see Clock trees).
-* An SRAM read leaves about 0.3 ns at the slow corner. Its capture registers stand in a strip
-  directly outside the macro's pin-side halo, so the wire from pin to register is under 60 um.
+  the one of ING2, at most 2100 um east of the pin stretch, where r18 had ING3 about 2800 um
+  east. Its insertion was 1.51 ns against 2.7 ns.
+* ``scan_clk`` enters beside ``core_clk``. Its trunk runs west through the transmit band at
+  y 966, 2600 um, and branches in the west channel to the rx, tx and time root muxes. In
+  ``shift`` every sink of the four trees is one domain, held to 2.7 ns and 0.6 ns of skew (see
+  Clock trees).
+* An SRAM read leaves about 0.3 ns at the slow corner. Its capture registers stand in strips
+  directly outside the macro's pin-side halo, cut into segments of about 100 um, and each
+  register goes to the segment over its pin (*Design review*, F3). The wire from pin to register
+  is then at most about 140 um.
 * The core reset leaves ``u_core_rst_sync`` and passes one registered stage per unit group
   before it reaches the unit's flops, so each of the two hops has a full 7.843 ns period. The
   longest hop is at most the core's half perimeter, 4590 um, or about 2.5 ns of buffered wire at

@@ -13,4 +13,4 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Buffers ahead of each root mux on the scan clock trunk, which balance the four trees against
 # each other in shift mode (see the floorplan note, Clock trees).
-export FC_SCAN_STAGES = core 0 rx 0 tx 0 time 0
+export FC_SCAN_STAGES = core 3 rx 0 tx 0 time 0

@@ -130,12 +130,38 @@ proc hold_back {domain net} {
     [dict get $::muxes $domain] connect $net
 }
 
+# A branch turns off the trunk right at its mux where the way there crosses no macro, and in the
+# west channel otherwise.
+proc clear_column {x y0 y1} {
+    set halo $::env(FC_MACRO_HALO)
+    dict for {wrapper box} $::row_of {
+        if {$x > [um [$box xMin]] - $halo && $x < [um [$box xMax]] + $halo \
+            && max($y0, $y1) > [um [$box yMin]] - $halo && min($y0, $y1) < [um [$box yMax]] + $halo} { return 0 }
+    }
+    return 1
+}
+
 hold_back core $root_net
-set west_net [trunk_path west [list [expr {$core_x1 - 20}] $pin_y [expr {$core_x1 - 20}] $transmit_y $west_x $transmit_y] $root_net]
+set root_x [expr {$core_x1 - 20}]
+set start [list $root_x $pin_y $root_x $transmit_y]
+set direct {}
+set through_channel {}
 foreach domain {rx tx time} {
     lassign [mux_point $domain] mux_x mux_y
-    hold_back $domain [trunk_path $domain [list $west_x $transmit_y $west_x $mux_y $mux_x $mux_y] $west_net]
+    if {[clear_column $mux_x $transmit_y $mux_y]} { lappend direct $domain } else { lappend through_channel $domain }
 }
+foreach domain $direct {
+    lassign [mux_point $domain] mux_x mux_y
+    hold_back $domain [trunk_path $domain [concat $start [list $mux_x $transmit_y $mux_x $mux_y]] $root_net]
+}
+if {[llength $through_channel]} {
+    set west_net [trunk_path west [concat $start [list $west_x $transmit_y]] $root_net]
+    foreach domain $through_channel {
+        lassign [mux_point $domain] mux_x mux_y
+        hold_back $domain [trunk_path $domain [list $west_x $transmit_y $west_x $mux_y $mux_x $mux_y] $west_net]
+    }
+}
+utl::info FLW 924 "scan_clk branches: direct to [join $direct {, }]; through the west channel to [join $through_channel {, }]"
 
 # A trunk buffer on a macro or in its halo would be legalized far off its line.
 set halo $::env(FC_MACRO_HALO)
