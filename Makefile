@@ -160,6 +160,7 @@ check-floorplan: $(FLOW_DIR)/fc_port.placed.def
 
 test-check-floorplan: $(FLOW_DIR)/fc_port.placed.def
 	VIEWER_EXE=$(VIEWER_EXE) sh tests/cases/turned_macro.sh $< $(FLOW_DIR)/check_test
+	VIEWER_EXE=$(VIEWER_EXE) sh tests/cases/low_utilization.sh $< $(FLOW_DIR)/check_test
 
 # CONTINUOUS INTEGRATION FLOW
 

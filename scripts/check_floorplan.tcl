@@ -96,14 +96,14 @@ if {$placed_utilization <= 70.0} {
 # MACROS
 
 set expected {
-    SCHED_A {row N master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
     FB1 {row N master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
     FB0 {row N master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
-    SCHED_B {row U master RM_IHPSG13_1P_512x64_c2_bm_bist orient MX}
+    SCHED_A {row N master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
     FB3 {row U master RM_IHPSG13_1P_512x64_c2_bm_bist orient MX}
     FB2 {row U master RM_IHPSG13_1P_512x64_c2_bm_bist orient MX}
     TX_EB {row T master RM_IHPSG13_2P_512x32_c2_bm_bist orient MX}
     DESC {row T master RM_IHPSG13_1P_256x32_c2_bm_bist orient MX}
+    SCHED_B {row T master RM_IHPSG13_1P_512x64_c2_bm_bist orient MX}
     ING3 {row R master RM_IHPSG13_2P_512x32_c2_bm_bist orient R0}
     POL_PARAM {row R master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
     POL_STATE {row R master RM_IHPSG13_1P_512x64_c2_bm_bist orient R0}
