@@ -7,6 +7,16 @@ synth = "build/flow/synth/fc_port.v"
 def = "build/flow/fc_port.final.def"
 gds = "build/flow/fc_port.gds"
 
+# RELEASED VIEWS
+
+[[rebuilt]]
+committed = "views/fc_port.lef"
+built = "build/flow/views/fc_port.lef"
+
+[[rebuilt]]
+committed = "views/fc_port_*.lib"
+built = "build/flow/views/fc_port_*.lib"
+
 # MODES
 
 [[mode]]
