@@ -10,3 +10,7 @@ export FC_FUNC_SDC = $(FC_ROOT)/constraints/fc_port_func.sdc
 
 # Hold into the SRAM pins needs a margin of 0.1 ns to survive extraction.
 export HOLD_SLACK_MARGIN = 0.1
+
+# Buffers ahead of each root mux on the scan clock trunk, which balance the four trees against
+# each other in shift mode (see the floorplan note, Clock trees).
+export FC_SCAN_STAGES = core 3 rx 0 tx 0 time 0
