@@ -520,13 +520,10 @@ What each reset does alone:
   being received is lost and counted in ``RX_LOST``. This includes a frame whose SOF the
   block has taken when ``rx_clk`` stops, which is counted once the clock runs again. The
   rx counters are kept.
-* core: ``fab_ready`` falls. Every frame held in the core (ingress buffer, frame
-  buffer, elastic buffer write side) is lost and counted in ``CORE_LOST``. A frame from
-  the crossbar is held from the cycle in which its last beat is taken, and a received
-  frame until its last beat has left for the crossbar. A frame moved into the elastic
-  buffer is held until its EOF is sent. The transmit side ends the frame on the wire at
-  once with EOFa, so that frame is counted here too. All core registers return to reset
-  values.
+* core: ``fab_ready`` falls. Every frame held in the core (ingress buffer, beat buffer,
+  frame buffer, elastic buffer) is lost and counted in ``CORE_LOST``, as the core stop
+  count below defines. The transmit side ends the frame on the wire at once with EOFa, so
+  that frame is counted here too. All core registers return to reset values.
 * tx: the frame on the wire ends with EOFa (``TX_LOST``), the frame being moved into the
   elastic buffer is abandoned (``TX_ABANDONED``) and its pages freed. A frame that lies
   whole in the elastic buffer and has not started is abandoned and counted in
@@ -542,6 +539,37 @@ No port accepts a transfer while the logic behind it is in reset: ``fab_ready`` 
 ``fab_in_credit`` stay low, ``fab_out_valid`` stays low, and ``tx_data`` carries Idles or
 the link reset sequence. A transfer offered in the first cycle after a reset ends is
 handled as in any other cycle.
+
+Core stop count
+~~~~~~~~~~~~~~~
+
+Edges here are rising ``core_clk`` edges, and F is the edge at which ``fab_ready`` falls.
+F is the third ``core_clk`` edge after the third ``time_clk`` edge that samples ``port_en``
+low. The count is taken from the state after edge F+7, and ``CORE_LOST`` rises by the
+number of frames that the core holds then:
+
+* A received frame whose commit has reached the core by edge F+4 and whose last beat has
+  not left on ``fab_out``. The commit is at the ``rx_clk`` edge four periods after the
+  edge that takes its EOF word, and it reaches the core at the next ``core_clk`` edge. At
+  the nominal clocks the EOF word must therefore be taken at least 4 x 9.410 - 4 x 7.843
+  = 6.27 ns before edge F.
+* A frame to a queue whose last beat has been taken and that has not been sent whole on
+  ``tx_data``. This includes the frame that the stop ends with EOFa.
+* A partial frame to a queue, which the crossbar drops when ``fab_ready`` falls, if the
+  credit for its first beat was launched at edge F-2 or earlier. Its first beat is then
+  in the frame buffer.
+* A configuration frame, or a frame discarded for its qid or for being a single beat,
+  whose last beat has been taken and whose first beat had no credit launched by edge F-1.
+  Such a frame is still waiting in the beat buffer.
+
+A beat is taken at every edge at which it is offered while ``fab_ready`` is high, edge F
+included. No other frame is counted. A received frame that is still arriving at the stop,
+or whose commit comes later, is lost without a count, and so is a configuration answer
+being sent on ``fab_out``.
+
+The rule is exact at the RTL. In silicon the synchronizers of ``port_en`` and of the
+commit can resolve one cycle later when two edges nearly meet, which moves F or the commit
+of one received frame by one edge.
 
 Link reset protocol
 ~~~~~~~~~~~~~~~~~~~
