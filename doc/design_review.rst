@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the fix in the specification and the test
 or run that covers it. A row whose last column says open has no test yet. Rows P1 onwards
-come from the layout and from the stop/restart work after the review; the L rows are known
-limits of the design that no fix has removed yet.
+come from the layout and from the stop/restart work after the review. The L rows are limits
+of the design that the specification now states as rules, since the RTL is frozen.
 
 ========  ===========================================  ========  ===========================================  =====================
 Case      Failing case                                 Severity  Fix                                          Covered by
@@ -69,10 +69,13 @@ P1        With ``scan_clk`` on the north edge, the     high      ``scan_clk`` en
           trunk to the core root mux alone is about              the east edge, with a buffered trunk to the  (run r13)
           3.5 mm against the 3.0 ns core insertion               four root muxes
           limit in ``shift``
-L1        The frame on the wire at a core stop can be  low       none yet                                     open
-          counted one off in ``CORE_LOST`` if it ends
-          or runs dry within a few cycles of the stop
-L2        A discarded or configuration frame in the    low       none yet; the count is high, never low       open
-          crossbar beat buffer at a core stop counts
-          in ``CORE_LOST``
+L1        The frame on the wire at a core stop can be  low       The count is taken after edge F+7 of the     ``stop_restart``: exact count at every core stop, 12 stops stepped across a transmit EOF and a receive commit
+          counted one off in ``CORE_LOST`` if it ends            ``fab_ready`` fall. The frame on
+          or runs dry within a few cycles of the stop            ``tx_data`` counts unless it ended whole, a
+                                                                 received frame once its commit reaches the
+                                                                 core by F+4, and one still arriving is lost
+                                                                 without a count
+L2        A discarded or configuration frame in the    low       Stated as counted while it waits whole in    ``stop_restart``: a stop with a configuration frame and a frame to queue 31 in the beat buffer
+          crossbar beat buffer at a core stop counts             the beat buffer, that is while its first
+          in ``CORE_LOST``                                       beat has no credit by F-1
 ========  ===========================================  ========  ===========================================  =====================

@@ -2841,8 +2841,8 @@ module fc_port_tb;
   int          epoch_rx_lost = 0;   // loss counts at the last checkpoint
   int          epoch_tx_lost = 0;
   int          epoch_eofa[4];
-  int          epoch_fab_cut = 0;
   bit [31:0]   epoch_counters[6];   // RX_LOST, FAB_IN_CUT, TX_ABANDONED, CORE_LOST, TX_LOST, stop counts
+  int          core_lost_skew = 0;  // added to the expected CORE_LOST rise, to show the check failing
   string       counter_names[6] = '{"RX_LOST", "FAB_IN_CUT", "TX_ABANDONED", "CORE_LOST", "TX_LOST", "stop counts"};
 
   task automatic read_loss_counters(output bit [31:0] values[6]);
@@ -2912,6 +2912,93 @@ module fc_port_tb;
     stop_kind = 0;
   endtask
 
+  // FRAMES HELD AT A CORE STOP
+  // The crossbar side is read from the ports alone: every beat taken, every fab_in_credit and
+  // the fall of fab_ready, half a cycle before the edge that samples them.
+  int          held_head[$];        // fab_in frames since the last rise: beat index of the SOF
+  int          held_kind[$];        // 0 data to a queue, 1 configuration, 2 discarded
+  bit          held_whole[$];       // last beat taken
+  longint      held_credit[$];      // core cycle whose edge launched the SOF credit, -1 for none
+  int          held_beat = 0;       // beats taken since the rise
+  int          held_credits = 0;    // credits seen since the rise
+  int          held_next = 0;       // first frame whose SOF credit is still owed
+  bit          held_ready = 0;
+  realtime     held_fall_edge = 0;  // rising edge at which fab_ready fell
+  fc_frame     held_rx[$];          // receive frames stored and not delivered at each fall
+  realtime     held_rx_fall[$];
+  int          held_partial = 0;    // partial frames to a queue whose SOF reached the frame buffer
+  int          held_config = 0;     // configuration frames still in the beat buffer
+  int          held_discard = 0;    // discarded frames still in the beat buffer
+  realtime     fall_due[$];         // fab_ready fall edges predicted from port_en
+
+  always @(negedge core_clk) begin
+    #(0.1);
+    if (armed && fab_ready === 1'b1) begin
+      if (!held_ready) begin
+        held_head.delete();
+        held_kind.delete();
+        held_whole.delete();
+        held_credit.delete();
+        held_beat = 0;
+        held_credits = 0;
+        held_next = 0;
+      end
+      if (fab_in_credit === 1'b1) begin
+        held_credits++;
+        while (held_next < held_head.size() && held_head[held_next] < held_credits) begin
+          held_credit[held_next] = core_cycle;
+          held_next++;
+        end
+      end
+      if (fab_in_valid) begin
+        int last;
+        last = held_head.size() - 1;
+        if (fab_in_sof) begin
+          held_head.push_back(held_beat);
+          held_kind.push_back(fab_in_qid >= NUM_QUEUES ? 2 : 0);
+          held_whole.push_back(fab_in_eof);
+          held_credit.push_back(-1);
+          if (fab_in_eof) held_kind[last + 1] = 2;
+        end else if (last >= 0) begin
+          if (held_beat - held_head[last] == 2 && fab_in_data[63:56] == TYPE_CONFIG) held_kind[last] = 1;
+          if (fab_in_eof) held_whole[last] = 1;
+        end
+        held_beat++;
+      end
+    end else if (armed && held_ready) begin
+      held_fall_edge = $realtime - 0.1 - core_high;
+      if (fall_due.size() > 0) begin
+        realtime due;
+        due = fall_due.pop_front();
+        if (due < held_fall_edge - 0.5 || due > held_fall_edge + 0.5)
+          fail($sformatf("fab_ready fell at %0.3f ns, the third core_clk edge after the third time_clk edge of port_en low is %0.3f ns",
+                         held_fall_edge, due));
+      end
+      foreach (held_head[i]) begin
+        if (held_whole[i] && held_kind[i] != 0 && held_credit[i] < 0) begin
+          if (held_kind[i] == 1) held_config++;
+          else held_discard++;
+        end
+        if (!held_whole[i] && held_kind[i] == 0 && held_credit[i] >= 0 && held_credit[i] <= core_cycle - 2)
+          held_partial++;
+      end
+      foreach (rx_expect[i]) begin
+        held_rx.push_back(rx_expect[i]);
+        held_rx_fall.push_back(held_fall_edge);
+      end
+    end
+    held_ready = armed && fab_ready === 1'b1;
+  end
+
+  // A received frame is committed four rx_clk edges after the edge that takes its EOF word, and
+  // the core holds it once the commit is seen by core_clk edge F + 4.
+  function automatic bit rx_held_at(fc_frame f, realtime fall_edge);
+    realtime commit;
+    if (f.eof_time == 0) return 0;
+    commit = f.eof_time + (rx_period - rx_high) + 4 * rx_period;
+    return commit < fall_edge + 4 * core_period;
+  endfunction
+
   // port_en low for length_ns; mid_access lets a configuration frame be in flight
   task automatic stop_core(input real length_ns, input bit mid_access = 0);
     realtime start;
@@ -2922,6 +3009,13 @@ module fc_port_tb;
     xbar_garbage = 1;
     mark_all_optional();
     port_en = 0;
+    fork
+      begin
+        repeat (3) @(posedge time_clk);
+        repeat (3) @(posedge core_clk);
+        fall_due.push_back($realtime);
+      end
+    join_none
     #(length_ns);
     port_en = 1;
     start = $realtime;
@@ -2976,11 +3070,13 @@ module fc_port_tb;
 
   // Losses since the last checkpoint against the counters. Space 0 and 4 restart at a core
   // reset, space 6 does not.
-  task automatic checkpoint(input bit first = 0);
+  task automatic checkpoint(input bit first = 0, input bit resume = 1);
     bit [31:0] values[6];
-    int rx_lost, tx_lost, eofa_rx, eofa_tx, eofa_core, cut, delta[6];
+    int rx_lost, tx_lost, eofa_rx, eofa_tx, eofa_core, delta[6];
     bit core_epoch = epoch_stops[3] > 0;
+    int rx_held = 0;
     quiesce();
+    foreach (held_rx[i]) rx_held += rx_held_at(held_rx[i], held_rx_fall[i]);
     read_loss_counters(values);
     foreach (delta[i]) delta[i] = (core_epoch && i < 3) ? values[i] : values[i] - epoch_counters[i];
     rx_lost = rx_frames_lost - epoch_rx_lost;
@@ -2988,19 +3084,22 @@ module fc_port_tb;
     eofa_rx = eofa_at_stop[1] - epoch_eofa[1];
     eofa_tx = eofa_at_stop[2] - epoch_eofa[2];
     eofa_core = eofa_at_stop[3] - epoch_eofa[3];
-    cut = fab_cut_at_stop - epoch_fab_cut;
     if (!first) begin
-      note($sformatf("checkpoint: %0d rx, %0d tx, %0d core stops; lost %0d receive, %0d transmit frames; EOFa %0d/%0d/%0d; counters %0d %0d %0d %0d %0d",
-                     epoch_stops[1], epoch_stops[2], epoch_stops[3], rx_lost, tx_lost, eofa_rx, eofa_tx, eofa_core,
+      note($sformatf("checkpoint: %0d rx, %0d tx, %0d core stops; lost %0d receive (%0d held), %0d transmit frames; held %0d/%0d/%0d partial, configuration, discarded; EOFa %0d/%0d/%0d; counters %0d %0d %0d %0d %0d",
+                     epoch_stops[1], epoch_stops[2], epoch_stops[3], rx_lost, rx_held, tx_lost,
+                     held_partial, held_config, held_discard, eofa_rx, eofa_tx, eofa_core,
                      delta[0], delta[1], delta[2], delta[3], delta[4]));
       if (delta[1] != 0) fail($sformatf("FAB_IN_CUT rose by %0d, the crossbar cut no frame", delta[1]));
       if (eofa_rx != 0) fail($sformatf("%0d frames on the wire ended with EOFa at an rx stop, whose link reset lets them finish", eofa_rx));
       if (core_epoch) begin
         if (delta[0] != 0) fail($sformatf("RX_LOST %0d after a core restart without an rx stop", delta[0]));
-        // the frame on the rx wire may be policed on a cleared VL, a partial crossbar frame may be counted
-        if (delta[3] + 1 < rx_lost + tx_lost || delta[3] > rx_lost + tx_lost + cut)
-          fail($sformatf("CORE_LOST rose by %0d, %0d frames lost at a core stop, %0d partial crossbar frames",
-                         delta[3], rx_lost + tx_lost, cut));
+        if (rx_lost != held_rx.size())
+          fail($sformatf("%0d receive frames lost at a core stop, %0d stored and not delivered when fab_ready fell",
+                         rx_lost, held_rx.size()));
+        if (delta[3] != rx_held + tx_lost + held_partial + held_config + held_discard + core_lost_skew)
+          fail($sformatf("CORE_LOST rose by %0d, expected %0d: held were %0d of %0d receive frames, %0d transmit frames, %0d partial, %0d configuration and %0d discarded crossbar frames",
+                         delta[3], rx_held + tx_lost + held_partial + held_config + held_discard + core_lost_skew,
+                         rx_held, rx_lost, tx_lost, held_partial, held_config, held_discard));
         if (delta[4] > eofa_core) fail($sformatf("TX_LOST rose by %0d at a core stop with %0d EOFa", delta[4], eofa_core));
         if (delta[2] != 0) fail($sformatf("TX_ABANDONED %0d after a core restart", delta[2]));
       end else begin
@@ -3027,10 +3126,16 @@ module fc_port_tb;
     epoch_rx_lost = rx_frames_lost;
     epoch_tx_lost = tx_frames_lost;
     epoch_eofa = eofa_at_stop;
-    epoch_fab_cut = fab_cut_at_stop;
     foreach (epoch_stops[i]) epoch_stops[i] = 0;
-    traffic_on = 1;
-    fork background_traffic(); join_none
+    held_rx.delete();
+    held_rx_fall.delete();
+    held_partial = 0;
+    held_config = 0;
+    held_discard = 0;
+    if (resume) begin
+      traffic_on = 1;
+      fork background_traffic(); join_none
+    end
   endtask
 
   // length of a reset input: its minimum of 8 time_clk cycles in one event of three
@@ -3044,6 +3149,7 @@ module fc_port_tb;
     string names[5] = '{"rx_los", "rx_los with rx_clk stopped", "port_en", "LR from the far end", "CTRL[0]"};
     realtime begin_time, span, due;
     rx_timeout = 4000.0;
+    void'($value$plusargs("core_lost_skew=%d", core_lost_skew));
     bring_up();
     calibrate();
     reset_activity = 1;
@@ -3084,10 +3190,94 @@ module fc_port_tb;
     traffic_on = 0;
     #(500.0);
     drain();
+    note("stops: core stops at set phases of a frame end");
+    core_stop_phases(12);
+    note("stops: core stop with frames waiting in the beat buffer");
+    core_stop_beat_buffer();
     reset_sweeps();
     note($sformatf("stop_restart: %0d stops in %0.0f core cycles, %0d receive and %0d transmit frames lost, %0d EOFa",
                    kinds.size(), ($realtime - begin_time) / core_period, rx_frames_lost, tx_frames_lost,
                    eofa_at_stop[1] + eofa_at_stop[2] + eofa_at_stop[3]));
+  endtask
+
+  // CORE STOPS AT SET PHASES
+  // Each step stops the core so that a crossbar frame on tx_data and a receive frame end around
+  // the stop, 5 ns later from step to step. Across the sweep the transmit frame must both end
+  // whole and be cut by the flush, and the receive frame must both be held and miss the commit.
+  task automatic core_stop_phases(input int steps);
+    fc_frame calibration, sent, received;
+    realtime wire_time, launch, stop_at, rx_end;
+    int payload = 40;
+    int whole = 0, cut = 0, rx_in = 0, rx_out = 0;
+    calibration = fab_frame(rand_range(0, NUM_QUEUES - 1), payload);
+    send_fab(calibration);
+    wait_tx_idle();
+    wire_time = calibration.deliver_time - tx_sof_launch;
+    for (int k = 0; k < steps; k++) begin
+      checkpoint(0, 0);
+      allow_eofa = 1;
+      sent = fab_frame(rand_range(0, NUM_QUEUES - 1), payload);
+      send_fab(sent);
+      while (!tx_in_frame) @(negedge tx_clk);
+      launch = tx_sof_launch;
+      stop_at = launch + wire_time - 110.0 + 5.0 * k + rand_range(0, 999) / 1000.0;
+      // the receive EOF lands from 30 ns before to 25 ns after the commit boundary
+      received = rx_frame(rand_range(1, 8), 10);
+      rx_end = stop_at + 19.0 + 5.0 * k;
+      while ($realtime < rx_end - (received.words.size() + 3) * rx_period) @(negedge rx_clk);
+      send_rx(received);
+      while ($realtime < stop_at) #(0.5);
+      stop_core(80.0);
+      if (sent.deliver_time > 0) whole++;
+      else cut++;
+      if (rx_held_at(received, held_fall_edge)) rx_in++;
+      else rx_out++;
+      if (verbose) note($sformatf("phase step %0d: tx EOF due %0.1f ns after port_en, %s; rx EOF %0.1f ns before fab_ready fell, %s",
+                                  k, launch + wire_time - stop_at, sent.deliver_time > 0 ? "whole" : "cut",
+                                  held_fall_edge - received.eof_time, rx_held_at(received, held_fall_edge) ? "held" : "missed"));
+    end
+    checkpoint(0, 0);
+    allow_eofa = 0;
+    if (whole == 0 || cut == 0 || rx_in == 0 || rx_out == 0)
+      fail($sformatf("core stop phases missed a boundary: transmit frame whole %0d, cut %0d; receive frame held %0d, missed %0d",
+                     whole, cut, rx_in, rx_out));
+    note($sformatf("core stop phases: transmit frame whole %0d, cut %0d; receive frame held %0d, missed %0d",
+                   whole, cut, rx_in, rx_out));
+  endtask
+
+  // A long request stalls the configuration unit on withheld fab_out credits, so a second
+  // request and a frame to queue 31 wait whole in the beat buffer when the core stops.
+  task automatic core_stop_beat_buffer();
+    bit [63:0] cmds[$], answers[$];
+    fc_frame waiting, discarded;
+    checkpoint(0, 0);
+    for (int i = 0; i < 40; i++) cmds.push_back(cmd_read(0, 5));
+    out_withhold = 1;
+    fork cfg_exchange(cmds, answers, 1); join_none
+    while (!cfg_busy) @(negedge core_clk);
+    waiting = make_frame(24'hFFFC01, TYPE_CONFIG, 0);
+    waiting.words.push_back(32'h0);
+    waiting.words.push_back(32'h0);
+    waiting.config_frame = 1;
+    waiting.qid = rand_range(0, 31);
+    waiting.prefix_tick = rand32();
+    discarded = fab_frame(31, 0);
+    send_fab(waiting);
+    send_fab(discarded);
+    while (xbar_pending.size() > 0 || xbar_frame != null) @(negedge core_clk);
+    repeat (rand_range(20, 40)) @(negedge core_clk);
+    fork
+      begin
+        while (fab_ready === 1'b1) @(negedge core_clk);
+        out_withhold = 0;
+      end
+    join_none
+    stop_core(80.0, 1);
+    if (held_config != 1 || held_discard != 1)
+      fail($sformatf("%0d configuration and %0d discarded frames in the beat buffer at the core stop, 1 of each sent",
+                     held_config, held_discard));
+    while (cfg_busy) @(negedge core_clk);
+    checkpoint(0, 0);
   endtask
 
   // RESET PHASE SWEEPS
