@@ -6,7 +6,8 @@ Each row gives the failing case, its severity, the fix in the specification and 
 or run that covers it. A row whose last column says open has no test yet. Rows P1 onwards
 come from the layout and from the stop/restart work after the review. Rows F1 onwards come
 from a review of the floorplan for the outline at RTL freeze, before its first placement. The
-L rows are known limits of the design that no fix has removed yet.
+L rows are limits of the design that the specification now states as rules, since the RTL is
+frozen.
 
 ========  ===========================================  ========  ===========================================  =====================
 Case      Failing case                                 Severity  Fix                                          Covered by
@@ -95,10 +96,13 @@ F6        The core of the plan was not on the site     low       The core corner
 F7        The time window and the port strips          low       The window starts above row U's capture      ``FLW-0908``, ``FLW-0909``, run r19
           overlapped the read-capture strips of                  strip and the port strips stop 25 um clear
           SCHED_B, ING0 and FB0                                  of the edge rows' strips
-L1        The frame on the wire at a core stop can be  low       none yet                                     open
-          counted one off in ``CORE_LOST`` if it ends
-          or runs dry within a few cycles of the stop
-L2        A discarded or configuration frame in the    low       none yet; the count is high, never low       open
-          crossbar beat buffer at a core stop counts
-          in ``CORE_LOST``
+L1        The frame on the wire at a core stop can be  low       The count is taken after edge F+7 of the     ``stop_restart``: exact count at every core stop, 12 stops stepped across a transmit EOF and a receive commit
+          counted one off in ``CORE_LOST`` if it ends            ``fab_ready`` fall. The frame on
+          or runs dry within a few cycles of the stop            ``tx_data`` counts unless it ended whole, a
+                                                                 received frame once its commit reaches the
+                                                                 core by F+4, and one still arriving is lost
+                                                                 without a count
+L2        A discarded or configuration frame in the    low       Stated as counted while it waits whole in    ``stop_restart``: a stop with a configuration frame and a frame to queue 31 in the beat buffer
+          crossbar beat buffer at a core stop counts             the beat buffer, that is while its first
+          in ``CORE_LOST``                                       beat has no credit by F-1
 ========  ===========================================  ========  ===========================================  =====================
