@@ -264,29 +264,36 @@ extracted wires after detailed routing.
 
 ``scan_clk`` has no tree of its own in ``func``, where the muxes block it, so placement buffers
 it as data. ``flow/scan_clock.tcl`` replaces those buffers after the tree is built with a trunk
-of ``sg13g2_buf_16`` every 600 um from a root beside the pin. The core mux hangs on the root.
-The rx branch runs down the east strip beside the spine and west along the receive band, and a
-branch along the transmit band splits for the tx and time muxes. The trunk is kept out of
-repair. The routed repair then runs a second time with the ``shift`` constraints for hold
-alone, because in that mode the synchronizer inputs, the chains and the tester ports are paths
-of one clock with the trunk's skew between domains.
+of ``sg13g2_buf_16`` every 600 um from a root beside the pin. The trunk runs west through the
+transmit band at y 966. A branch leaves it right at its mux where the way there crosses no
+macro (tx in run r19) and in the west channel otherwise (rx and time). The core mux hangs on
+the root through three buffers. The trunk is kept out of repair. The routed repair then runs a
+second time with the ``shift`` constraints for hold alone, because in that mode the
+synchronizer inputs, the chains and the tester ports are paths of one clock.
+
+In ``shift`` every sink of the four trees belongs to ``scan_clk``, so the clock check also
+judges them as one domain, against 2.7 ns and 0.6 ns of skew. The core tree is the deepest but
+has no trunk, and the other trees are shallower but reach their muxes through up to 1.1 ns of
+trunk. ``FC_SCAN_STAGES`` in ``flow/cts.mk`` sets the buffers ahead of each mux that bring the
+four trees together. Without them, and with the tx branch taken through the west channel,
+the spread was 1.056 ns at the slow corner (*Design review*, F2).
 
 The tree builder may not copy a root mux, because the trunk ends on exactly one mux in each
 domain.
 
-Insertion delay and skew on the routed layout of run r17 (``make clock-check``, latest register
-clock pin from the root port):
+Insertion delay and skew on the routed layout of run r19 (``make clock-check``, latest sink
+from the root port, SRAM clock pins included):
 
-=======  =====  ===================  ===================  ===============
-Corner   Mode   core (limit 3.0 ns)  rx, tx, time (2.7)   worst skew (0.6)
-=======  =====  ===================  ===================  ===============
-slow     func   1.787                1.507, 1.674, 1.024  0.305 (core)
-slow     shift  1.988                2.045, 2.507, 2.010  0.305 (core)
-typical  func   1.158                1.004, 1.078, 0.658  0.201 (core)
-typical  shift  1.281                1.326, 1.613, 1.299  0.201 (core)
-fast     func   0.798                0.710, 0.730, 0.438  0.160 (core)
-fast     shift  0.882                0.923, 1.105, 0.898  0.160 (core)
-=======  =====  ===================  ===================  ===============
+=======  =====  ===================  ===================  =============  ===============
+Corner   Mode   core (limit 3.0 ns)  rx, tx, time (2.7)   scan (2.7)     worst skew (0.6)
+=======  =====  ===================  ===================  =============  ===============
+slow     func   1.896                1.280, 1.719, 0.946  n/a            0.432 (core)
+slow     shift  2.374                2.288, 2.345, 2.048  2.374          0.435 (scan)
+typical  func   1.223                0.824, 1.093, 0.608  n/a            0.275 (core)
+typical  shift  1.521                1.477, 1.503, 1.333  1.521          0.275 (scan)
+fast     func   0.856                0.563, 0.723, 0.414  n/a            0.201 (core)
+fast     shift  1.062                1.023, 1.023, 0.936  1.062          0.201 (scan)
+=======  =====  ===================  ===================  =============  ===============
 
 Scan
 ----
@@ -301,8 +308,8 @@ several chains is cut into upright strips of equal flop count, and each strip is
 =======  ======  ==========================
 Chain    Domain  Flops
 =======  ======  ==========================
-0 to 4   core    1861 or 1862 each
-5        rx      940
-6        tx      545
+0 to 4   core    1872 each (run r19)
+5        rx      943
+6        tx      553
 7        time    796
 =======  ======  ==========================

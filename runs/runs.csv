@@ -25,3 +25,6 @@ r17,2026-12-24,route,0.120,,,,0.000,0.127,0,0,,,51.1,root muxes kept uncopied; e
 r17,2026-12-24,signoff,-0.153,,,,-0.153,,0,,,,,whole sign-off stopped in DRC; one counter path short at maximum RC; LVS IR routing antenna clocks sdc pass
 r18,2026-12-24,route,0.188,,,,0.000,0.127,0,0,,,51.1,routed setup margin 0.3 ns; partial sign-off (slack electrical) passes: setup +0.083 hold +0.077
 r18,2026-12-24,signoff,0.083,,,,0.000,0.077,0,0,1345936,82593,51.1,whole sign-off SIGNOFF PASS (30 checks) after the recorded run; DRC LVS IR 0.046% power 94.4 mW
+r19,2026-12-24,place,0.113,,,,0.000,,0,,,,63.9,five macro rows at the 62.5% outline (die 5.2172 mm2); row U opened after the floorplan review
+r19,2026-12-24,cts,0.384,2.582,2.057,2.673,0.000,0.101,0,,,,64,global route without overflow; scan trunk branched at its muxes and core branch held back by three buffers
+r19,2026-12-24,route,0.313,2.385,2.057,2.581,0.000,0.107,0,0,,,65,partial sign-off (slack electrical clocks) passes: setup +0.117 hold +0.092 shift hold +0.103; scan skew 0.435 (clock check)
