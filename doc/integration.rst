@@ -194,15 +194,31 @@ pins. Capture cycles (``scan_en`` low with ``test_mode`` high) are not timed by 
 Hand-off views
 --------------
 
-The Makefile builds the GDS, the LEF abstract, Liberty timing models of mode ``func`` at the
+``make views`` builds the GDS, the LEF abstract, Liberty timing models of mode ``func`` at the
 slow, typical and fast corners, the netlist, the SPEF and the constraints of both modes. Each
-timing model is written in a session with only its own corner loaded.
+timing model is written in a session with only its own corner loaded. The LEF and the models
+are also released under ``views/``.
+
+* The views' SDC stand alone. The source constraints count the crossbar, control and scan
+  budgets from the mean register clock of the block, which a helper of the sign-off command
+  finds. The views' SDC name one register of each clock as ``-reference_pin`` instead, the one
+  within 4 ps of the mean at every corner, so one file serves each mode at all corners. They
+  are valid with the block's own netlist and parasitics, and they time every endpoint that the
+  source constraints time within 5 ps.
+* The models agree with the flat routed block within 12 ps on the ports that have budgets
+  (run r19, ``runs/r19_views.rst``). ``por_n``, ``port_en`` and ``rx_los`` are bounded by a
+  ``set_max_delay -ignore_clock_latency``, and the models read that bound up to 0.7 ns
+  optimistic, since they fold the time_clk tree into the arcs. The chip times these three inputs
+  with the netlist and SPEF, or with a margin of one time_clk insertion delay.
+* The GDS has nothing on TopMetal2, which ``make signoff`` checks, so the kit's TopMetal2 spacing
+  rules (TM2.bR among them) concern only the chip's own grid.
 
 Not checked
 -----------
 
 * Density and fill in the sign-off. The block has no fill, and the density run of the r18
-  GDS alone fails on Activ and Metal1 to Metal5 (see Fill and density).
+  GDS alone failed on Activ and Metal1 to Metal5 (see Fill and density). It was not repeated
+  on the r19 layout.
 * The inside of the SRAMs, which DRC and LVS take as black boxes.
 * The kit's stricter antenna deck, which does not count a driver that is joined only on a higher
   metal. The sign-off antenna check passes.
