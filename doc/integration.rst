@@ -9,9 +9,9 @@ is what the chip and the crossbar must do for the block to work as specified.
 
 Every figure names the run it comes from. The tables are written by scripts from the final
 DEF and from the whole sign-off of that DEF (``make integration-tables RUN=name``), so they
-follow the layout. The figures below are those of run r18, which passed the whole sign-off in
-a die of 6.66 mm2. The die will shrink with the new macro plan, and the pin positions, the
-clock arrivals, the scan chain lengths and the power figures will move with it.
+follow the layout. The figures below are those of run r19, the layout at the specified outline
+(die 2697.60 x 1934.04 um), which passed the whole sign-off from a clean checkout of commit
+``fd10ef3``.
 
 Crossbar
 --------
@@ -47,7 +47,7 @@ which run the full core height.
 the row next to the pin. ``scan_clk`` enters just above it and reaches all four root muxes
 through a trunk of clock buffers. The rx, tx and time root muxes are placed with the logic they
 clock, so the wire from ``rx_clk``, ``tx_clk`` and ``time_clk`` to their muxes (up to about
-2 mm for ``rx_clk`` in run r18) is part of the block's insertion delay below. The chip only
+2 mm for ``rx_clk``) is part of the block's insertion delay below. The chip only
 has to bring each clock to its pin.
 
 Timing at the boundary
@@ -60,7 +60,7 @@ Sign-off times the block flat at the slow (1.08 V, 125 C), typical (1.20 V, 25 C
 .. include:: generated/boundary_timing.rst
 
 * The crossbar budgets (5.1 ns in and out) count from the block's mean core clock arrival at
-  its registers, 1.745 ns slow, 1.123 ns typical and 0.768 ns fast in run r18. The chip's core
+  its registers, 1.788 ns slow, 1.142 ns typical and 0.780 ns fast in run r19. The chip's core
   clock tree must therefore give the crossbar's registers the same arrival, that is the
   arrival at this block's ``core_clk`` pin plus the mean arrival above, within the crossbar's
   own skew allowance. The block's clock check holds the latest register clock to 3.0 ns in
@@ -96,22 +96,22 @@ Clocks and resets
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, 120 for ``VDD`` and 120 for ``VSS`` in run
-r18 (table above). Inside the block the straps feed Metal5 straps and the Metal1 rails. The
+The block's supply pins are its TopMetal1 straps, 106 for ``VDD`` and 106 for ``VSS`` in run
+r19 (table above). Inside the block the straps feed Metal5 straps and the Metal1 rails. The
 block draws nothing on TopMetal2 (no wire above Metal5 for signals, none above TopMetal1 for
 supplies), and its abstract leaves TopMetal2 open.
 
 .. include:: generated/power.rst
 
 *Block specification*, Power grid, gives each rail a static drop of at most 2.5% (30 mV of
-1.2 V) at the typical corner, fed at the TopMetal1 pins. The block used 0.046% of it in run r18, which leaves
-2.454% (29.4 mV) for the chip's grid, so the chip must provide the following on TopMetal2:
+1.2 V) at the typical corner, fed at the TopMetal1 pins. The block used 0.048% of it in run r19, which leaves
+2.452% (29.4 mV) for the chip's grid, so the chip must provide the following on TopMetal2:
 
 * straps across the block for ``VDD`` and ``VSS`` that cross every TopMetal1 strap of their net
-  and join it with TopVia2. The block's drop was computed with all 120 strap pins of each rail
+  and join it with TopVia2. The block's drop was computed with all 106 strap pins of each rail
   held at the supply, so a strap left unjoined voids that figure.
 * a drop of at most 29.4 mV per rail from the chip's supply to the TopMetal1 pins of every copy
-  at the workload current (78.6 mA a block in run r18, about 0.63 A for eight copies), or a
+  at the workload current (78.1 mA a block in run r19, about 0.62 A for eight copies), or a
   smaller share if the chip keeps part of the 2.5% for its bumps and pads.
 
 The drop is static. Dynamic drop, glitch power and the current at peak activity were not
@@ -128,7 +128,9 @@ merge, on every layer that the kit's density rules cover (Activ, GatPoly, Metal1
 TopMetal1 and TopMetal2), and then check density over the whole chip.
 
 The kit's density deck, run on the GDS of run r18 alone (``run_drc.py --density_only``, the
-block's extent taken as the chip area), shows how far the block is from the rules without fill:
+block's extent taken as the chip area), shows how far the block is from the rules without fill.
+Run r18 had the larger die from before the outline was planned again, and the deck was not run
+on run r19.
 
 ==========  ==============  ===================  ======================================
 Layer       Density %       Kit's global range   Markers of the 800 um window rule

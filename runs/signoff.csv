@@ -3,16 +3,16 @@ fc_port,bench_fabric_in_bits_per_cycle,64
 fc_port,bench_fabric_out_bits_per_cycle,64
 fc_port,bench_rx_line_rate_pct,100
 fc_port,bench_tx_line_rate_pct,100
-fc_port,cell_area_um2,1.34594e+06
-fc_port,core_area_um2,6.54352e+06
-fc_port,die_area_um2,6.6603e+06
+fc_port,cell_area_um2,1.34153e+06
+fc_port,core_area_um2,5.12109e+06
+fc_port,die_area_um2,5.21727e+06
 fc_port,excepted_endpoints,1176
 fc_port,exceptions,28
-fc_port,hold_slack_ns,0.07698
+fc_port,hold_slack_ns,0.092243
 fc_port,max_delays_ns,27.253
 fc_port,period_ns,7.843
-fc_port,power_mw,94.3763
-fc_port,setup_slack_ns,0.082764
+fc_port,power_mw,93.6612
+fc_port,setup_slack_ns,0.116571
 fc_port,synth_cells,60957
 fc_port,timed_endpoints,59521
-fc_port,wire_length_um,6.01236e+06
+fc_port,wire_length_um,5.91363e+06

@@ -9,7 +9,9 @@ CLASSES = [
     ("setup", "shift", "slow_1p08V_125C", ("max", "setup")),
     ("hold", "shift", "fast_1p32V_m40C", ("min", "hold")),
     ("recovery", "func", "slow_1p08V_125C", ("max", "recovery")),
+    ("recovery", "func", "fast_1p32V_m40C", ("max", "recovery")),
     ("removal", "func", "fast_1p32V_m40C", ("min", "removal")),
+    ("removal", "func", "slow_1p08V_125C", ("min", "removal")),
     ("output setup", "func", "slow_1p08V_125C", ("max", "output setup")),
     ("output hold", "func", "fast_1p32V_m40C", ("min", "output hold")),
 ]
@@ -54,6 +56,17 @@ def main():
         for slack, endpoint, startpoint in rows[:COUNT]:
             lines.append(f"   {slack:8.3f}  {endpoint}  <-  {startpoint}")
         lines.append("")
+    # Mode shift holds every asynchronous reset inactive, so its tables must have no such check.
+    counts = []
+    for corner in ("slow_1p08V_125C", "fast_1p32V_m40C"):
+        table = signoff / "timing" / "shift" / corner / "sta.tsv"
+        if not table.is_file():
+            sys.exit(f"FAIL: {table} is missing")
+        found = len(read_slacks(table, ("max", "recovery"))) + len(read_slacks(table, ("min", "removal")))
+        counts.append(f"{found} at {corner}")
+    lines += ["Recovery and removal, shift", "-" * 27, "",
+              f"Recovery and removal checks in the shift tables: {', '.join(counts)}. The asynchronous resets "
+              "are held inactive by ``test_mode`` in that mode.", ""]
     output.write_text("\n".join(lines))
 
 
