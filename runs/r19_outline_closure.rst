@@ -93,8 +93,36 @@ band across rows R and T to the receive band, and the next one is 0.19 ns better
 read-capture paths follow at +0.39 ns. The worst hold paths are the ``sync_corr`` inputs at
 +0.092 ns, where the 0.1 ns hold margin of the repair meets sign-off's minimum RC.
 
+Whole sign-off
+--------------
+
+``make signoff`` from a clean checkout of commit ``fd10ef3`` rebuilt the layout (its DEF equals
+the working run's), passed the clock check, built and checked the views and ended
+``SIGNOFF PASS fc_port: 30 passed`` (``runs/r19_signoff_excerpt.rst``): DRC without violations,
+LVS, antennas, IR drop 0.048%, power 93.7 mW, and the function checks on the frozen RTL with
+the bench of this run (coverage 96.9% of lines and 94.5% of branches, 93.3% of mutants).
+
+Where the margin goes
+---------------------
+
+``runs/r19_worst_paths.rst`` lists the ten worst paths of each class from that sign-off.
+
+* Setup at the slow corner and maximum RC: one path, ``u_cfg_unit.cycle_ticks_q[3]`` to
+  ``u_policer.phase_q[23]`` (+0.117 ns), runs from the transmit band across rows R and T to the
+  policer. The next path has +0.304 ns, and the SRAM read captures of ING2 follow at +0.39 ns,
+  where r18 had them at +0.17 ns: the capture segments hold each register over its pin.
+* Hold at the fast corner and minimum RC: the ``sync_corr`` inputs (+0.092 ns) and the SRAM
+  address, data and write-enable pins (+0.107 ns and up), which the repair held to its 0.1 ns
+  margin in the flow's extraction.
+* Shift hold: the crossbar inputs into ``u_fabric_in`` (+0.103 ns) and the elastic buffer's
+  pointer synchronizers, paths of one clock in that mode.
+* Recovery: +1.84 ns at the slow corner on the core reset stages, so the reset tree reaches
+  every register well inside one period. Removal: +0.244 ns at the fast corner.
+* Mode ``shift`` has no recovery or removal check, since ``test_mode`` holds every asynchronous
+  reset inactive.
+
 Not checked here
 ----------------
 
-DRC, LVS, IR drop, power and the function checks of this layout come from the whole sign-off
-run recorded in the README.
+The density deck and the stricter antenna deck were not run on this layout. No ECO stage was
+needed, so none was written for it.
