@@ -35,7 +35,7 @@ R7        The status word cost a cycle per frame at    medium    128-bit ingress
 R8        Tick synchronizer latency put a schedule     high      Compare with the tick plus a fixed lead,     ``schedule``; walker unit test over 40 phases
           edge 5 to 7 core cycles from eligibility               predict the cycle start, count from the
                                                                  time-base tick
-R9        The core outline was too small for the       medium    Core sized from the trial synthesis at 62%,  floorplan check; the macro rows set a 6.56 mm2 core, 46% start (listed)
+R9        The core outline was too small for the       medium    Core sized from the trial synthesis at 62%,  floorplan check; at RTL freeze the outline holds 62.5%, die 5.2173 mm2 (run r19)
           cells and the spine                                    die under 7 mm2
 R10       A frame selected under the guard band        high      A new selection only when the previous       ``schedule``, 12 seeds
           reached the wire a backlog later and                   frame is within a set number of words of

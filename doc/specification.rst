@@ -181,21 +181,25 @@ corner. Every point that drives an asynchronous reset is forced inactive by
 Floorplan
 ---------
 
-The outline is a 1.4:1 rectangle, wider than tall, started at 62% utilization with the
-die under 7 mm2. The macros stand in four rows with their pins towards the logic: row S
-on the south edge (ING0 to ING3), row N on the north edge (SCHED_A, FB1, FB0), and a
-back-to-back spine of rows M2 (SCHED_B, DESC, FB3, FB2) and M1 (TX_EB, POL_PARAM,
-POL_STATE) that separates the receive band in the south from the transmit band in the
-north. The spine leaves a vertical channel at each end for the buses that cross it.
+The outline is a 1.4:1 rectangle, wider than tall, started at 62% utilization of the
+synthesized cells with every flop a scan flop, and the macros. At RTL freeze that is 3.20 mm2,
+so the die is at most 5.25 mm2. Three large macros fill a row of this core, so the macros stand
+in five rows with their pins towards the logic, facing each other in pairs across the bands:
 
-=========  ==================================  ============  =============
+=========  ==================================  ============  ================
 Row        Macros, west to east                Orientation   Pins face
-=========  ==================================  ============  =============
-N          SCHED_A, FB1, FB0                   R0            south
-M2         SCHED_B, DESC, FB3, FB2             MX            north
-M1         TX_EB, POL_PARAM, POL_STATE         R0            south
-S          ING0, ING1, ING2, ING3              MX            north
-=========  ==================================  ============  =============
+=========  ==================================  ============  ================
+N          FB1, FB0, SCHED_A                   R0            buffer band
+U          FB3, FB2                            MX            buffer band
+T          TX_EB, DESC, SCHED_B                MX            transmit band
+R          ING3, POL_PARAM, POL_STATE          R0            receive band
+S          ING0, ING1, ING2                    MX            receive band
+=========  ==================================  ============  ================
+
+Rows R and T stand back to back and separate the receive band in the south from the transmit
+band, with a channel at each end for the buses that cross them. Row U leaves a channel at the
+west edge and an opening of about 930 um to the east, where the transmit and buffer bands meet
+and SCHED_A faces SCHED_B.
 
 The PCS pins and the rx and tx framing sit on the west edge, the crossbar pins and their
 registers on the east edge, and the time base and reset controller in the north-west
