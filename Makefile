@@ -264,3 +264,4 @@ test-integration-tables:
 
 clean:
 	rm -rf $(FLOW_DIR)
+include eco/eco.mk

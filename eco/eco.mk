@@ -1,0 +1,141 @@
+# FUNCTIONAL ECO OF RELEASE 1.1
+
+# The released RTL and testbench stay as they are. The patches below are applied to a copy, the
+# copy is synthesized with the release's script, and the netlist difference is made on the
+# released routed database by eco/stage.tcl. Each step reruns only when its inputs' content does.
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/fc_port/eco
+ECO_SESSION = FC_ODB=$(ECO_RESULTS)/6_final.odb FC_SPEF=$(ECO_RESULTS)/6_final.spef $(PNR_EXE) -exit -threads $(PNR_THREADS)
+ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,RM_IHPSG13_2P_512x32 RM_IHPSG13_1P_512x64 RM_IHPSG13_1P_256x32, \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: eco-src eco-synth eco-route eco-finish eco-gds eco-ci-flow eco-signoff-function eco-signoff-early \
+	eco-clock-check eco-scan-shift eco-four-state signoff-eco test-eco-diff
+
+# PATCHED SOURCES
+
+# The copy is made afresh each time and replaces the last one only when a file differs.
+$(ECO_DIR)/src.sha: FORCE
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	@cp -r rtl tb $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
+	@python3 scripts/eco_design.py design.json $(ECO_SRC) > $(ECO_SRC).new/design.json
+	@(cd $(ECO_SRC).new && find . -type f ! -name '*.orig' | sort | xargs sha256sum) > $@.new
+	@if cmp -s $@.new $@ && [ -d $(ECO_SRC) ]; then rm -rf $@.new $(ECO_SRC).new; \
+	else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && mv $@.new $@ && cp $(ECO_SRC)/design.json $(ECO_DIR)/design.json \
+		&& echo "patched sources changed"; fi
+
+eco-src: $(ECO_DIR)/src.sha
+
+# SYNTHESIS
+
+$(eval $(call stamp,eco_synth,$(ECO_DIR)/src.sha $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,))
+
+eco-synth: $(ECO_DIR)/synth/fc_port.v
+
+$(ECO_DIR)/synth/fc_port.v: $(STAMPS)/eco_synth.sha
+	@mkdir -p $(ECO_DIR)/synth
+	$(SYNTH_CMD) $(ECO_DIR)/synth $(FUNC_SDC) $(SYNTH_THREADS) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
+	tclsh scripts/count_cells.tcl $@ > $(ECO_DIR)/synth/units.txt
+
+# NETLIST DIFFERENCE
+
+$(eval $(call stamp,eco_diff,$(ECO_DIR)/synth/fc_port.v $(FLOW_DIR)/synth/fc_port.v $(FLOW_DIR)/fc_port.final.def,scripts/eco_diff.py))
+
+$(ECO_DIR)/edits.tcl: $(STAMPS)/eco_diff.sha
+	python3 scripts/eco_diff.py $(FLOW_DIR)/synth/fc_port.v $(ECO_DIR)/synth/fc_port.v $(RESULTS)/6_final.v \
+		$(ECO_LIBS) -o $@ --report $(ECO_DIR)/diff.txt
+
+# Two netlists that differ in one gate: the difference must name that register and no other.
+test-eco-diff: $(ECO_DIR)/synth/fc_port.v
+	sh tests/cases/changed_gate.sh $(FLOW_DIR)/synth/fc_port.v $(RESULTS)/6_final.v $(ECO_DIR)/eco_test "$(ECO_LIBS)"
+
+# LAYOUT ECO
+
+# The stage starts from the released routed database, under a flow variant of its own.
+$(eval $(call stamp,eco_route,$(ECO_DIR)/edits.tcl $(FLOW_DIR)/fc_port.final.def,eco/stage.tcl flow/config.mk flow/route.mk flow/cts.mk tools/eco_route.tcl constraints/fc_port_shift.sdc $(FUNC_SDC)))
+
+eco-route: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_route.sha
+	@mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_release.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_release.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/stage.tcl RUN_LOG_NAME_STEM=5_eco \
+		FC_EDITS=$(CURDIR)/$(ECO_DIR)/edits.tcl FC_ECO_REPORT=$(CURDIR)/$(ECO_DIR)/eco.txt \
+		FC_ECO_ROUTE=$(CURDIR)/tools/eco_route.tcl > $(ECO_DIR)/stage.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/stage.log; exit 1; }
+	cp $(ECO_RESULTS)/5_0_release.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(eval $(call stamp,eco_finish,$(ECO_RESULTS)/5_route.odb,flow/route.mk))
+
+eco-finish: $(ECO_DIR)/fc_port.final.def
+
+$(ECO_DIR)/fc_port.final.def: $(STAMPS)/eco_finish.sha
+	$(ORFS) FLOW_VARIANT=eco do-finish > $(ECO_DIR)/finish.log 2>&1 || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.def $@
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl FC_STAGE=6_final \
+		FC_TIMING_REPORT=$(CURDIR)/$(ECO_DIR)/final_timing.txt > $(ECO_DIR)/final_timing.log 2>&1
+
+eco-gds: $(ECO_DIR)/fc_port.gds
+
+$(ECO_DIR)/fc_port.gds: $(ECO_DIR)/fc_port.final.def
+	rm -f $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds
+	$(ORFS) FLOW_VARIANT=eco do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/check_gds_vias.py $(ECO_RESULTS)/6_final.gds $<
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(ECO_DIR)/fc_port.routed.png: $(ECO_DIR)/fc_port.final.def
+	FC_VIEW_DEF=$< FC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		$(VIEWER_EXE) -no_splash -exit flow/save_image.tcl > $(ECO_DIR)/image.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/image.log; exit 1; }
+
+# CHECKS ON THE ECO LAYOUT
+
+# The routed ECO database gets the checks of the release's flow at each corner and mode, and
+# its netlist is proved equal to the patched RTL.
+ECO_CI_SESSION = FC_ODB=$(ECO_RESULTS)/5_route.odb FC_DRC_REPORT=$(FLOW_DIR)/reports/ihp-sg13g2/fc_port/eco/5_route_drc.rpt \
+	$(PNR_EXE) -exit -threads $(PNR_THREADS)
+
+eco-ci-flow: $(ECO_RESULTS)/5_route.odb
+	@rm -f $(ECO_DIR)/fc_port.route.v; status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+		layout=$$( [ $$corner$$mode = slowfunc ] && echo FC_LAYOUT_CHECKS=1 FC_NETLIST=$(ECO_DIR)/fc_port.route.v ); \
+		env $$layout FC_CORNER=$$corner FC_MODE=$$mode FC_SDC=constraints/fc_port_$$mode.sdc \
+			$(ECO_CI_SESSION) scripts/ci_checks.tcl > $(ECO_DIR)/ci_$${corner}_$$mode.log 2>&1 || status=1; \
+		grep -E '^(FAIL|slack|  )' $(ECO_DIR)/ci_$${corner}_$$mode.log; \
+	done; done; \
+	[ -s $(ECO_DIR)/fc_port.route.v ] || { echo "FAIL: no routed ECO netlist"; exit 1; }; \
+	$(EQUIV_CMD) $(ECO_DIR)/fc_port.route.v $(ECO_DIR)/equiv $(EQUIV_THREADS) $(ECO_RTL_FILES) || status=1; \
+	exit $$status
+
+eco-clock-check: $(ECO_DIR)/fc_port.final.def
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in func shift; do \
+		FC_CORNER=$$corner FC_MODE=$$mode FC_SDC=constraints/fc_port_$$mode.sdc \
+		$(ECO_SESSION) scripts/check_clocks.tcl > $(ECO_DIR)/clock_check_$${corner}_$$mode.log 2>&1 || status=1; \
+		sed -n '/^corner /,$$p' $(ECO_DIR)/clock_check_$${corner}_$$mode.log | grep -v '^\[' ; \
+	done; done; exit $$status
+
+eco-scan-shift: $(ECO_DIR)/fc_port.route.v
+	bash tools/scan_shift.sh $(SIM_EXE) $(VIEWER_EXE) $< $(ECO_DIR)/scan_shift
+
+eco-four-state: $(ECO_DIR)/src.sha
+	bash tools/sim_four_state.sh $(SIM_EXE) $(ECO_SRC)/rtl $(ECO_DIR)/four_state $(ECO_SRC)/tb
+
+# SIGN-OFF OF RELEASE 1.1
+
+ECO_SIGNOFF_CONFIG = signoff/fc_port_eco.toml
+
+eco-signoff-function: $(ECO_DIR)/src.sha
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff_eco_function
+
+eco-signoff-early: $(ECO_RESULTS)/5_route.odb
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_DIR)/fc_port.final.def -j $(SIGNOFF_CORES) --out build/signoff_eco_early
+
+signoff-eco: eco-clock-check $(ECO_DIR)/fc_port.gds $(ECO_DIR)/fc_port.routed.png
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_eco $(SIGNOFF_FLAGS)

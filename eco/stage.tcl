@@ -1,0 +1,330 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_release.odb 5_0_release.sdc
+source $::env(FC_EDITS)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::eco_log {}
+
+# The incremental route is opened before the first edit, so that it routes only what the edits
+# touch. Every released cell's place is kept for the count of moved cells at the end.
+source $::env(FASTROUTE_TCL)
+source $::env(FC_ECO_ROUTE)
+set released_places {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set released_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
+eco_open
+
+proc eco_note {text} {
+    lappend ::eco_log $text
+    puts "ECO: $text"
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 950 "the layout has no cell $name" }
+    return $inst
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# REFERENCES
+
+# Every reference to the released layout is read before the first edit.
+set ::new_nets {}
+set ::tie_count 0
+
+proc resolve {reference} {
+    set block [ord::get_db_block]
+    lassign $reference what first second
+    switch $what {
+        pin {
+            set iterm [[find_inst $first] findITerm $second]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 951 "$first/$second has no net" }
+            return [$iterm getNet]
+        }
+        port {
+            set bterm [$block findBTerm $first]
+            if {$bterm eq "NULL"} { utl::error FLW 952 "no port $first" }
+            set net [$bterm getNet]
+            # An input port drives its own buffer alone, so logic joins after that buffer.
+            set loads [loads_of $net]
+            if {[llength $loads] == 1 && [regexp {_buf_} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+                return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+            }
+            return $net
+        }
+        new {
+            if {![dict exists $::new_nets $first]} {
+                dict set ::new_nets $first [odb::dbNet_create $block $first]
+            }
+            return [dict get $::new_nets $first]
+        }
+        const {
+            # Each constant pin gets a tie cell of its own, placed beside it.
+            set master [[ord::get_db] findMaster [expr {$first ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+            set name eco_tie_[incr ::tie_count]
+            set tie [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$tie findITerm [expr {$first ? "L_HI" : "L_LO"}]] connect $net
+            lappend ::eco_new_insts $tie
+            return $net
+        }
+    }
+    utl::error FLW 953 "unknown reference $reference"
+}
+
+set ::eco_new_insts {}
+set resolved_connections {}
+foreach connection $eco_connections {
+    lassign $connection name pin reference
+    lappend resolved_connections [list $name $pin [resolve $reference]]
+}
+set resolved_rewires {}
+foreach rewire $eco_rewired {
+    lassign $rewire name pin reference
+    if {$name eq "port"} { utl::error FLW 954 "an output port changes, which this stage does not rewire" }
+    lappend resolved_rewires [list [find_inst $name] $pin [resolve $reference]]
+}
+
+# REMOVED REGISTERS
+
+set dead_nets {}
+foreach name $eco_removed {
+    set inst [find_inst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} { lappend dead_nets [[$iterm getNet] getName] }
+    }
+    eco_note "removed register $name"
+    odb::dbInst_destroy $inst
+}
+
+# ADDED CELLS
+
+foreach cell $eco_cells {
+    lassign $cell name master_name outputs
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { utl::error FLW 955 "no cell $master_name" }
+    set inst [odb::dbInst_create $block $master $name]
+    lappend ::eco_new_insts $inst
+    foreach pin $outputs { [$inst findITerm $pin] connect [resolve [list new ${name}_$pin]] }
+}
+
+# Added registers are scan flops with the clock, reset and scan enable of a kept register of
+# their own clock and reset, and join that register's chain after it.
+set added_registers {}
+foreach register $eco_registers {
+    lassign $register name master_name sibling_name
+    regexp {^sg13g2_(df[a-z]+)_([0-9]+)$} $master_name -> kind drive
+    set master [$db findMaster sg13g2_s${kind}_${drive}]
+    if {$master eq "NULL"} { utl::error FLW 956 "$master_name has no scan twin" }
+    set inst [odb::dbInst_create $block $master $name]
+    lappend ::eco_new_insts $inst
+    lappend added_registers [list $inst [find_inst $sibling_name]]
+}
+
+foreach connection $resolved_connections {
+    lassign $connection name pin net
+    set inst [find_inst $name]
+    if {$pin in {RESET_B SCE CLK}} continue
+    [$inst findITerm $pin] connect $net
+}
+
+# REWIRED ENDPOINTS
+
+set touched_nets {}
+
+foreach rewire $resolved_rewires {
+    lassign $rewire inst pin net
+    set iterm [$inst findITerm $pin]
+    set old_net [$iterm getNet]
+    if {$old_net ne "NULL"} {
+        $iterm disconnect
+        lappend dead_nets [$old_net getName]
+        lappend touched_nets [$old_net getName]
+    }
+    $iterm connect $net
+    eco_note "rewired [$inst getName]/$pin"
+}
+
+# CLOCK, RESET AND SCAN OF ADDED REGISTERS
+
+set fanout_limit 8
+proc clock_leaf_for {sibling} {
+    # The sibling's leaf net, or another leaf under the same parent net with room for one more sink.
+    set leaf [[$sibling findITerm CLK] getNet]
+    if {[llength [loads_of $leaf]] < $::fanout_limit} { return $leaf }
+    set driver [driver_of $leaf]
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set best ""
+    set best_distance 0
+    set sx [[$sibling getBBox] xMin]; set sy [[$sibling getBBox] yMin]
+    foreach iterm [loads_of $parent] {
+        set buffer [$iterm getInst]
+        set output [[$buffer getMaster] findMTerm X]
+        if {$output eq "NULL"} continue
+        set net [[$buffer findITerm X] getNet]
+        if {$net eq "NULL" || [llength [loads_of $net]] >= $::fanout_limit} continue
+        set bx [[$buffer getBBox] xMin]; set by [[$buffer getBBox] yMin]
+        set distance [expr {abs($bx - $sx) + abs($by - $sy)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { utl::error FLW 957 "no clock leaf with room next to [$sibling getName]" }
+    return $best
+}
+
+proc chain_successor {register} {
+    # The scan input that this register's output reaches, directly or through hold buffers.
+    set net [[$register findITerm Q] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next ""
+        foreach iterm [loads_of $net] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+            if {[regexp {_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} { set next [[$iterm getInst] findITerm X] }
+        }
+        if {$next eq ""} break
+        set net [$next getNet]
+    }
+    return ""
+}
+
+foreach pair $added_registers {
+    lassign $pair inst sibling
+    [$inst findITerm CLK] connect [clock_leaf_for $sibling]
+    [$inst findITerm RESET_B] connect [[$sibling findITerm RESET_B] getNet]
+    [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
+    set successor [chain_successor $sibling]
+    if {$successor eq ""} { utl::error FLW 958 "[$sibling getName] has no chain successor" }
+    set chain_net [$successor getNet]
+    $successor disconnect
+    [$inst findITerm SCD] connect $chain_net
+    $successor connect [[$inst findITerm Q] getNet]
+    eco_note "added register [$inst getName] after [$sibling getName] in its chain"
+}
+
+# DEAD LOGIC
+
+# Cells whose outputs no longer reach anything are removed, back to the registers.
+set removed_cells 0
+while {[llength $dead_nets] > 0} {
+    set net [$block findNet [lindex $dead_nets 0]]
+    set dead_nets [lrange $dead_nets 1 end]
+    if {$net eq "NULL"} continue
+    if {[llength [loads_of $net]] > 0 || [llength [$net getBTerms]] > 0} continue
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_s?df} [$master getName]]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} { set used 1 }
+        }
+        if {$used} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend dead_nets [[$iterm getNet] getName] }
+        }
+        eco_note "removed [$inst getName] ([$master getName])"
+        odb::dbInst_destroy $inst
+        incr removed_cells
+    }
+    odb::dbNet_destroy $net
+}
+
+# FIRST PLACES
+
+# Each added cell starts at the mean of the cells it connects to, repeated so that chains of
+# added cells settle between their ends.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set added_set [dict create]
+foreach inst $::eco_new_insts { dict set added_set [$inst getName] 1 }
+set seeds {}
+foreach inst $::eco_new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || [dict exists $added_set [$neighbour getName]]} continue
+            lassign [centre $neighbour] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    dict set seeds [$inst getName] [list $xs $ys]
+}
+set core [$block getCoreArea]
+foreach inst $::eco_new_insts {
+    $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+}
+for {set round 0} {$round < 30} {incr round} {
+    foreach inst $::eco_new_insts {
+        lassign [dict get $seeds [$inst getName]] xs ys
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || ![dict exists $added_set [$neighbour getName]]} continue
+                lassign [centre $neighbour] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $inst setLocation $x $y
+    }
+}
+
+# PLACES, ROUTES AND REPAIR
+
+eco_note "added [llength $::eco_new_insts] cells, removed $removed_cells cells and [llength $eco_removed] registers"
+write_db $::env(RESULTS_DIR)/5_0_edited.odb
+eco_route
+
+# FILL AND SAVE
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} { utl::error FLW 959 "the ECO left unrouted nets" }
+
+# RELEASED CELLS MOVED
+
+set moved {}
+dict for {name place} $released_places {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [concat [$inst getLocation] [$inst getOrient]] ne $place} { lappend moved $name }
+}
+eco_note "released cells moved: [llength $moved] [lrange $moved 0 19]"
+
+set report [open $::env(FC_ECO_REPORT) w]
+puts $report [join $::eco_log \n]
+close $report
+write_db $::env(RESULTS_DIR)/5_route.odb
