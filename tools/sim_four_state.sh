@@ -1,9 +1,10 @@
 #!/bin/bash
-# Usage: sim_four_state.sh SIMULATOR [RTL_DIR] [WORK_DIR]
+# Usage: sim_four_state.sh SIMULATOR [RTL_DIR] [WORK_DIR] [TB_DIR]
 set -u
 sim=${1:?simulator command}
 rtl=${2:-rtl}
 work=${3:-build/sims/four_state}
+tb=${4:-tb}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 
@@ -17,8 +18,8 @@ list=$work/files.f
     echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     ls "$rtl"/*.v
-    echo tb/fc_port_model.sv
-    echo tb/fc_port_tb.sv
+    echo "$tb/fc_port_model.sv"
+    echo "$tb/fc_port_tb.sv"
 } > "$list"
 
 # RUNS
