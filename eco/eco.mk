@@ -13,8 +13,8 @@ ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.
 	$(foreach macro,RM_IHPSG13_2P_512x32 RM_IHPSG13_1P_512x64 RM_IHPSG13_1P_256x32, \
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: eco-src eco-synth eco-route eco-finish eco-gds eco-ci-flow eco-signoff-function eco-signoff-early \
-	eco-clock-check eco-scan-shift eco-four-state signoff-eco test-eco-diff
+.PHONY: eco-src eco-synth eco-route eco-finish eco-gds eco-ci-flow eco-signoff-function \
+	eco-clock-check eco-views eco-scan-shift eco-four-state signoff-eco test-eco-diff
 
 # PATCHED SOURCES
 
@@ -90,11 +90,6 @@ $(ECO_DIR)/fc_port.gds: $(ECO_DIR)/fc_port.final.def
 	$(PYTHON_EXE) scripts/check_gds_vias.py $(ECO_RESULTS)/6_final.gds $<
 	cp $(ECO_RESULTS)/6_final.gds $@
 
-$(ECO_DIR)/fc_port.routed.png: $(ECO_DIR)/fc_port.final.def
-	FC_VIEW_DEF=$< FC_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-		$(VIEWER_EXE) -no_splash -exit flow/save_image.tcl > $(ECO_DIR)/image.log 2>&1 \
-		|| { tail -20 $(ECO_DIR)/image.log; exit 1; }
-
 # CHECKS ON THE ECO LAYOUT
 
 # The routed ECO database gets the checks of the release's flow at each corner and mode, and
@@ -114,12 +109,14 @@ eco-ci-flow: $(ECO_RESULTS)/5_route.odb
 	$(EQUIV_CMD) $(ECO_DIR)/fc_port.route.v $(ECO_DIR)/equiv $(EQUIV_THREADS) $(ECO_RTL_FILES) || status=1; \
 	exit $$status
 
+# The release's clock check and views, made by the same rules on the ECO layout.
+ECO_LAYOUT = LAYOUT=$(ECO_DIR) VIEW_RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_DIR)/views
+
 eco-clock-check: $(ECO_DIR)/fc_port.final.def
-	@status=0; for corner in $(VIEW_CORNERS); do for mode in func shift; do \
-		FC_CORNER=$$corner FC_MODE=$$mode FC_SDC=constraints/fc_port_$$mode.sdc \
-		$(ECO_SESSION) scripts/check_clocks.tcl > $(ECO_DIR)/clock_check_$${corner}_$$mode.log 2>&1 || status=1; \
-		sed -n '/^corner /,$$p' $(ECO_DIR)/clock_check_$${corner}_$$mode.log | grep -v '^\[' ; \
-	done; done; exit $$status
+	$(MAKE) --no-print-directory clock-check $(ECO_LAYOUT)
+
+eco-views: $(ECO_DIR)/fc_port.gds
+	$(MAKE) --no-print-directory views $(ECO_LAYOUT)
 
 eco-scan-shift: $(ECO_DIR)/fc_port.route.v
 	bash tools/scan_shift.sh $(SIM_EXE) $(VIEWER_EXE) $< $(ECO_DIR)/scan_shift
@@ -134,8 +131,5 @@ ECO_SIGNOFF_CONFIG = signoff/fc_port_eco.toml
 eco-signoff-function: $(ECO_DIR)/src.sha
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff_eco_function
 
-eco-signoff-early: $(ECO_RESULTS)/5_route.odb
-	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_DIR)/fc_port.final.def -j $(SIGNOFF_CORES) --out build/signoff_eco_early
-
-signoff-eco: eco-clock-check $(ECO_DIR)/fc_port.gds $(ECO_DIR)/fc_port.routed.png
+signoff-eco: eco-clock-check eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_eco $(SIGNOFF_FLAGS)
