@@ -125,17 +125,17 @@ foreach cell $eco_cells {
     foreach pin $outputs { [$inst findITerm $pin] connect [resolve [list new ${name}_$pin]] }
 }
 
-# Added registers are scan flops with the clock, reset and scan enable of a kept register of
-# their own clock and reset, and join that register's chain after it.
+# Added registers are scan flops. Once placed, each takes the clock, reset and scan enable of the
+# nearest kept register of its own clock and reset, and joins that register's chain after it.
 set added_registers {}
 foreach register $eco_registers {
-    lassign $register name master_name sibling_name
+    lassign $register name master_name candidates
     regexp {^sg13g2_(df[a-z]+)_([0-9]+)$} $master_name -> kind drive
     set master [$db findMaster sg13g2_s${kind}_${drive}]
     if {$master eq "NULL"} { utl::error FLW 956 "$master_name has no scan twin" }
     set inst [odb::dbInst_create $block $master $name]
     lappend ::eco_new_insts $inst
-    lappend added_registers [list $inst [find_inst $sibling_name]]
+    lappend added_registers [list $inst [lmap candidate $candidates { find_inst $candidate }]]
 }
 
 foreach connection $resolved_connections {
@@ -160,64 +160,6 @@ foreach rewire $resolved_rewires {
     }
     $iterm connect $net
     eco_note "rewired [$inst getName]/$pin"
-}
-
-# CLOCK, RESET AND SCAN OF ADDED REGISTERS
-
-set fanout_limit 8
-proc clock_leaf_for {sibling} {
-    # The sibling's leaf net, or another leaf under the same parent net with room for one more sink.
-    set leaf [[$sibling findITerm CLK] getNet]
-    if {[llength [loads_of $leaf]] < $::fanout_limit} { return $leaf }
-    set driver [driver_of $leaf]
-    set parent [[[$driver getInst] findITerm A] getNet]
-    set best ""
-    set best_distance 0
-    set sx [[$sibling getBBox] xMin]; set sy [[$sibling getBBox] yMin]
-    foreach iterm [loads_of $parent] {
-        set buffer [$iterm getInst]
-        set output [[$buffer getMaster] findMTerm X]
-        if {$output eq "NULL"} continue
-        set net [[$buffer findITerm X] getNet]
-        if {$net eq "NULL" || [llength [loads_of $net]] >= $::fanout_limit} continue
-        set bx [[$buffer getBBox] xMin]; set by [[$buffer getBBox] yMin]
-        set distance [expr {abs($bx - $sx) + abs($by - $sy)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { utl::error FLW 957 "no clock leaf with room next to [$sibling getName]" }
-    return $best
-}
-
-proc chain_successor {register} {
-    # The scan input that this register's output reaches, directly or through hold buffers.
-    set net [[$register findITerm Q] getNet]
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set next ""
-        foreach iterm [loads_of $net] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
-            if {[regexp {_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} { set next [[$iterm getInst] findITerm X] }
-        }
-        if {$next eq ""} break
-        set net [$next getNet]
-    }
-    return ""
-}
-
-foreach pair $added_registers {
-    lassign $pair inst sibling
-    [$inst findITerm CLK] connect [clock_leaf_for $sibling]
-    [$inst findITerm RESET_B] connect [[$sibling findITerm RESET_B] getNet]
-    [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
-    set successor [chain_successor $sibling]
-    if {$successor eq ""} { utl::error FLW 958 "[$sibling getName] has no chain successor" }
-    set chain_net [$successor getNet]
-    $successor disconnect
-    [$inst findITerm SCD] connect $chain_net
-    $successor connect [[$inst findITerm Q] getNet]
-    eco_note "added register [$inst getName] after [$sibling getName] in its chain"
 }
 
 # DEAD LOGIC
@@ -276,12 +218,27 @@ foreach inst $::eco_new_insts {
     }
     dict set seeds [$inst getName] [list $xs $ys]
 }
-set core [$block getCoreArea]
+# A cell with released neighbours starts at their mean, and the others at the mean of all
+# released neighbours of the edit.
+set all_xs {}
+set all_ys {}
+dict for {name seed} $seeds {
+    lassign $seed xs ys
+    lappend all_xs {*}$xs
+    lappend all_ys {*}$ys
+}
+set mean_x [expr {[tcl::mathop::+ {*}$all_xs] / [llength $all_xs]}]
+set mean_y [expr {[tcl::mathop::+ {*}$all_ys] / [llength $all_ys]}]
 foreach inst $::eco_new_insts {
-    $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+    lassign [dict get $seeds [$inst getName]] xs ys
+    if {[llength $xs] > 0} {
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    } else {
+        $inst setLocation $mean_x $mean_y
+    }
     $inst setPlacementStatus PLACED
 }
-for {set round 0} {$round < 30} {incr round} {
+for {set round 0} {$round < 200} {incr round} {
     foreach inst $::eco_new_insts {
         lassign [dict get $seeds [$inst getName]] xs ys
         foreach iterm [$inst getITerms] {
@@ -302,11 +259,125 @@ for {set round 0} {$round < 30} {incr round} {
     }
 }
 
+# LEGAL PLACES
+
+# The edits are placed before the added registers take their clocks, so that each takes the
+# leaf nearest to its legal place.
+eco_place
+
+# CLOCK, RESET AND SCAN OF ADDED REGISTERS
+
+set fanout_limit 8
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc clock_leaf_for {sibling inst} {
+    # The leaf nearest to the added register with room for one more sink, among all leaves
+    # of the sibling's clock root (its gate or root mux). The tree holds inverters, so a leaf
+    # must sit behind as many of them as the sibling's own. Leaves of single-strength buffers
+    # are passed over, since a further sink there moves their other sinks' clock.
+    lassign [centre $inst] x y
+    set net [[$sibling findITerm CLK] getNet]
+    set inversions 0
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} break
+        if {$kind eq "inv"} { set inversions [expr {1 - $inversions}] }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set best ""
+    set best_distance 0
+    set pending [list [list $net 0]]
+    while {[llength $pending] > 0} {
+        lassign [lindex $pending 0] net parity
+        set pending [lrange $pending 1 end]
+        set sinks 0
+        foreach iterm [loads_of $net] {
+            set load [$iterm getInst]
+            if {[regexp {_(buf|inv)_} [[$load getMaster] getName] -> load_kind]} {
+                set next [expr {$load_kind eq "inv" ? 1 - $parity : $parity}]
+                lappend pending [list [[output_of $load] getNet] $next]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr sinks
+            }
+        }
+        if {$sinks == 0 || $parity != $inversions || [llength [loads_of $net]] >= $::fanout_limit} continue
+        set buffer [[driver_of $net] getInst]
+        if {[regexp {_1$} [[$buffer getMaster] getName]]} continue
+        lassign [centre $buffer] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { utl::error FLW 957 "no clock leaf with room near [$inst getName]" }
+    eco_note "clock of [$inst getName]: [$best getName], [expr {$best_distance / 1000.0}] um away"
+    return $best
+}
+
+proc chain_successor {register} {
+    # The scan input that this register's output reaches, directly or through hold buffers.
+    set net [[$register findITerm Q] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next ""
+        foreach iterm [loads_of $net] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+            if {[regexp {_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} { set next [[$iterm getInst] findITerm X] }
+        }
+        if {$next eq ""} break
+        set net [$next getNet]
+    }
+    return ""
+}
+
+# Each added register takes the nearest candidate that has a chain successor.
+foreach pair $added_registers {
+    lassign $pair inst candidates
+    lassign [centre $inst] x y
+    set ranked [lsort -integer -index 0 [lmap candidate $candidates {
+        lassign [centre $candidate] cx cy
+        list [expr {abs($cx - $x) + abs($cy - $y)}] $candidate
+    }]]
+    set sibling ""
+    foreach entry $ranked {
+        if {[chain_successor [lindex $entry 1]] ne ""} {
+            set sibling [lindex $entry 1]
+            break
+        }
+    }
+    if {$sibling eq ""} { utl::error FLW 958 "no kept register with a chain successor for [$inst getName]" }
+    [$inst findITerm CLK] connect [clock_leaf_for $sibling $inst]
+    [$inst findITerm RESET_B] connect [[$sibling findITerm RESET_B] getNet]
+    [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
+    set successor [chain_successor $sibling]
+    set chain_net [$successor getNet]
+    $successor disconnect
+    [$inst findITerm SCD] connect $chain_net
+    $successor connect [[$inst findITerm Q] getNet]
+    eco_note "added register [$inst getName] after [$sibling getName] in its chain"
+}
+
 # PLACES, ROUTES AND REPAIR
+
+proc moved_cells {} {
+    set moved {}
+    dict for {name place} $::released_places {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL" && [concat [$inst getLocation] [$inst getOrient]] ne $place} { lappend moved $name }
+    }
+    return $moved
+}
 
 eco_note "added [llength $::eco_new_insts] cells, removed $removed_cells cells and [llength $eco_removed] registers"
 write_db $::env(RESULTS_DIR)/5_0_edited.odb
 eco_route
+eco_note "released cells moved by placement: [llength [moved_cells]]"
+eco_repair
 
 # FILL AND SAVE
 
@@ -315,13 +386,7 @@ global_connect
 check_placement
 if {![design_is_routed]} { utl::error FLW 959 "the ECO left unrouted nets" }
 
-# RELEASED CELLS MOVED
-
-set moved {}
-dict for {name place} $released_places {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [concat [$inst getLocation] [$inst getOrient]] ne $place} { lappend moved $name }
-}
+set moved [moved_cells]
 eco_note "released cells moved: [llength $moved] [lrange $moved 0 19]"
 
 set report [open $::env(FC_ECO_REPORT) w]

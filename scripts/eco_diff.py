@@ -391,7 +391,7 @@ class Blif:
 
 
 def proven_equal(old, old_sig, new, new_sig, functions, pairs, work):
-    """Proves each (old net, new net) pair equal; gives the pairs that are not."""
+    """Proves each (net of the first netlist, net of the second) pair equal; gives the pairs that are not."""
     if not pairs:
         return []
     old_blif = Blif(old, old_sig, functions)
@@ -478,40 +478,35 @@ def main():
     changed = sorted(changed + failed)
     proved = len(to_prove) - len(failed)
 
-    # REUSABLE OLD NETS
-    # An old net serves when its driver is in the layout under the same name, or is a register
-    # of the same name, or an input port. Nets are matched by their patterns, or by structure
-    # where the patterns are nearly constant.
+    # REUSABLE NETS OF THE LAYOUT
+    # Repair in the layout moves inversions along nets, so a net of the layout serves only where
+    # its own cone, read from the routed netlist, matches the new net's patterns and is then
+    # proved equal to it. Nearly constant nets are built anew.
+    routed_sig = Signatures(routed)
+    routed_sim = Simulation(routed, functions, routed_sig)
     by_value = {}
-    by_structure = {}
-    for net, (cell, pin) in old.driver.items():
+    for net, (cell, pin) in sorted(routed.driver.items()):
         if cell == "port":
             found = ("port", pin)
-        elif old.boundary(cell):
-            found = ("pin", routed_boundary[register_key(cell)], pin)
-        elif TRANSPARENT.match(old.cells[cell][0]) or old.cells[cell][0] in TIE:
-            continue
-        elif cell in routed.cells and kind(routed.cells[cell][0]) == kind(old.cells[cell][0]):
+        elif routed.boundary(cell):
             found = ("pin", cell, pin)
-        else:
+        elif TRANSPARENT.match(routed.cells[cell][0]) or routed.cells[cell][0] in TIE:
             continue
-        by_structure.setdefault(old_sig.of(net), found)
-        by_value.setdefault(old_sim.of(net), (found, net))
+        else:
+            found = ("pin", cell, pin)
+        value = routed_sim.of(net)
+        if not biased(value):
+            by_value.setdefault(value, (found, net))
 
-    # A net matched by its patterns alone is proved equal before it serves; one that fails is
-    # left out and the cones are built again.
     refused = set()
     matched = {}
 
     def reusable(net):
-        found = by_structure.get(new_sig.of(net))
-        if found is not None:
-            return found
         value = new_sim.of(net)
         if biased(value) or value not in by_value or value in refused:
             return None
-        found, old_net = by_value[value]
-        matched[net] = (old_net, value)
+        found, routed_net = by_value[value]
+        matched[net] = (routed_net, value)
         return found
 
     while True:
@@ -562,16 +557,16 @@ def main():
                 connections.append((target, key[1], reference_value))
 
 
-        pairs = [(old_net, net) for net, (old_net, value) in matched.items()]
-        bad = set(proven_equal(old, old_sig, new, new_sig, functions, pairs, work))
+        pairs = [(routed_net, net) for net, (routed_net, value) in matched.items()]
+        bad = set(proven_equal(routed, routed_sig, new, new_sig, functions, pairs, work))
         if not bad:
             break
-        refused.update(matched[net][1] for old_net, net in bad)
+        refused.update(matched[net][1] for routed_net, net in bad)
         matched.clear()
 
     # SIBLINGS OF ADDED REGISTERS
     # An added register takes its clock, reset and scan enable from a kept register of the same
-    # clock and reset, preferably of its own unit.
+    # clock and reset, of its own unit where it has any. The layout stage picks the nearest.
     siblings = {}
     for key in added:
         name = new_boundary[key]
@@ -579,21 +574,22 @@ def main():
         clock = new_sig.of(pins["CLK"])
         reset = new_sig.of(pins["RESET_B"]) if "RESET_B" in pins else None
         unit = name.split(".", 1)[0]
-        best = None
-        for other_key, other in new_boundary.items():
+        same_unit = []
+        others = []
+        for other_key, other in sorted(new_boundary.items()):
             if other_key not in old_boundary:
                 continue
             other_type, other_pins = new.cells[other]
+            if not re.match(r"sg13g2_df", other_type):
+                continue
             if "CLK" not in other_pins or new_sig.of(other_pins["CLK"]) != clock:
                 continue
             if reset is not None and ("RESET_B" not in other_pins or new_sig.of(other_pins["RESET_B"]) != reset):
                 continue
-            score = (other.split(".", 1)[0] == unit, len(common_prefix(other, name)))
-            if best is None or score > best[0]:
-                best = (score, other)
-        if best is None:
+            (same_unit if other.split(".", 1)[0] == unit else others).append(routed_boundary[other_key])
+        if not same_unit and not others:
             raise SystemExit(f"eco_diff: no kept register shares the clock and reset of {name}")
-        siblings[name] = routed_boundary[register_key(best[1])]
+        siblings[name] = same_unit or others
 
     write_edits(args.output, new, added, removed, new_boundary, old_boundary, routed_boundary,
                 new_cells, connections, rewired, siblings)
@@ -605,19 +601,12 @@ def main():
         f"added cells: {len(new_cells)}",
     ]
     summary += ["  endpoint " + ":".join(key) for key in changed]
-    summary += ["  added " + new_boundary[key] + " next to " + siblings[new_boundary[key]] for key in added]
+    summary += [f"  added {new_boundary[key]}, {len(siblings[new_boundary[key]])} kept registers of its clock and reset" for key in added]
     summary += ["  removed " + old_boundary[key] for key in removed]
     text = "\n".join(summary) + "\n"
     if args.report:
         open(args.report, "w").write(text)
     sys.stdout.write("\n".join(summary[:4]) + "\n")
-
-
-def common_prefix(first, second):
-    length = 0
-    while length < min(len(first), len(second)) and first[length] == second[length]:
-        length += 1
-    return first[:length]
 
 
 def new_net_of_port(netlist, port):
@@ -654,7 +643,8 @@ def write_edits(path, new, added, removed, new_boundary, old_boundary, routed_bo
     for key in added:
         name = new_boundary[key]
         cell_type, pins = new.cells[name]
-        lines.append(f"    {{{tcl(escape_name(name))} {cell_type} {tcl(escape_name(siblings[name]))}}}")
+        candidates = " ".join(tcl(escape_name(other)) for other in siblings[name])
+        lines.append(f"    {{{tcl(escape_name(name))} {cell_type} {{{candidates}}}}}")
     lines.append("}")
     lines.append("set eco_cells {")
     for cell, eco_name in sorted(new_cells.items(), key=lambda item: int(item[1].rsplit("_", 1)[1])):
