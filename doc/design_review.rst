@@ -7,7 +7,8 @@ or run that covers it. A row whose last column says open has no test yet. Rows P
 come from the layout and from the stop/restart work after the review. Rows F1 onwards come
 from a review of the floorplan for the outline at RTL freeze, before its first placement. The
 L rows are limits of the design that the specification now states as rules, since the RTL is
-frozen.
+frozen. Rows E1 onwards come from a review of the core stop count of release 1.1, made on its
+rule before the ECO was applied to the layout.
 
 ========  ===========================================  ========  ===========================================  =====================
 Case      Failing case                                 Severity  Fix                                          Covered by
@@ -105,4 +106,27 @@ L1        The frame on the wire at a core stop can be  low       The count is ta
 L2        A discarded or configuration frame in the    low       Stated as counted while it waits whole in    ``stop_restart``: a stop with a configuration frame and a frame to queue 31 in the beat buffer
           crossbar beat buffer at a core stop counts             the beat buffer, that is while its first
           in ``CORE_LOST``                                       beat has no credit by F-1
+E1        An rx stop that cuts the open frame one      high      A cut at edge R-2, R-1 or R is held in the   ``stop_restart`` (rx stop meeting a core stop)
+          ``rx_clk`` edge before the freeze counts it            receive side and counted in ``CORE_LOST``
+          in ``RX_LOST`` alone, which the core reset             too; a cut at R-3 or earlier reaches
+          then clears, so the frame is counted                   ``RX_LOST`` by edge F-1
+          nowhere
+E2        Frames that the far end sends from edge R    medium    Stated: the frozen or reset receive side     ``stop_restart`` (frames offered during a core stop are optional)
+          until the link reset after the restart are             takes no frame, so none is counted or
+          neither counted nor delivered                          delivered; no logic can count them
+E3        A frame dropped by policing leaves the       medium    The rule says when the read passes over a    ``stop_restart``, either count accepted in the stated window
+          count when the read passes over it, not at             dropped frame, and that both counts meet it
+          its decision, and the ports do not show                where the ports cannot tell
+          that edge
+E4        A SOF at edge R-2 that would cut an open     medium    Stated: a frame is dropped on receive only   ``stop_restart`` (SOF swept from R-4 to R)
+          frame does not drop it in the frozen                   by an EOF or SOF word taken by R-3
+          writer, so the rule miscounted it
+E5        A stopped ``rx_clk`` that starts again       medium    Stated as outside the rule: the open frame   none, a listed limit of release 1.1
+          during the stop can commit or open a                   and one ending at the last three edges may
+          frame after the count is taken                         be counted or not, and one can be missed
+E6        "F+8 at the nominal rate" suggested a rate   low       The ack edge is internal, F+8 while          none, wording
+          dependence that the design does not have               ``rx_clk`` runs
+E7        Frames ending after the freeze and the       low       Frames that end after the freeze still owe   ``workload``, ``buffers`` (R_RDY checks)
+          R_RDY rule of Buffer-to-buffer credit                  their R_RDY, as in release 1.0
+          disagreed
 ========  ===========================================  ========  ===========================================  =====================

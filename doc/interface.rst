@@ -442,10 +442,10 @@ Space 5 (tx), read only: 0 ``TX_FRAMES``, 1 ``TX_ABORTS`` (frames ended with EOF
 2 ``TX_RRDY``, 3 ``TX_SYNC``.
 
 Space 6 (time), read only: 0 local time [31:0], 1 local time [63:32] (taken with the
-read of offset 0), 2 tick, 3 ``TIME_RECORDS_LOST``, 4 ``CORE_LOST`` (frames held in the
-core at a core stop), 5 ``TX_LOST`` (frames cut by a transmit stop), 6 stop count of each
-domain ([7:0] rx, [15:8] tx, [23:16] core); read and write: 8 ``TX_TS_LEAD`` (ns, reset
-0).
+read of offset 0), 2 tick, 3 ``TIME_RECORDS_LOST``, 4 ``CORE_LOST`` (frames lost at a
+core stop, see Core stop count), 5 ``TX_LOST`` (frames cut by a transmit stop), 6 stop
+count of each domain ([7:0] rx, [15:8] tx, [23:16] core); read and write: 8
+``TX_TS_LEAD`` (ns, reset 0).
 
 Latency
 -------
@@ -522,10 +522,12 @@ What each reset does alone:
   block takes receive words only at rising edges of ``rx_clk``, so a SOF that the PCS
   presents after the last rising edge before the clock stops is not taken and not counted.
   The rx counters are kept.
-* core: ``fab_ready`` falls. Every frame held in the core (ingress buffer, beat buffer,
-  frame buffer, elastic buffer) is lost and counted in ``CORE_LOST``, as the core stop
-  count below defines. The transmit side ends the frame on the wire at once with EOFa, so
-  that frame is counted here too. All core registers return to reset values.
+* core: ``fab_ready`` falls and the receive side stops taking frames. Every frame lost
+  with the core is counted in ``CORE_LOST``, as the core stop count below defines. These
+  are the frames held in the ingress buffer, beat buffer, frame buffer and elastic buffer,
+  the frame still being received, and the configuration requests not yet answered in
+  full. The transmit side ends the frame on the wire at once with EOFa, so that frame is
+  counted here too. All core registers return to reset values.
 * tx: the frame on the wire ends with EOFa (``TX_LOST``), the frame being moved into the
   elastic buffer is abandoned (``TX_ABANDONED``) and its pages freed. A frame that lies
   whole in the elastic buffer and has not started is abandoned and counted in
@@ -547,14 +549,25 @@ Core stop count
 
 Edges here are rising ``core_clk`` edges, and F is the edge at which ``fab_ready`` falls.
 F is the third ``core_clk`` edge after the third ``time_clk`` edge that samples ``port_en``
-low. The count is taken from the state after edge F+7, and ``CORE_LOST`` rises by the
-number of frames that the core holds then:
+low. R is the second rising ``rx_clk`` edge after edge F-1, and R-3 is the third rising
+``rx_clk`` edge before R.
 
-* A received frame whose commit has reached the core by edge F+4 and whose last beat has
-  not left on ``fab_out``. The commit is at the ``rx_clk`` edge four periods after the
-  edge that takes its EOF word, and it reaches the core at the next ``core_clk`` edge. At
-  the nominal clocks the EOF word must therefore be taken at least 4 x 9.410 - 4 x 7.843
-  = 6.27 ns before edge F.
+The receive side freezes at edge R. A frame is received only if its SOF word is taken at
+edge R-3 or earlier, and it is committed or dropped only if its EOF word, or a SOF word that
+cuts it, is taken by then as well. A frame that starts later is neither counted nor
+delivered, and neither is any frame that the far end sends from then until the link reset
+after the restart, since the receive side takes no frame while it is frozen or in reset.
+A frame that ends later is not committed and makes no receive record.
+
+``CORE_LOST`` rises by the number of frames listed below. The core takes the count when it
+acknowledges the stop. That edge is internal, F+8 while ``rx_clk`` runs and F+32 at the
+latest, and which frames count does not depend on it.
+
+* A received frame whose SOF word was taken by edge R-3, unless it was dropped on receive
+  (see Receive), its last beat left on ``fab_out`` by edge F-1, or policing dropped it and
+  the read passed over it by edge F-1. This includes the frame still arriving at the stop
+  and every frame committed after edge F. A frame whose EOF word comes after edge R-3 is
+  counted whatever its content.
 * A frame to a queue whose last beat has been taken and that has not been sent whole on
   ``tx_data``. This includes the frame that the stop ends with EOFa.
 * A partial frame to a queue, which the crossbar drops when ``fab_ready`` falls, if the
@@ -563,15 +576,41 @@ number of frames that the core holds then:
 * A configuration frame, or a frame discarded for its qid or for being a single beat,
   whose last beat has been taken and whose first beat had no credit launched by edge F-1.
   Such a frame is still waiting in the beat buffer.
+* A configuration request whose first beat had a credit launched by edge F-1 and whose
+  answer had not sent its last beat on ``fab_out`` by edge F-1, whether the answer had
+  started or not. This includes a request that the crossbar had not yet sent whole.
 
 A beat is taken at every edge at which it is offered while ``fab_ready`` is high, edge F
-included. No other frame is counted. A received frame that is still arriving at the stop,
-or whose commit comes later, is lost without a count, and so is a configuration answer
-being sent on ``fab_out``.
+included. No other frame is counted.
 
-The rule is exact at the RTL. In silicon the synchronizers of ``port_en`` and of the
-commit can resolve one cycle later when two edges nearly meet, which moves F or the commit
-of one received frame by one edge.
+The read passes over a dropped frame at the first edge at which its decision has come and
+the body reads of the frames received before it have all been issued. Those reads are
+issued before the frames' last beats leave on ``fab_out``, and the decision comes at most
+26 core cycles after the frame's EOF word is at ``rx_data`` while fewer than four decided
+frames wait for their reads. A dropped frame is therefore passed over by edge F-1 if its
+EOF word came 26 cycles before and every frame ahead of it has sent its last beat by then.
+It is not passed over if its decision or a frame ahead of it is still waiting at edge F-1.
+The ports do not show the edge between those two cases, so a count that holds such a frame
+or leaves it out both meet the rule.
+
+If ``rx_clk`` stops before edge R, R is the last rising edge that it makes instead. The
+receive side then gives no answer, and the core takes the count at edge F+32. This holds
+while a stopped ``rx_clk`` stays stopped until the core reset. The rule does not cover a
+stopped ``rx_clk`` that starts again during the stop. The frame open at its stop and a
+frame whose EOF word was taken at one of its last three edges may then be counted or not,
+and a restart in the last few core cycles before edge F+32 can leave one of them out.
+
+An rx stop that meets a core stop cuts the open frame at the third rising ``rx_clk`` edge
+after the third ``time_clk`` edge that samples ``rx_los`` high. ``RX_LOST`` rises at the
+next ``rx_clk`` edge. A frame that the rx stop cuts at edge R-2, R-1 or R is counted here
+as well, because its ``RX_LOST`` count comes after edge F-1, when no answer can show it any
+more, and the core reset clears ``RX_LOST``. A frame that it cuts at edge R-3 or earlier is
+counted in ``RX_LOST`` alone. A cut after edge R does not happen, since the frozen receive
+side keeps the frame open and it is counted as the frame still arriving.
+
+The rule is exact at the RTL. In silicon the synchronizers of ``port_en`` and of the stop
+into the receive side can resolve one cycle later when two edges nearly meet, which moves
+F or R by one edge.
 
 Link reset protocol
 ~~~~~~~~~~~~~~~~~~~
