@@ -6,6 +6,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set ::eco_log {}
 
+proc eco_note {text} {
+    lappend ::eco_log $text
+    puts "ECO: $text"
+}
+
 # The incremental route is opened before the first edit, so that it routes only what the edits
 # touch. Every released cell's place is kept for the count of moved cells at the end.
 source $::env(FASTROUTE_TCL)
@@ -15,12 +20,24 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     dict set released_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
 }
+
+# The clock tree is held where it is: its cells are fixed and untouchable for the placement,
+# routing and repair of the edits, and placed again before the save.
+set clock_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        lappend clock_cells $inst
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
+}
+eco_note "clock cells held: [llength $clock_cells]"
 eco_open
 
-proc eco_note {text} {
-    lappend ::eco_log $text
-    puts "ECO: $text"
-}
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -193,69 +210,58 @@ while {[llength $dead_nets] > 0} {
 
 # FIRST PLACES
 
-# Each added cell starts at the mean of the cells it connects to, repeated so that chains of
-# added cells settle between their ends.
+# Each added cell starts between the cells that it connects to: the driver of each input and
+# the loads of each output, so that a wide net of the layout pulls only from its driver. The
+# mean is repeated so that chains of added cells settle between their ends.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set added_set [dict create]
-foreach inst $::eco_new_insts { dict set added_set [$inst getName] 1 }
-set seeds {}
-foreach inst $::eco_new_insts {
-    set xs {}
-    set ys {}
+
+proc neighbours {inst} {
+    set result {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {$neighbour eq $inst || [dict exists $added_set [$neighbour getName]]} continue
-            lassign [centre $neighbour] x y
-            lappend xs $x
-            lappend ys $y
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$iterm isOutputSignal]} {
+            foreach other [loads_of $net] { lappend result [$other getInst] }
+        } else {
+            set driver [driver_of $net]
+            if {$driver ne ""} { lappend result [$driver getInst] }
         }
     }
-    dict set seeds [$inst getName] [list $xs $ys]
+    return $result
 }
-# A cell with released neighbours starts at their mean, and the others at the mean of all
-# released neighbours of the edit.
-set all_xs {}
-set all_ys {}
-dict for {name seed} $seeds {
-    lassign $seed xs ys
-    lappend all_xs {*}$xs
-    lappend all_ys {*}$ys
-}
-set mean_x [expr {[tcl::mathop::+ {*}$all_xs] / [llength $all_xs]}]
-set mean_y [expr {[tcl::mathop::+ {*}$all_ys] / [llength $all_ys]}]
+
+set added_set [dict create]
+foreach inst $::eco_new_insts { dict set added_set [$inst getName] 1 }
+set fixed_xs {}
+set fixed_ys {}
 foreach inst $::eco_new_insts {
-    lassign [dict get $seeds [$inst getName]] xs ys
-    if {[llength $xs] > 0} {
-        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    } else {
-        $inst setLocation $mean_x $mean_y
+    foreach neighbour [neighbours $inst] {
+        if {[dict exists $added_set [$neighbour getName]]} continue
+        lassign [centre $neighbour] x y
+        lappend fixed_xs $x
+        lappend fixed_ys $y
     }
+}
+set mean_x [expr {[tcl::mathop::+ {*}$fixed_xs] / [llength $fixed_xs]}]
+set mean_y [expr {[tcl::mathop::+ {*}$fixed_ys] / [llength $fixed_ys]}]
+foreach inst $::eco_new_insts {
+    $inst setLocation $mean_x $mean_y
     $inst setPlacementStatus PLACED
 }
 for {set round 0} {$round < 200} {incr round} {
     foreach inst $::eco_new_insts {
-        lassign [dict get $seeds [$inst getName]] xs ys
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst || ![dict exists $added_set [$neighbour getName]]} continue
-                lassign [centre $neighbour] x y
-                lappend xs $x
-                lappend ys $y
-            }
+        set xs {}
+        set ys {}
+        foreach neighbour [neighbours $inst] {
+            lassign [centre $neighbour] x y
+            lappend xs $x
+            lappend ys $y
         }
         if {[llength $xs] == 0} continue
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        $inst setLocation $x $y
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     }
 }
 
@@ -278,8 +284,8 @@ proc output_of {inst} {
 proc clock_leaf_for {sibling inst} {
     # The leaf nearest to the added register with room for one more sink, among all leaves
     # of the sibling's clock root (its gate or root mux). The tree holds inverters, so a leaf
-    # must sit behind as many of them as the sibling's own. Leaves of single-strength buffers
-    # are passed over, since a further sink there moves their other sinks' clock.
+    # must sit behind as many of them as the sibling's own. A leaf of a single-strength buffer
+    # serves only within 40 um, since a longer wire there moves its other sinks' clock.
     lassign [centre $inst] x y
     set net [[$sibling findITerm CLK] getNet]
     set inversions 0
@@ -307,9 +313,9 @@ proc clock_leaf_for {sibling inst} {
         }
         if {$sinks == 0 || $parity != $inversions || [llength [loads_of $net]] >= $::fanout_limit} continue
         set buffer [[driver_of $net] getInst]
-        if {[regexp {_1$} [[$buffer getMaster] getName]]} continue
         lassign [centre $buffer] bx by
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {[regexp {_1$} [[$buffer getMaster] getName]] && $distance > [ord::microns_to_dbu 40]} continue
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
@@ -383,6 +389,10 @@ eco_repair
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+}
 check_placement
 if {![design_is_routed]} { utl::error FLW 959 "the ECO left unrouted nets" }
 
