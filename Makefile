@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all synth floorplan place cts grt route finish gds views compare-models clock-check check-global-route ci-flow \
 	check-views-sdc check-abstract check-top-metal test-views test-check-views-sdc test-check-abstract \
 	test-check-top-metal check-floorplan test-check-floorplan signoff integration-tables test-integration-tables \
-	clean FORCE
+	signoff-1.0 clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -242,7 +242,11 @@ ci-flow: route
 # TopMetal2 check, which the chip's grid needs. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: clock-check views check-top-metal
+# make signoff runs the release 1.0 layout's sign-off and then the ECO's of release 1.1
+# (signoff-eco, in eco/eco.mk).
+signoff: signoff-1.0 signoff-eco
+
+signoff-1.0: clock-check views check-top-metal
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_FLAGS)
 
 # INTEGRATION NOTES

@@ -281,49 +281,84 @@ proc output_of {inst} {
     return ""
 }
 
+set ::clock_leaf_reach [ord::microns_to_dbu 60]
+set ::clock_leaf_count 0
+
 proc clock_leaf_for {sibling inst} {
     # The leaf nearest to the added register with room for one more sink, among all leaves
     # of the sibling's clock root (its gate or root mux). The tree holds inverters, so a leaf
     # must sit behind as many of them as the sibling's own. A leaf of a single-strength buffer
-    # serves only within 40 um, since a longer wire there moves its other sinks' clock.
+    # serves only within 40 um, since a longer wire there moves its other sinks' clock. With
+    # no leaf within 60 um, a leaf buffer of the sibling's kind is added beside the register,
+    # on the nearest branch net with room at the depth of the sibling's own branch, so that the
+    # clock pin keeps a short wire, a sharp edge and about the sibling's insertion delay.
     lassign [centre $inst] x y
     set net [[$sibling findITerm CLK] getNet]
+    set leaf_master [[[driver_of $net] getInst] getMaster]
     set inversions 0
+    set levels 0
     while 1 {
         set driver [driver_of $net]
         if {$driver eq "" || ![regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} break
         if {$kind eq "inv"} { set inversions [expr {1 - $inversions}] }
         set net [[[$driver getInst] findITerm A] getNet]
+        incr levels
     }
     set best ""
     set best_distance 0
-    set pending [list [list $net 0]]
+    set branch ""
+    set branch_distance 0
+    set pending [list [list $net 0 0]]
     while {[llength $pending] > 0} {
-        lassign [lindex $pending 0] net parity
+        lassign [lindex $pending 0] net parity depth
         set pending [lrange $pending 1 end]
         set sinks 0
+        set buffers 0
         foreach iterm [loads_of $net] {
             set load [$iterm getInst]
             if {[regexp {_(buf|inv)_} [[$load getMaster] getName] -> load_kind]} {
                 set next [expr {$load_kind eq "inv" ? 1 - $parity : $parity}]
-                lappend pending [list [[output_of $load] getNet] $next]
+                lappend pending [list [[output_of $load] getNet] $next [expr {$depth + 1}]]
+                incr buffers
             } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
                 incr sinks
             }
         }
-        if {$sinks == 0 || $parity != $inversions || [llength [loads_of $net]] >= $::fanout_limit} continue
-        set buffer [[driver_of $net] getInst]
-        lassign [centre $buffer] bx by
+        if {$parity != $inversions || [llength [loads_of $net]] >= $::fanout_limit} continue
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        lassign [centre [$driver getInst]] bx by
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {[regexp {_1$} [[$buffer getMaster] getName]] && $distance > [ord::microns_to_dbu 40]} continue
+        if {$sinks == 0} {
+            # a branch net at the depth of the sibling's leaf, less one
+            if {$buffers > 0 && $depth == $levels - 1 && ($branch eq "" || $distance < $branch_distance)} {
+                set branch $net
+                set branch_distance $distance
+            }
+            continue
+        }
+        if {[regexp {_1$} [[[$driver getInst] getMaster] getName]] && $distance > [ord::microns_to_dbu 40]} continue
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
         }
     }
-    if {$best eq ""} { utl::error FLW 957 "no clock leaf with room near [$inst getName]" }
-    eco_note "clock of [$inst getName]: [$best getName], [expr {$best_distance / 1000.0}] um away"
-    return $best
+    if {$best ne "" && $best_distance <= $::clock_leaf_reach} {
+        eco_note "clock of [$inst getName]: [$best getName], [expr {$best_distance / 1000.0}] um away"
+        return $best
+    }
+    if {$branch eq ""} { utl::error FLW 957 "no clock leaf or branch with room near [$inst getName]" }
+    set name eco_clkbuf_[incr ::clock_leaf_count]
+    set buffer [odb::dbInst_create [ord::get_db_block] $leaf_master $name]
+    set leaf [odb::dbNet_create [ord::get_db_block] eco_clknet_$::clock_leaf_count]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [output_of $buffer] connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_new_insts $buffer
+    eco_note "clock of [$inst getName]: added leaf $name on [$branch getName], [expr {$branch_distance / 1000.0}] um away"
+    return $leaf
 }
 
 proc chain_successor {register} {

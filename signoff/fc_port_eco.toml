@@ -12,7 +12,7 @@ gds = "build/eco/fc_port.gds"
 
 # Release 1.1 is the released layout with the netlist difference of the core stop count. Ports,
 # pins, outline and the clock tree stay as released, and the tree gains only the ECO's registers
-# as sinks. The legalizer moves neighbours of the added cells by a few sites, so placement is
+# as sinks and leaf buffers for those that have no leaf with room nearby. The legalizer moves neighbours of the added cells by a few sites, so placement is
 # not held, and the moved cells are recorded as a figure.
 [frozen]
 start = "build/flow/fc_port.final.def"
@@ -39,8 +39,9 @@ except = [
     "u_ingress_buf.u_sync_freeze_ack.sync_q$_DFF_PP0_",
     "u_ingress_buf.u_sync_open.meta_q$_DFF_PP0_",
     "u_ingress_buf.u_sync_open.sync_q$_DFF_PP0_",
+    "eco_clkbuf_*",
 ]
-reason = "the registers that the core stop count adds, each a new sink of a leaf of its own clock"
+reason = "the registers that the core stop count adds, each a new sink of a leaf of its own clock, and the leaf buffers added beside those that have no leaf with room nearby"
 
 # ECO TARGETS
 
