@@ -8,6 +8,16 @@ synth = "build/eco/synth/fc_port.v"
 def = "build/eco/fc_port.final.def"
 gds = "build/eco/fc_port.gds"
 
+# RELEASED VIEWS
+
+[[rebuilt]]
+committed = "views/1.1/fc_port.lef"
+built = "build/eco/views/fc_port.lef"
+
+[[rebuilt]]
+committed = "views/1.1/fc_port_*.lib"
+built = "build/eco/views/fc_port_*.lib"
+
 # FROZEN LAYOUT
 
 # Release 1.1 is the released layout with the netlist difference of the core stop count. Ports,
