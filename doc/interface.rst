@@ -585,10 +585,11 @@ included. No other frame is counted.
 
 The read passes over a dropped frame at the first edge at which its decision has come and
 the body reads of the frames received before it have all been issued. Those reads are
-issued before the frames' last beats leave on ``fab_out``, and the decision comes at most
-26 core cycles after the frame's EOF word is at ``rx_data`` while fewer than four decided
-frames wait for their reads. A dropped frame is therefore passed over by edge F-1 if its
-EOF word came 26 cycles before and every frame ahead of it has sent its last beat by then.
+issued before the frames' last beats leave on ``fab_out``. The decision comes at most 26
+core cycles after the frame's EOF word is at ``rx_data`` while fewer than four decided
+frames wait for their reads, and the read passes over the frame at most two edges later. A
+dropped frame is therefore passed over by edge F-1 if its EOF word came 28 cycles before and
+every frame ahead of it has sent its last beat by then.
 It is not passed over if its decision or a frame ahead of it is still waiting at edge F-1.
 The ports do not show the edge between those two cases, so a count that holds such a frame
 or leaves it out both meet the rule.

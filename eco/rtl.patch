@@ -92,8 +92,27 @@ diff -ru a/rtl/cfg_unit.v b/rtl/cfg_unit.v
      assign cfg_write = bus_write_q;
 diff -ru a/rtl/fc_port.v b/rtl/fc_port.v
 --- a/rtl/fc_port.v	2026-12-25 03:49:38.303456385 +0000
-+++ b/rtl/fc_port.v	2026-12-25 03:49:38.308435149 +0000
-@@ -351,6 +351,8 @@
++++ b/rtl/fc_port.v	2026-12-25 05:29:07.860348304 +0000
+@@ -200,6 +200,7 @@
+     wire eb_flush_req;
+     wire link_up_req;
+     wire rx_in_reset_req;
++    wire rx_record_hold;
+     wire tx_in_reset_req;
+     wire rx_stop_req;
+     wire rx_link_hold_req;
+@@ -234,6 +235,10 @@
+     sync_cell u_sync_tx_send_lr   (.clk(tx_clk_gated),   .rst_n(tx_rst_n),        .d(tx_send_lr_req),  .q(tx_send_lr));
+     sync_cell u_sync_tx_send_lrr  (.clk(tx_clk_gated),   .rst_n(tx_rst_n),        .d(tx_send_lrr_req), .q(tx_send_lrr));
+ 
++    // A core stop resets the rx working half with the partner half, and the receive record
++    // request falls with it, so the time base takes no record while either is in reset.
++    assign rx_record_hold = rx_in_reset_req | ~rx_keep_rst_req_n;
++
+     // The hold levels cross inverted, so that they read as held while their synchronizer is in reset.
+     sync_cell u_sync_rx_link_hold (.clk(rx_clk_root),    .rst_n(rx_keep_rst_n),   .d(~rx_link_hold_req), .q(rx_link_release));
+     sync_cell u_sync_tx_link_hold (.clk(tx_clk_gated),   .rst_n(tx_rst_n),        .d(~tx_link_hold_req), .q(tx_link_release));
+@@ -351,6 +356,8 @@
      wire        ev_pol_drop;
      wire [8:0]  bm_frames_held;
      wire [8:0]  ing_frames_held;
@@ -102,7 +121,16 @@ diff -ru a/rtl/fc_port.v b/rtl/fc_port.v
      wire [9:0]  eb_wr_gray;
      wire [9:0]  eb_rd_gray;
      wire [3:0]  tx_eof_gray;
-@@ -529,7 +531,9 @@
+@@ -412,7 +419,7 @@
+         .tick_gray        (tick_gray),
+         .cyc_toggle       (cyc_toggle),
+         .cyc_tick         (cyc_tick),
+-        .rx_in_reset      (rx_in_reset_req),
++        .rx_in_reset      (rx_record_hold),
+         .rx_ts_req        (rx_ts_req),
+         .rx_ts_tick       (rx_ts_tick),
+         .rx_ts_id         (rx_ts_id),
+@@ -529,7 +536,9 @@
          .line_tail        (line_tail),
          .line_qid         (line_qid),
          .line_pop         (line_pop),
@@ -113,7 +141,7 @@ diff -ru a/rtl/fc_port.v b/rtl/fc_port.v
      );
  
      policer u_policer (
-@@ -631,6 +635,8 @@
+@@ -631,6 +640,8 @@
          .ev_tx_abandoned   (ev_tx_abandoned),
          .bm_frames_held    (bm_frames_held),
          .ing_frames_held   (ing_frames_held),
