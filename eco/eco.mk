@@ -52,7 +52,7 @@ $(ECO_DIR)/edits.tcl: $(STAMPS)/eco_diff.sha
 		$(ECO_LIBS) -o $@ --report $(ECO_DIR)/diff.txt
 
 # Two netlists that differ in one gate: the difference must name that register and no other.
-test-eco-diff: $(ECO_DIR)/synth/fc_port.v
+test-eco-diff: $(ECO_DIR)/synth/fc_port.v $(FLOW_DIR)/fc_port.final.def
 	sh tests/cases/changed_gate.sh $(FLOW_DIR)/synth/fc_port.v $(RESULTS)/6_final.v $(ECO_DIR)/eco_test "$(ECO_LIBS)"
 
 # LAYOUT ECO

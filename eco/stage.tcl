@@ -420,6 +420,62 @@ eco_route
 eco_note "released cells moved by placement: [llength [moved_cells]]"
 eco_repair
 
+# DRIVERS OF LONG NETS
+
+# Sign-off times the slow corner with 12% more wire capacitance than the repair's extraction,
+# and an added gate of the smallest size on a long wire lost 0.5 ns more there than the repair
+# saw. An added gate that drives over 150 um of wire takes the next size up, and one that has
+# no larger size or drives over 300 um gets a four-strength buffer beside it. The changed nets
+# are routed again.
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+eco_open
+set resized 0
+set buffered 0
+set buffer_master [$db findMaster sg13g2_buf_4]
+foreach inst $::eco_new_insts {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {tie|clkbuf|df} $master_name]} continue
+    set output [output_of $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set span [net_span $net]
+    if {$span <= [ord::microns_to_dbu 150]} continue
+    set stronger "NULL"
+    if {[regexp {^(sg13g2_.*)_1$} $master_name -> base]} { set stronger [$db findMaster ${base}_2] }
+    if {$stronger ne "NULL" && $span <= [ord::microns_to_dbu 300]} {
+        $inst swapMaster $stronger
+        incr resized
+        eco_note "sized up [$inst getName] to [$stronger getName], [expr {$span / 1000.0}] um"
+        continue
+    }
+    if {[regexp {_(4|8|16)$} $master_name]} continue
+    set name eco_buf_[incr buffered]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set driven [odb::dbNet_create $block ${name}_net]
+    foreach iterm [loads_of $net] {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    lassign [centre $inst] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    eco_note "buffered [$inst getName] with $name, [expr {$span / 1000.0}] um"
+}
+global_connect
+eco_route
+eco_note "sized up $resized and buffered $buffered added gates on long nets"
+
 # FILL AND SAVE
 
 filler_placement $::env(FILL_CELLS)
