@@ -7,6 +7,11 @@ functional clocks (``core_clk``, ``rx_clk``, ``tx_clk``, ``time_clk``) and ``sca
 mode ``shift``. The port behaviour is in *Interface and register specification*. What follows
 is what the chip and the crossbar must do for the block to work as specified.
 
+Release 1.1 is a functional ECO of release 1.0 on its routed database (run r20). Its ports,
+pins, outline, supply grid and clock roots are those of release 1.0, and its views are in
+``views/1.1``. The behaviour that changed is the count of frames lost at a core stop and the
+receive records after one (*Interface and register specification*, Core stop count).
+
 Every figure names the run it comes from. The tables are written by scripts from the final
 DEF and from the whole sign-off of that DEF (``make integration-tables RUN=name``), so they
 follow the layout. The figures below are those of run r19, the layout at the specified outline
