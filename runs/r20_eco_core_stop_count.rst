@@ -105,3 +105,42 @@ hold +0.088 ns.
   still took leaves up to 480 um away. Trial 8 adds a leaf buffer of the sibling's kind on a
   branch at the sibling's depth for each register with no leaf within 60 um, and the clocks
   check then passed (19 of 19 items).
+
+Sign-off
+--------
+
+``make signoff-eco SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record`` on the layout of trial 10 ran the
+clock check, wrote and checked the views of 1.1, and ran ``signoff/fc_port_eco.toml``. The
+clock check read core and ``scan_clk`` skew 0.520 ns at the slow corner, and core insertion
+1.984 ns. The sign-off lines:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 411 s
+    PASS  slack        36 of 36 items passed, 1496 s
+    PASS  bench        19 of 19 items passed, 1662 s
+    PASS  gatesim      24 of 24 items passed, 1891 s
+    PASS  mutants      2 of 2 items passed, 2127 s
+    PASS  ir           2 of 2 items passed, 2290 s
+    PASS  rtl          7 of 7 items passed, 2566 s
+    PASS  drc          3 of 3 items passed, 3092 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS fc_port-eco: 31 passed; not applicable: levels, faults, record
+
+============================  ============  ============
+Figure                        r19 (1.0)     r20 (1.1)
+============================  ============  ============
+setup slack, slow (ns)        +0.117        +0.168
+hold slack, fast (ns)         +0.092        +0.090
+shift hold slack, fast (ns)   +0.103        +0.088
+sign-off clock skew (ns)      0.42          0.536
+port skew (ns)                0.282         0.271
+static IR drop (%)            0.048         0.051
+power (mW)                    93.7          93.9
+line / branch coverage (%)    96.9 / 94.5   97.0 / 94.6
+placed cells                  81,814        81,951
+============================  ============  ============
+
+``runs/signoff.csv`` holds the recorded figures of ``fc_port-eco``. Not run on r20: the kit's
+stricter antenna deck, a density check and a ``--release`` run of the ECO's configuration.
+
