@@ -36,6 +36,27 @@ foreach net [$block getNets] {
     }
 }
 eco_note "clock cells held: [llength $clock_cells]"
+
+# Every other released cell is held too: fixed, so that only the cells that the ECO adds are
+# placed, and untouchable while the edits are routed and repaired (cells can be rewired only
+# while they are not), so that the repair neither moves, sizes nor removes a released cell.
+# Fillers stay free, since added cells take their room.
+set held_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus FIRM
+    lappend held_cells [$inst getName]
+}
+
+proc hold_released {untouchable} {
+    foreach name $::held_cells {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL"} { $inst setDoNotTouch $untouchable }
+    }
+}
+eco_note "released cells held: [llength $held_cells]"
 eco_open
 
 
@@ -416,9 +437,11 @@ proc moved_cells {} {
 
 eco_note "added [llength $::eco_new_insts] cells, removed $removed_cells cells and [llength $eco_removed] registers"
 write_db $::env(RESULTS_DIR)/5_0_edited.odb
+hold_released 1
 eco_route
 eco_note "released cells moved by placement: [llength [moved_cells]]"
 eco_repair
+hold_released 0
 
 # DRIVERS OF LONG NETS
 
@@ -473,7 +496,9 @@ foreach inst $::eco_new_insts {
     eco_note "buffered [$inst getName] with $name, [expr {$span / 1000.0}] um"
 }
 global_connect
+hold_released 1
 eco_route
+hold_released 0
 eco_note "sized up $resized and buffered $buffered added gates on long nets"
 
 # FILL AND SAVE
@@ -483,6 +508,10 @@ global_connect
 foreach inst $clock_cells {
     $inst setDoNotTouch 0
     $inst setPlacementStatus PLACED
+}
+foreach name $held_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
 }
 check_placement
 if {![design_is_routed]} { utl::error FLW 959 "the ECO left unrouted nets" }
