@@ -15,10 +15,30 @@ signoff-early: $(FLOW_DIR)/fc_port.placed.def
 # The flow runs at full size through detailed routing with its checks and the equivalence proof;
 # the scan chains are then flushed on the routed netlist. The ECO of release 1.1 then gets the
 # same on its patched copy and its routed database, after the test of the netlist difference.
-ci: signoff-function place check-floorplan test-check-floorplan signoff-early ci-flow sim-four-state
+# The sign-off command's function checks of both releases run beside the layout work, each
+# with its own cores, and every part's log is printed once all have ended.
+CI_LOGS = build/ci
+ECO_FUNCTION_CORES = 8
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory eco-src
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-function SIGNOFF_CORES=3 > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory eco-signoff-function SIGNOFF_CORES=$(ECO_FUNCTION_CORES) \
+		> $(CI_LOGS)/eco_function.log 2>&1 & eco_function=$$!; \
+	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1 || status=1; \
+	wait $$function || status=1; \
+	wait $$eco_function || status=1; \
+	for part in layout function eco_function; do echo "=== $$part"; cat $(CI_LOGS)/$$part.log; done; \
+	[ $$status = 0 ] && echo "CI PASS" || echo "CI FAIL"; \
+	exit $$status
+
+.PHONY: ci-layout eco-ci
+ci-layout: place check-floorplan test-check-floorplan signoff-early ci-flow sim-four-state
 	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FLOW_DIR)/fc_port.route.v
 	$(MAKE) --no-print-directory eco-ci
 
-.PHONY: eco-ci
-eco-ci: eco-signoff-function test-eco-diff eco-ci-flow eco-four-state eco-scan-shift
+eco-ci: test-eco-diff eco-ci-flow eco-frozen-check test-eco-frozen eco-four-state eco-scan-shift test-bench-logs \
+	eco-ci-stop-restart
 include sims.mk

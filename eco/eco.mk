@@ -13,20 +13,22 @@ ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.
 	$(foreach macro,RM_IHPSG13_2P_512x32 RM_IHPSG13_1P_512x64 RM_IHPSG13_1P_256x32, \
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: eco-src eco-synth eco-route eco-finish eco-gds eco-ci-flow eco-signoff-function \
-	eco-clock-check eco-views eco-scan-shift eco-four-state signoff-eco test-eco-diff
+.PHONY: eco eco-src eco-synth eco-route eco-finish eco-gds eco-ci-flow eco-signoff-function \
+	eco-clock-check eco-views eco-scan-shift eco-four-state eco-stop-restart eco-ci-stop-restart eco-frozen-check \
+	signoff-eco test-eco-diff test-eco-frozen test-bench-logs
 
 # PATCHED SOURCES
 
-# The copy is made afresh each time and replaces the last one only when a file differs.
+# The copy is made afresh each time and replaces the last one only when a file differs. The
+# fresh copy has a folder of its own, since CI runs several makes side by side.
 $(ECO_DIR)/src.sha: FORCE
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	@cp -r rtl tb $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
-	@python3 scripts/eco_design.py design.json $(ECO_SRC) > $(ECO_SRC).new/design.json
-	@(cd $(ECO_SRC).new && find . -type f ! -name '*.orig' | sort | xargs sha256sum) > $@.new
-	@if cmp -s $@.new $@ && [ -d $(ECO_SRC) ]; then rm -rf $@.new $(ECO_SRC).new; \
-	else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && mv $@.new $@ && cp $(ECO_SRC)/design.json $(ECO_DIR)/design.json \
+	@mkdir -p $(ECO_DIR) && fresh=$$(mktemp -d $(ECO_DIR)/src.XXXXXX) && \
+	cp -r rtl tb $$fresh/ && \
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $$fresh < $$patch || exit 1; done && \
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $$fresh/design.json && \
+	(cd $$fresh && find . -type f ! -name '*.orig' | sort | xargs sha256sum) > $$fresh.sha && \
+	if cmp -s $$fresh.sha $@ && [ -d $(ECO_SRC) ]; then rm -rf $$fresh $$fresh.sha; \
+	else rm -rf $(ECO_SRC) && mv $$fresh $(ECO_SRC) && mv $$fresh.sha $@ && cp $(ECO_SRC)/design.json $(ECO_DIR)/design.json \
 		&& echo "patched sources changed"; fi
 
 eco-src: $(ECO_DIR)/src.sha
@@ -84,6 +86,9 @@ $(ECO_DIR)/fc_port.final.def: $(STAMPS)/eco_finish.sha
 
 eco-gds: $(ECO_DIR)/fc_port.gds
 
+# The ECO layout, saved as the flow variant's final database, DEF and GDS.
+eco: $(ECO_DIR)/fc_port.gds eco-frozen-check
+
 $(ECO_DIR)/fc_port.gds: $(ECO_DIR)/fc_port.final.def
 	rm -f $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds
 	$(ORFS) FLOW_VARIANT=eco do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
@@ -124,12 +129,49 @@ eco-scan-shift: $(ECO_DIR)/fc_port.route.v
 eco-four-state: $(ECO_DIR)/src.sha
 	bash tools/sim_four_state.sh $(SIM_EXE) $(ECO_SRC)/rtl $(ECO_DIR)/four_state $(ECO_SRC)/tb
 
+# The stop and restart runs, seeds 1 to 10, on the patched RTL and on the ECO's final netlist
+# must pass with the exact counts, and with every expected CORE_LOST rise skewed by one they
+# must fail at every core stop that they judge.
+ECO_SEEDS = 1 2 3 4 5 6 7 8 9 10
+ECO_BENCH_RUNS = bash tools/bench_runs.sh $(SIM_EXE)
+
+eco-stop-restart: $(ECO_DIR)/fc_port.final.def
+	$(ECO_BENCH_RUNS) $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/stop_restart/rtl stop_restart "$(ECO_SEEDS)" \
+		| tee $(ECO_DIR)/stop_restart/rtl.txt
+	$(ECO_BENCH_RUNS) $(ECO_RESULTS)/6_final.v $(ECO_SRC)/tb $(ECO_DIR)/stop_restart/netlist stop_restart "$(ECO_SEEDS)" \
+		| tee $(ECO_DIR)/stop_restart/netlist.txt
+	$(ECO_BENCH_RUNS) $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/stop_restart/skew stop_restart "$(ECO_SEEDS)" \
+		"+core_lost_skew=1 +max_errors=0" | tee $(ECO_DIR)/stop_restart/skew.txt
+	python3 scripts/check_bench_logs.py pass $(ECO_DIR)/stop_restart/rtl/stop_restart_*.log
+	python3 scripts/check_bench_logs.py pass $(ECO_DIR)/stop_restart/netlist/stop_restart_*.log
+	python3 scripts/check_bench_logs.py every-stop-fails $(ECO_DIR)/stop_restart/skew/stop_restart_*.log
+
+# CI runs the netlist's seeds on the routed ECO database of its own flow.
+eco-ci-stop-restart: $(ECO_DIR)/fc_port.route.v
+	$(ECO_BENCH_RUNS) $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/ci_stop_restart/rtl stop_restart "$(ECO_SEEDS)"
+	$(ECO_BENCH_RUNS) $< $(ECO_SRC)/tb $(ECO_DIR)/ci_stop_restart/netlist stop_restart "$(ECO_SEEDS)"
+	$(ECO_BENCH_RUNS) $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/ci_stop_restart/skew stop_restart "$(ECO_SEEDS)" \
+		"+core_lost_skew=1 +max_errors=0"
+	python3 scripts/check_bench_logs.py pass $(ECO_DIR)/ci_stop_restart/rtl/stop_restart_*.log
+	python3 scripts/check_bench_logs.py pass $(ECO_DIR)/ci_stop_restart/netlist/stop_restart_*.log
+	python3 scripts/check_bench_logs.py every-stop-fails $(ECO_DIR)/ci_stop_restart/skew/stop_restart_*.log
+
+test-bench-logs:
+	sh tests/cases/bench_logs.sh $(ECO_DIR)/bench_logs_test
+
+# The frozen table's exceptions must be the ones that the stage reports.
+eco-frozen-check: $(ECO_RESULTS)/5_route.odb
+	python3 scripts/eco_frozen.py $(ECO_DIR)/eco.txt $(ECO_SIGNOFF_CONFIG)
+
+test-eco-frozen: $(ECO_RESULTS)/5_route.odb
+	sh tests/cases/eco_frozen.sh $(ECO_DIR)/eco.txt $(ECO_SIGNOFF_CONFIG) $(ECO_DIR)/eco_frozen_test
+
 # SIGN-OFF OF RELEASE 1.1
 
-ECO_SIGNOFF_CONFIG = signoff/fc_port_eco.toml
+ECO_SIGNOFF_CONFIG = signoff/fc_port_eco1.toml
 
 eco-signoff-function: $(ECO_DIR)/src.sha
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff_eco_function
 
-signoff-eco: eco-clock-check eco-views
+signoff-eco: eco-frozen-check eco-clock-check eco-views eco-stop-restart
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_eco $(SIGNOFF_FLAGS)
