@@ -136,6 +136,7 @@ ECO_SEEDS = 1 2 3 4 5 6 7 8 9 10
 ECO_BENCH_RUNS = bash tools/bench_runs.sh $(SIM_EXE)
 
 eco-stop-restart: $(ECO_DIR)/fc_port.final.def
+	@mkdir -p $(ECO_DIR)/stop_restart
 	$(ECO_BENCH_RUNS) $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/stop_restart/rtl stop_restart "$(ECO_SEEDS)" \
 		| tee $(ECO_DIR)/stop_restart/rtl.txt
 	$(ECO_BENCH_RUNS) $(ECO_RESULTS)/6_final.v $(ECO_SRC)/tb $(ECO_DIR)/stop_restart/netlist stop_restart "$(ECO_SEEDS)" \
