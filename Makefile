@@ -261,7 +261,7 @@ GENERATED := doc/generated
 integration-tables:
 	$(if $(RUN),,$(error give the run name, for example make integration-tables RUN=r19))
 	python3 scripts/pin_tables.py $(FINAL_DEF) --run $(RUN) --pins $(GENERATED)/pins.rst --chains $(GENERATED)/scan_chains.rst
-	python3 scripts/signoff_tables.py $(SIGNOFF_DIR) --def $(FINAL_DEF) --run $(RUN) \
+	python3 scripts/signoff_tables.py $(SIGNOFF_DIR) --def $(FINAL_DEF) --signed $(FINAL_DEF) --run $(RUN) \
 		--timing $(GENERATED)/boundary_timing.rst --power $(GENERATED)/power.rst
 	python3 -c "import docutils.core; docutils.core.publish_string(open('doc/integration.rst').read(), \
 		source_path='doc/integration.rst', writer_name='null', settings_overrides={'report_level': 2, 'halt_level': 2})"

@@ -280,6 +280,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report_dir")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--signed", default=DEF_INPUT, help="the layout input of the report, as the configuration names it")
     parser.add_argument("--run", required=True)
     parser.add_argument("--timing", required=True)
     parser.add_argument("--power", required=True)
@@ -288,7 +289,7 @@ def main():
     try:
         with open(os.path.join(args.report_dir, "report.json")) as handle:
             report = json.load(handle)
-        signed = need(need(report, "inputs", "the report"), DEF_INPUT, "the report's inputs")
+        signed = need(need(report, "inputs", "the report"), args.signed, "the report's inputs")
         digest = sha256(args.def_file)
         if signed != digest:
             raise ReportError(f"{args.def_file} is not the layout that this sign-off read "
