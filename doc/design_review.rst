@@ -114,7 +114,7 @@ E1        An rx stop that cuts the open frame one      high      A cut at edge R
 E2        Frames that the far end sends from edge R    medium    Stated: the frozen or reset receive side     ``stop_restart`` (frames offered during a core stop are optional)
           until the link reset after the restart are             takes no frame, so none is counted or
           neither counted nor delivered                          delivered; no logic can count them
-E3        A frame dropped by policing leaves the       medium    The rule says when the read passes over a    ``stop_restart``, either count accepted in the stated window
+E3        A frame dropped by policing leaves the       medium    The rule says when the read passes over a    ``stop_restart``: exact stops either side of the window, either count accepted inside it
           count when the read passes over it, not at             dropped frame, and that both counts meet it
           its decision, and the ports do not show                where the ports cannot tell
           that edge

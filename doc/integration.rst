@@ -7,10 +7,9 @@ functional clocks (``core_clk``, ``rx_clk``, ``tx_clk``, ``time_clk``) and ``sca
 mode ``shift``. The port behaviour is in *Interface and register specification*. What follows
 is what the chip and the crossbar must do for the block to work as specified.
 
-Release 1.1 is a functional ECO of release 1.0 on its routed database (run r20). Its ports,
-pins, outline, supply grid and clock roots are those of release 1.0, and its views are in
-``views/1.1``. The behaviour that changed is the count of frames lost at a core stop and the
-receive records after one (*Interface and register specification*, Core stop count).
+Release 1.1 is a functional ECO of release 1.0 on its routed database (run r21). Its ports,
+pins, outline, supply grid, placement and clock roots are those of release 1.0, and its views
+are in ``views/1.1``. What it changes for the chip is listed in Release 1.1 below.
 
 Every figure names the run it comes from. The tables are written by scripts from the final
 DEF and from the whole sign-off of that DEF (``make integration-tables RUN=name``), so they
@@ -197,6 +196,30 @@ ports and ``scan_clk`` from the constraints of mode ``shift``, which are these:
 A chip that joins the chains of two copies, or of a copy and its own logic, must time that
 joint itself with the arrivals above, because the block's budgets assume a tester at the
 pins. Capture cycles (``scan_en`` low with ``test_mode`` high) are not timed by the sign-off.
+
+Release 1.1
+-----------
+
+* Register map: ``CORE_LOST`` (space 6, offset 4) keeps its address, width and reset, and
+  counts every frame of the Core stop count of the *Interface and register specification*.
+  Release 1.0 left out a received frame still arriving at the stop or committed after edge
+  F+4, a frame cut by an rx stop at the freeze, and a configuration request whose answer was
+  not sent whole. The time base also takes no receive record while the rx working half is
+  reset with the core, so the stray record (id 0, time 0) that release 1.0 could give after
+  a core stop is gone. No other register changes.
+* Core stop: the acknowledge comes at edge F+8 while ``rx_clk`` runs, as before, and at
+  edge F+32 at the latest when it is stopped. The reset sequence that follows is unchanged.
+* Abstract: the LEF of release 1.1 is identical to release 1.0's, antenna figures included.
+  The ECO moved no released cell, and the router took new paths for only 5 of the 378 port
+  nets (``scan_in[0]``, ``scan_in[1]``, ``sync_rec_id[0]``, ``sync_rec_id[2]`` and
+  ``sync_rec_time[20]``), inside the block.
+* Timing models: the ports' arcs agree with release 1.0's models. Against flat timing of the
+  ECO layout, the 1.1 models are within 13 ps on the budgeted ports and read the control
+  inputs up to 0.70 ns optimistic, as in release 1.0 (run r21, ``make compare-models`` on the
+  ECO layout). The internal ``time_clk`` minimum period of the slow model rises from 7.224 ns
+  to 7.508 ns, from the receive record hold, and stays under the 10 ns period. The mean core clock
+  arrival at the registers, which the crossbar budgets count from, moves by 1 ps or less
+  (1.789, 1.143 and 0.781 ns at slow, typical and fast, against 1.788, 1.142 and 0.780 ns).
 
 Hand-off views
 --------------
