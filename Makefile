@@ -10,7 +10,9 @@ VIEWS := $(FLOW_DIR)/views
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/fc_port_func.sdc
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stage targets have no order among themselves, so each call runs them one at a time,
+# also under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
 	OPENROAD_EXE=$(PNR_EXE)
 
