@@ -124,6 +124,37 @@ coverage, mutants, gate-level runs) in another. The clean-checkout run follows b
     pass cells_moved 0 (at most 0)
     pass nets_rerouted 1042 (at most 1312)
 
+A clean checkout of commit ``0200c0f``, with ``build/`` a fresh folder, then ran ``make -j2
+signoff SIGNOFF_CORES=7`` in 96 minutes. It rebuilt r19 and its ECO (both final DEFs
+bit-identical to the working tree's), ran the clock check, views and their checks and the stop
+and restart seeds on the ECO layout, and signed off both configurations:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 1060 s
+    PASS  slack        36 of 36 items passed, 2670 s
+    PASS  gatesim      24 of 24 items passed, 3094 s
+    PASS  drc          3 of 3 items passed, 5153 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fc_port: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS fc_port_eco1: 32 passed; not applicable: levels, faults
+
+``signoff run signoff/fc_port_eco1.toml --release -j 12`` on that result took 43 minutes, with
+the same figures (setup +0.117 ns, hold +0.053 ns, IR 0.055%, 93.9 mW, 385 cells added, none
+moved, 1,042 nets rerouted):
+
+::
+
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  frozen       7 of 7 items passed, 357 s
+    PASS  slack        36 of 36 items passed, 1060 s
+    PASS  drc          3 of 3 items passed, 1431 s
+    PASS  gatesim      24 of 24 items passed, 1928 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fc_port_eco1: 32 passed; not applicable: levels, faults
+
 Not checked
 -----------
 

@@ -32,3 +32,4 @@ r19,2026-12-24,signoff,0.117,,,,0.000,0.092,0,0,1341526,81814,65.3,make signoff 
 r19,2026-12-25,release,0.117,,,,0.000,0.092,0,0,1341526,81814,65.3,signoff --release on the clean-checkout result of fd10ef3: SIGNOFF PASS (31 checks); figures unchanged
 r20,2026-12-25,signoff,0.168,,,,0.000,0.090,0,0,1344293,81951,65.4,ECO of release 1.1 on the r19 database: make signoff-eco SIGNOFF PASS (31 checks); 386 cells added 249 removed 539 moved; IR 0.051% power 93.9 mW
 r21,2026-12-25,signoff,0.117,,,,0.000,0.091,0,0,1344191,81950,65.4,ECO of release 1.1 with the released placement held: 385 cells added 249 removed 0 moved 1042 nets rerouted; shift hold 0.053; IR 0.055% power 93.9 mW
+r21,2026-12-25,release,0.117,,,,0.000,0.091,0,0,1344191,81950,65.4,clean checkout of 0200c0f: make -j2 signoff SIGNOFF PASS fc_port (31) and fc_port_eco1 (32); signoff --release of fc_port_eco1 SIGNOFF PASS (32); figures unchanged
