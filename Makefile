@@ -275,3 +275,4 @@ test-integration-tables:
 clean:
 	rm -rf $(FLOW_DIR)
 include eco/eco.mk
+include eco/spare.mk

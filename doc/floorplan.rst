@@ -313,3 +313,159 @@ Chain    Domain  Flops
 6        tx      553
 7        time    796
 =======  ======  ==========================
+
+Spare cells
+-----------
+
+Release 1.2 adds clusters of spare cells to the free sites of the release 1.1 layout (run r21),
+so that a later fix can be made in metal alone. ``eco/spares.txt`` holds the plan below. The
+spare stage (``eco/spare.tcl``) places it, and the spare check (``scripts/check_spares.py``)
+holds the final DEF to it. The usage figures come from the r21 final database, which has 77,255
+placed standard cells once fill and antenna diodes are left out.
+
+Mix
+~~~
+
+The mix follows the design's own cell usage and the kinds of change that a counting or a
+register-map fix needs.
+
+====================  =========  ==============================================================
+Cell family           r21 usage  Use in a fix
+====================  =========  ==============================================================
+``inv``               17.3%      polarity, a constant 1 from the tie net, a local delay
+``sdfrbpq``           15.1%      a counter or register bit; every register of the design is a
+                                 scan flop with an asynchronous reset
+``a22oi``             14.6%      a two-way select, as synthesis builds the design's read muxes
+``buf``               13.6%      a weak and a strong buffer, for a load or a long wire
+``nand2``, ``nor2``   8.7%       decode of an address or a state, a carry, an enable
+``o21ai``, ``a21oi``  7.3%       a set or clear term next to a count or a flag
+``xnor2``, ``xor2``   4.9%       one bit of an incrementer or a compare
+``mux2``              5 cells    a load or a select with its own select pin, which a metal edit
+                                 can wire without an inverter
+``slgcp``             2 cells    one clock gate with a test enable, for a new gated register
+====================  =========  ==============================================================
+
+A fix that counts, such as a 4-bit count with its clear, takes a flop, an XOR or XNOR and a
+NAND or NOR for each bit, and one AOI or mux for the clear. A register-map fix takes a decode
+(NAND, NOR), a select into the read data (A22OI or MUX2) and a register bit. Each cluster
+therefore holds 18 spares in six row runs (groups), and each run starts with its own tie-low
+cell:
+
+=====  ======================================================  ===========  ========
+Group  Cells after its ``sg13g2_tielo``                        Tied inputs  Width um
+=====  ======================================================  ===========  ========
+1      ``sdfrbpq_1``, ``mux2_1``                               8            23.52
+2      ``sdfrbpq_1``, ``inv_1``, ``buf_1``, ``buf_4``          8            25.92
+3      ``sdfrbpq_1``, ``a21oi_1``                              8            21.12
+4      ``slgcp_1``, ``a22oi_1``, ``inv_1``                     8            14.40
+5      ``nand2_1``, ``nand2_1``, ``nor2_1``, ``nor2_1``        8            9.60
+6      ``o21ai_1``, ``xor2_1``, ``xnor2_1``                    7            12.00
+=====  ======================================================  ===========  ========
+
+Six tie cells serve 47 inputs, since the kit's fanout limit of 8 binds a tie cell as it binds
+any driver. A cluster is 24 cells and 106.6 um of row. Three of its 18 spares are flops (17%,
+against 15% of the design's cells).
+
+Count
+~~~~~
+
+1% of the 77,255 placed cells is 773. 31 clusters of 24 are 744 cells (0.96%): 558 spares and
+186 tie cells, with 93 spare flops and 31 spare clock gates among the spares.
+
+Places
+~~~~~~
+
+* 20 core clusters stand along the centre lines of the three logic bands between the macro
+  rows, five evenly along the core's width on each line (535.5 um apart). The receive band
+  (y 231 to 423 um) has its line at 327 um, and the transmit band (885 to 1047 um) at 966 um.
+  The buffer band (1238 to 1731 um) is 493 um tall and has two lines, at 1361 and 1608 um.
+  Inside a band the farthest cell then lies half a pitch and half a line's share of the band
+  from a cluster: 268 + 96 = 364 um in the receive band and 268 + 123 = 391 um in the buffer
+  band.
+* 5 clusters go among the registers of ``rx_clk``. Three of them stand beside ``rx_frame``, at
+  its register nearest to the mean of its registers, for the planned change below. The other
+  two go farthest first, each at the register farthest from the clusters so far.
+* 3 clusters each go among the registers of ``tx_clk`` and ``time_clk``, farthest first from
+  the register nearest to the domain's mean.
+* Each group of a cluster takes the free run (the sites that fill cells hold) nearest to the
+  cluster's place that is long enough for it.
+
+No signal wire crosses an SRAM below Metal5, so the spare check measures reach as a path round
+the macros on a 5 um grid, not as a straight distance. The worst paths lie in the channels at
+the ends of the macro rows. A cell in the east channel halfway between the receive and transmit
+lines is 320 um from either line and up to 268 um east of the last cluster, so about 590 um.
+The plan's figures, which the check holds the final DEF to, are these:
+
+==============================================  =========  ====================================
+Reach                                           Plan (um)  Derivation
+==============================================  =========  ====================================
+cell of a cluster to the cluster's centre       80         the nearest long enough free runs
+                                                           on the r21 rows, about 70 um
+any standard cell to the nearest cluster        620        about 590 in the end channels
+any standard cell of the core region to a core  620        the same lines, core clusters only
+cluster's spare flop
+... of the rx region to an rx spare flop        500        483 among the registers on the r21
+                                                           layout, and the cells between them
+... of the tx region to a tx spare flop         560        496 among the registers, and the
+                                                           cells between them
+... of the time region to a time spare flop     360        318 among the registers, and the
+                                                           cells between them
+==============================================  =========  ====================================
+
+A standard cell's clock region is the clock domain of the register nearest to it. A register's
+domain is the root clock mux that its clock pin traces back to, as in the scan stitch. The check
+also prints, for each cluster, the nearest net of its domain's clock tree that has room for one
+more load. It judges no figure for it.
+
+The planned change
+~~~~~~~~~~~~~~~~~~
+
+The next planned change counts in ``CORE_LOST`` the frames that the far end sends while the
+receive side is frozen or in reset (*Design review*, E2). While ``rx_clk`` runs, a count on
+``rx_clk`` under the keep reset, which neither a freeze nor a receive reset clears, can take
+them. The far end holds at most ``BB_CREDIT`` = 3 credits, so a 4-bit count is enough.
+``CORE_LOST`` itself is kept on ``time_clk`` in the reset controller, which adds the core's held
+count at a core stop. One synchronizer brings the receive side's level into that domain, and
+the held 4-bit count is added through the same adder at a later event, when the core's held
+count is zero.
+
+==================  =====================================================  =====  =====
+Side                Cells                                                  Flops  Gates
+==================  =====================================================  =====  =====
+receive, counting   4 count bits, a level flop that the synchronizer       5      16
+                    reads; per bit an XOR or XNOR and a NAND or NOR for
+                    the carry and the frame term, an AOI or mux for the
+                    clear
+receive, frame      a start-of-frame decode at the PCS inputs, for the     0      10
+term                case that no existing start-of-frame net toggles
+                    while the receive side is in reset
+time, adding        two-flop synchronizer, an edge flop, an OR of the      3      10
+                    held count into the low four bits of the adder's
+                    operand (a NOR2 and an inverter a bit), and the add
+                    enable
+==================  =====================================================  =====  =====
+
+The three clusters beside ``rx_frame`` hold 9 flops and 30 gates besides 6 inverters and 6
+buffers (3 MUX2, 3 A22OI, 3 A21OI, 3 O21AI, 6 NAND2, 6 NOR2, 3 XOR2 and 3 XNOR2), so the
+receive side of that change fits in them, frame decode included. The time side fits in the
+three time clusters (9 flops, 6 NOR2 and 6 inverters among their gates), the nearest of which
+stands about 140 um from the registers of ``CORE_LOST``.
+
+Ties, clocks and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every input of a spare is on the net of its group's own tie-low cell, which stands at the
+  west end of the same row run. A metal edit frees any input by cutting its branch of that net,
+  and the tie cells of other groups are untouched. A spare inverter on the tie net gives a
+  logic 1.
+* A spare's outputs are left unconnected, so no released net gains a load.
+* A spare flop's clock, reset, scan enable, scan input and data are all on the tie net. It is
+  held in reset with its clock low, and the clock gate's clock, enable and test enable are low
+  too. No clock, reset or scan tree gains a sink, and no scan chain changes. A spare flop that
+  a later fix uses stays off the chains unless that fix also cuts one, since joining a chain
+  needs its scan input and enable wired to a neighbour of that chain.
+* Every spare, tie cell and tie net is ``dont_touch`` in the database, so that no repair uses,
+  sizes or removes one, and every spare is fixed in place (``FIXED`` in the DEF).
+* The spare stage holds every released cell fixed, routes only the tie nets and fills the rows
+  again. It stops if a released cell moved. The spare check fails on any difference from this
+  plan (``tests/cases/spare_check.sh`` shows it failing).

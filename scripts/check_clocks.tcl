@@ -43,9 +43,17 @@ proc domain_of {net} {
 # clocks already; the BIST clocks are tied off and have no arrival.
 set clock_pins [all_registers -clock_pins -edge_triggered]
 
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 set arrivals {}
 set sinks 0
 set macro_sinks 0
+set spare_sinks 0
 foreach pin $clock_pins {
     set inst [$block findInst [get_full_name [$pin instance]]]
     if {[regexp {lgcp} [[$inst getMaster] getName]]} continue
@@ -56,6 +64,8 @@ foreach pin $clock_pins {
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
     if {$net eq "NULL"} { fail "[get_full_name $pin] has no clock net"; continue }
+    # A spare register is untouchable and holds its clock pin on a tie cell, so it has no clock.
+    if {[$inst isDoNotTouch] && [tied $net]} { incr spare_sinks; continue }
     set domain [domain_of $net]
     if {$domain eq ""} { fail "[get_full_name $pin] traces back to no root clock mux"; continue }
     set late [get_property $pin arrival_max_rise]
@@ -68,6 +78,7 @@ foreach pin $clock_pins {
     incr sinks
 }
 if {$sinks == 0} { fail "no clock sinks found" }
+if {$spare_sinks > 0} { puts "spare registers with a tied clock, not judged: $spare_sinks" }
 
 if {$macro_sinks != 19} { fail "found $macro_sinks SRAM clock pins, not 19" }
 
