@@ -244,9 +244,10 @@ ci-flow: route
 # TopMetal2 check, which the chip's grid needs. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# make signoff runs the release 1.0 layout's sign-off and then the ECO's of release 1.1
-# (signoff-eco, in eco/eco.mk).
-signoff: signoff-1.0 signoff-eco
+# make signoff runs the sign-off of every release: the release 1.0 layout, the ECO of release 1.1
+# (signoff-eco, in eco/eco.mk) and the spare layout of release 1.2 (signoff-spare, in
+# eco/spare.mk). Under make -j3 they run side by side, each with SIGNOFF_CORES.
+signoff: signoff-1.0 signoff-eco signoff-spare
 
 signoff-1.0: clock-check views check-top-metal
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_FLAGS)

@@ -14,7 +14,8 @@ signoff-early: $(FLOW_DIR)/fc_port.placed.def
 
 # The flow runs at full size through detailed routing with its checks and the equivalence proof;
 # the scan chains are then flushed on the routed netlist. The ECO of release 1.1 then gets the
-# same on its patched copy and its routed database, after the test of the netlist difference.
+# same on its patched copy and its routed database, after the test of the netlist difference,
+# and the spare stage of release 1.2 the same on the ECO's final database with the spare check.
 # The sign-off command's function checks of both releases run beside the layout work, each
 # with its own cores, and every part's log is printed once all have ended.
 CI_LOGS = build/ci
@@ -38,6 +39,7 @@ ci:
 ci-layout: place check-floorplan test-check-floorplan signoff-early ci-flow sim-four-state
 	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FLOW_DIR)/fc_port.route.v
 	$(MAKE) --no-print-directory eco-ci
+	$(MAKE) --no-print-directory spare-ci
 
 eco-ci: test-eco-diff eco-ci-flow eco-frozen-check test-eco-frozen eco-four-state eco-scan-shift test-bench-logs \
 	eco-ci-stop-restart

@@ -12,7 +12,7 @@ TRIAL_SIGNOFF_CONFIG = signoff/fc_port_eco2_trial.toml
 SPARE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 .PHONY: spare spare-route spare-finish spare-gds spare-check test-spare-check test-spare-clock-check spare-ci spare-ci-flow \
-	spare-clock-check spare-views spare-stop-restart spare-trial signoff-trial signoff-spare
+	spare-clock-check spare-views spare-stop-restart spare-trial signoff-trial signoff-spare spare-scan-shift spare-table
 
 # STAGE
 
@@ -124,8 +124,11 @@ SPARE_LAYOUT = LAYOUT=$(SPARE_DIR) VIEW_RESULTS=$(SPARE_RESULTS) VIEWS=$(SPARE_D
 spare-clock-check: $(SPARE_DIR)/fc_port.final.def
 	$(MAKE) --no-print-directory clock-check $(SPARE_LAYOUT)
 
-spare-views: $(SPARE_DIR)/fc_port.gds
+spare-views: $(SPARE_DIR)/fc_port.gds $(SPARE_DIR)/fc_port_spares.png
 	$(MAKE) --no-print-directory views $(SPARE_LAYOUT)
+
+$(SPARE_DIR)/fc_port_spares.png: $(SPARE_DIR)/fc_port.gds scripts/spare_image.py
+	$(PYTHON_EXE) scripts/spare_image.py $< $(SPARE_DIR)/fc_port.final.def $@
 
 # The stop and restart seeds on the 1.2 netlist, judged as those of release 1.1.
 spare-stop-restart: $(SPARE_DIR)/fc_port.final.def
@@ -141,3 +144,17 @@ signoff-spare: spare spare-clock-check spare-views spare-stop-restart
 test-spare-clock-check: $(SPARE_DIR)/fc_port.final.def
 	sh tests/cases/touchable_spare_clock.sh "$(PNR_EXE) -exit -threads $(PNR_THREADS)" $(SPARE_RESULTS)/6_final.odb \
 		$(SPARE_DIR)/check_test
+
+# CONTINUOUS INTEGRATION OF RELEASE 1.2
+
+# CI runs the spare stage on the ECO database that it routes itself, the flow checks and the
+# equivalence proof on the result, the spare check with its failing cases, and the scan flush.
+spare-scan-shift: $(SPARE_DIR)/fc_port.route.v
+	bash tools/scan_shift.sh $(SIM_EXE) $(VIEWER_EXE) $< $(SPARE_DIR)/scan_shift
+
+spare-ci: spare-ci-flow spare-check test-spare-check test-spare-clock-check spare-scan-shift
+
+# The spare table of the integration notes, from the final DEF; RUN names the run.
+spare-table: $(SPARE_DIR)/dont_touch.txt
+	$(if $(RUN),,$(error give the run name, for example make spare-table RUN=r22))
+	$(SPARE_CHECK) $(SPARE_DIR)/fc_port.final.def --dont-touch $< --run $(RUN) --table $(GENERATED)/spares.rst > /dev/null
