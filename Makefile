@@ -20,7 +20,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	check-views-sdc check-abstract check-top-metal test-views test-check-views-sdc test-check-abstract \
 	test-check-top-metal check-floorplan test-check-floorplan signoff integration-tables test-integration-tables \
 	signoff-1.0 clean FORCE
-all: place
+all: spare
 
 # CONTENT STAMPS
 

@@ -9,7 +9,9 @@ is what the chip and the crossbar must do for the block to work as specified.
 
 Release 1.1 is a functional ECO of release 1.0 on its routed database (run r21). Its ports,
 pins, outline, supply grid, placement and clock roots are those of release 1.0, and its views
-are in ``views/1.1``. What it changes for the chip is listed in Release 1.1 below.
+are in ``views/1.1``. What it changes for the chip is listed in Release 1.1 below. Release 1.2
+adds spare cells to the release 1.1 layout (run r22), with its views in ``views/1.2``, and
+Release 1.2 below gives them and the way a metal-only ECO uses them.
 
 Every figure names the run it comes from. The tables are written by scripts from the final
 DEF and from the whole sign-off of that DEF (``make integration-tables RUN=name``), so they
@@ -221,6 +223,57 @@ Release 1.1
   arrival at the registers, which the crossbar budgets count from, moves by 1 ps or less
   (1.789, 1.143 and 0.781 ns at slow, typical and fast, against 1.788, 1.142 and 0.780 ns).
 
+Release 1.2
+-----------
+
+Release 1.2 is the release 1.1 layout with 31 clusters of spare cells in its free sites (run
+r22). Function, registers, ports, pins, outline, the place of every released cell and the clock
+tree are those of release 1.1. The plan of the clusters is in the floorplan notes, section
+Spare cells.
+
+.. include:: generated/spares.rst
+
+The extent of a cluster is the box round its cells. The last column of the first table is the
+distance from the cluster's centre to the nearest net of its region's clock tree that has room
+for one more load.
+
+* Abstract: the LEF of release 1.2 has the pins, shapes and obstructions of release 1.1. Only the
+  antenna figures of three pins differ (``rx_los``, ``sync_corr[24]`` and
+  ``sync_rec_time[27]``), whose nets the router moved aside for the tie nets, inside the block.
+* Every spare and tie cell is ``FIXED`` in the DEF and ``dont_touch`` in the database. A tool
+  that reads the netlist and SPEF should take ``spare_*`` as ``dont_touch`` too, so that no
+  repair uses or removes a spare.
+* Spare flops are held in reset with their clock low, and stand on no scan chain. The chains
+  and their lengths are those of release 1.1.
+* Fill and density stay with the chip. The block leaves TopMetal2 to the chip, so the chip fills
+  over the block after the merge, as Fill and density says.
+
+Metal-only ECO with the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix that needs only cells that the clusters hold is made in metal alone, starting from
+the release 1.2 database (``make spare``). ``eco/spare_trial.tcl`` does the same steps for one
+buffer in each clock region and is the starting point.
+
+#. Choose the spares from the table above, in the cluster nearest to the logic that the fix
+   touches. A fix that needs a logic 1 takes a spare inverter on its tie net.
+#. Open an incremental global route on the final database, before the first edit.
+#. For each spare: clear ``dont_touch`` on it and on its group's tie net, take the inputs that
+   the fix uses off the tie net, connect them and the outputs to the fix's nets, and set
+   ``dont_touch`` again. Unused inputs stay on the tie net. A spare flop takes its clock from
+   the nearest net of its domain's tree that has room, and its reset from the domain's reset
+   net. Its scan input and enable stay on the tie net unless the fix also cuts a chain.
+#. Destroy the wires of every net whose pins changed, close the incremental route and run the
+   detailed router. No cell is added, moved or removed, and fill stays where it is.
+#. Stream the GDS, and sign off with a configuration whose ``[frozen]`` table starts from the
+   release 1.2 DEF and keeps ``base_layers`` (as ``signoff/fc_port_eco2_trial.toml`` does),
+   with the function, timing and layout checks of a full sign-off. A fix that clocks a spare
+   flop also reruns the clock check, since the new sink moves the skew of its leaf.
+
+The trial joined the input of one weak buffer in each clock region to the output net of a
+register beside it, with the buffer's output left open (run r22,
+``runs/r22_spare_cells.rst``). Its sign-off of the frozen base layers, routing and DRC passed.
+
 Hand-off views
 --------------
 
@@ -250,8 +303,9 @@ Not checked
   GDS alone failed on Activ and Metal1 to Metal5 (see Fill and density). It was not repeated
   on the r19 layout.
 * The inside of the SRAMs, which DRC and LVS take as black boxes.
-* The kit's stricter antenna deck, which does not count a driver that is joined only on a higher
-  metal. The sign-off antenna check passes.
+* The stricter copy of the kit's antenna deck, which also counts a driver that is joined only on
+  a higher metal, in the sign-off. The kit's own antenna deck and its extra rules run in the
+  sign-off of release 1.2 (run r22).
 * The width and spacing of the chip's TopMetal2 straps over the block, and their vias to the
   TopMetal1 straps.
 * Dynamic IR drop, glitch power and electromigration.

@@ -138,8 +138,11 @@ spare-stop-restart: $(SPARE_DIR)/fc_port.final.def
 
 # SIGN-OFF OF RELEASE 1.2
 
+# SPARE_SIGNOFF_FLAGS=--record writes the figures of this configuration alone to runs/signoff.csv.
+SPARE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
 signoff-spare: spare spare-clock-check spare-views spare-stop-restart
-	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_spare $(SIGNOFF_FLAGS)
+	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_spare $(SPARE_SIGNOFF_FLAGS)
 
 test-spare-clock-check: $(SPARE_DIR)/fc_port.final.def
 	sh tests/cases/touchable_spare_clock.sh "$(PNR_EXE) -exit -threads $(PNR_THREADS)" $(SPARE_RESULTS)/6_final.odb \
