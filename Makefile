@@ -25,12 +25,13 @@ all: spare
 # CONTENT STAMPS
 
 # A stage reruns only when the hash of its inputs changes. Each stamp holds the hashes and is
-# rewritten only when they differ, so make sees a new date exactly then.
+# rewritten only when they differ, so make sees a new date exactly then. The new hashes go to a
+# file of their own, since the sub-makes of a parallel sign-off hash the same stamps.
 define stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(2) $(3); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { echo "$(TOOL_VERSIONS)"; sha256sum $(2) $(3); } > $$$$new && \
+		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "inputs of $(1) changed"; fi
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/count_cells.tcl,))
