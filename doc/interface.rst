@@ -447,8 +447,8 @@ core stop, see Core stop count), 5 ``TX_LOST`` (frames cut by a transmit stop), 
 count of each domain ([7:0] rx, [15:8] tx, [23:16] core); read and write: 8
 ``TX_TS_LEAD`` (ns, reset 0).
 
-``CORE_LOST`` has its address, width and reset in both releases. Release 1.1 counts every
-frame of the Core stop count. Release 1.0 left out a received frame still arriving at the
+``CORE_LOST`` has its address, width and reset in every release. Releases 1.1 and 1.2 count
+every frame of the Core stop count, and 1.2 changes no register. Release 1.0 left out a received frame still arriving at the
 stop or committed after edge F+4, a frame cut by an rx stop at the freeze, and a
 configuration request whose answer was not sent whole.
 
