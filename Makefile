@@ -247,7 +247,8 @@ SIGNOFF_FLAGS ?=
 
 # make signoff runs the sign-off of every release: the release 1.0 layout, the ECO of release 1.1
 # (signoff-eco, in eco/eco.mk) and the spare layout of release 1.2 (signoff-spare, in
-# eco/spare.mk). Under make -j3 they run side by side, each with SIGNOFF_CORES.
+# eco/spare.mk). Under make -j they run side by side, each with SIGNOFF_CORES; three at once
+# ran out of memory on 47 GB.
 signoff: signoff-1.0 signoff-eco signoff-spare
 
 signoff-1.0: clock-check views check-top-metal

@@ -104,6 +104,48 @@ The stop and restart seeds 1 to 10 pass on the 1.2 netlist (``make spare-stop-re
 RTL, every scan chain flushes on it (the chains keep their 1.1 lengths), and the LVS of the
 spares passes.
 
+Clean checkout
+--------------
+
+A clean checkout of commit ``ee6764e``, with a fresh build folder, ran ``make spare`` (5 minutes,
+final DEF bit-identical to the working tree's) and then ``make -j3 signoff SIGNOFF_CORES=5
+SPARE_SIGNOFF_FLAGS=--record``:
+
+::
+
+    SIGNOFF PASS fc_port: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS fc_port_eco1: 32 passed; not applicable: levels, faults
+    make: *** [eco/spare.mk:145: signoff-spare] Killed
+
+The kernel's out-of-memory killer ended the ``fc_port_eco2`` sign-off (8.7 GB) about 40 minutes
+in, with the three sign-offs side by side on 47 GB. ``make signoff-spare SIGNOFF_CORES=6
+SPARE_SIGNOFF_FLAGS=--record`` in the same checkout, beside the end of the 1.1 run, then took
+71 minutes:
+
+::
+
+    PASS  frozen       8 of 8 items passed, 967 s
+    PASS  drc          4 of 4 items passed, 4044 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fc_port_eco2: 31 passed; not applicable: levels, faults, record
+
+Its figures equal the working run's. ``signoff run signoff/fc_port_eco2.toml --release`` on that
+result took 52 minutes:
+
+::
+
+    PASS  drc          4 of 4 items passed, 2500 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fc_port_eco2: 32 passed; not applicable: levels, faults
+
+Its DRC ran 590 rules and the kit's antenna deck (31 rules, no marker). The sign-off command
+leaves the extra rules out of a release of over 10,000 cells even with ``extra_rules = true``,
+which only decides the other runs. The full set of 862 rules ran in the sign-off before it, in
+the same checkout, and in the working tree's, with no marker. Every figure of the release run
+equals the recorded one.
+
 Metal-only trial
 ----------------
 

@@ -33,3 +33,6 @@ r19,2026-12-25,release,0.117,,,,0.000,0.092,0,0,1341526,81814,65.3,signoff --rel
 r20,2026-12-25,signoff,0.168,,,,0.000,0.090,0,0,1344293,81951,65.4,ECO of release 1.1 on the r19 database: make signoff-eco SIGNOFF PASS (31 checks); 386 cells added 249 removed 539 moved; IR 0.051% power 93.9 mW
 r21,2026-12-25,signoff,0.117,,,,0.000,0.091,0,0,1344191,81950,65.4,ECO of release 1.1 with the released placement held: 385 cells added 249 removed 0 moved 1042 nets rerouted; shift hold 0.053; IR 0.055% power 93.9 mW
 r21,2026-12-25,release,0.117,,,,0.000,0.091,0,0,1344191,81950,65.4,clean checkout of 0200c0f: make -j2 signoff SIGNOFF PASS fc_port (31) and fc_port_eco1 (32); signoff --release of fc_port_eco1 SIGNOFF PASS (32); figures unchanged
+r22,2026-12-25,signoff,0.117,,,,0.000,0.091,0,0,1356678,82694,65.6,spare cells of release 1.2 on the r21 database: 31 clusters 744 cells added 0 moved 0 removed 362 nets rerouted; extra rules and the kit's antenna deck clean; working-tree sign-off all checks pass but record (no row yet)
+r22,2026-12-25,trial,,,,,,,0,0,1356678,82694,65.6,metal-only trial on the 1.2 database: one spare buffer input joined in each clock region; frozen base_layers routing drc pass; 8 nets rerouted
+r22,2026-12-25,release,0.117,,,,0.000,0.091,0,0,1356678,82694,65.6,clean checkout of ee6764e: make -j3 signoff SIGNOFF PASS fc_port (31) and fc_port_eco1 (32); fc_port_eco2 stopped by the OOM killer and rerun by make signoff-spare --record SIGNOFF PASS (31); signoff --release of fc_port_eco2 SIGNOFF PASS (32) without the extra rules; figures unchanged

@@ -33,3 +33,20 @@ fc_port_eco1,setup_slack_ns,0.116639
 fc_port_eco1,synth_cells,61028
 fc_port_eco1,timed_endpoints,59626
 fc_port_eco1,wire_length_um,5.97077e+06
+fc_port_eco2,bench_fabric_in_bits_per_cycle,64
+fc_port_eco2,bench_fabric_out_bits_per_cycle,64
+fc_port_eco2,bench_rx_line_rate_pct,100
+fc_port_eco2,bench_tx_line_rate_pct,100
+fc_port_eco2,cell_area_um2,1.35668e+06
+fc_port_eco2,core_area_um2,5.12109e+06
+fc_port_eco2,die_area_um2,5.21727e+06
+fc_port_eco2,excepted_endpoints,1184
+fc_port_eco2,exceptions,28
+fc_port_eco2,hold_slack_ns,0.052512
+fc_port_eco2,max_delays_ns,27.253
+fc_port_eco2,period_ns,7.843
+fc_port_eco2,power_mw,93.8829
+fc_port_eco2,setup_slack_ns,0.116636
+fc_port_eco2,synth_cells,61028
+fc_port_eco2,timed_endpoints,59626
+fc_port_eco2,wire_length_um,5.97421e+06

@@ -28,7 +28,8 @@ reason = "each cluster's three spare flops and its spare clock gate, which the c
 
 # DECKS
 
-# The kit's extra rules and its antenna deck run on every run, the release's too.
+# The kit's antenna deck runs on every run. The extra rules run on every run but a release,
+# which the sign-off command holds to the main rules over 10,000 cells.
 [decks]
 extra_rules = true
 own = ["$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"]
