@@ -8,7 +8,7 @@ come from the layout and from the stop/restart work after the review. Rows F1 on
 from a review of the floorplan for the outline at RTL freeze, before its first placement. The
 L rows are limits of the design that the specification now states as rules, since the RTL is
 frozen. Rows E1 onwards come from a review of the core stop count of release 1.1, made on its
-rule before the ECO was applied to the layout. Rows S1 onwards come from a review of the first
+rule before the ECO was applied to the layout. Rows C1 onwards come from a review of the first
 spare cell plan of release 1.2, given only the requirements, the specification and that plan.
 
 ========  ===========================================  ========  ===========================================  =====================
@@ -134,34 +134,34 @@ E6        "F+8 at the nominal rate" suggested a rate   low       The ack edge is
 E7        Frames ending after the freeze and the       low       Frames that end after the freeze still owe   ``workload``, ``buffers`` (R_RDY checks)
           R_RDY rule of Buffer-to-buffer credit                  their R_RDY, as in release 1.0
           disagreed
-S1        The receive side of the planned change       high      Three flops a cluster, and three of the      spare check (cluster places and mix); no trial of the whole change
+C1        The receive side of the planned change       high      Three flops a cluster, and three of the      spare check (cluster places and mix); no trial of the whole change
           needs at least 5 flops, and the first plan             five rx clusters beside rx_frame (9 flops,
           gave each cluster 2 and placed the three rx            30 gates), with a cell budget of the change
           clusters farthest first, 760 to 900 um                 in the plan
           apart, so the count would have spanned them
           all
-S2        A 4-bit add into a wide core count needs     high      CORE_LOST is kept on time_clk in the reset   none until that change is made
+C2        A 4-bit add into a wide core count needs     high      CORE_LOST is kept on time_clk in the reset   none until that change is made
           many XOR cells, up to ten clusters of them             controller, so the held count joins its
                                                                  existing adder at a later event: 3 flops
                                                                  and 10 gates in the time clusters
-S3        The start-of-frame term is dead while the    high      10 gates budgeted for the decode, which the  none until that change is made; its bench must send frames during a port disable, a link reset and a freeze
+C3        The start-of-frame term is dead while the    high      10 gates budgeted for the decode, which the  none until that change is made; its bench must send frames during a port disable, a link reset and a freeze
           receive side is in reset, and a decode at              three rx clusters beside rx_frame hold
           the PCS inputs costs about 10 gates and 11
           taps
-S4        A straight-line reach ignores the macro      high      Core clusters on the centre lines of the     spare check (path reach on a 5 um grid)
+C4        A straight-line reach ignores the macro      high      Core clusters on the centre lines of the     spare check (path reach on a 5 um grid)
           rows, which no wire crosses below Metal5,              three bands, and reach measured as a path
           and grid rows fell outside the bands                   round the macros
-S5        The reach margins were not derived, the two  medium    One definition in both files, margins from   spare check
+C5        The reach margins were not derived, the two  medium    One definition in both files, margins from   spare check
           forms of the plan defined reach                        the end channels, every cell of a cluster
           differently, and nothing bounded a                     within 80 um of its centre
           cluster's spread
-S6        A used spare flop needs a clock tree net     medium    The check prints for each cluster the        spare check (printed, not judged); the trial clocks no spare flop
+C6        A used spare flop needs a clock tree net     medium    The check prints for each cluster the        spare check (printed, not judged); the trial clocks no spare flop
           with room, and a leaf at 8 loads needs a               nearest tree net of its domain with room; a
           buffer, which moves skew and hold                      fix that clocks a spare reruns the clock
                                                                  check and timing
-S7        Spare flops stand on no scan chain, and a    medium    Stated in the plan; the chains of 1.2 are    scan shift bench on the 1.2 routed netlist (CI)
+C7        Spare flops stand on no scan chain, and a    medium    Stated in the plan; the chains of 1.2 are    scan shift bench on the 1.2 routed netlist (CI)
           flop that a fix uses stays off them                    those of 1.1
-S8        Spare flops with tied clocks could read as   medium    Clock, reset and scan pins tied low,         sign-off of fc_port_eco2 (clocks, constrained, crossings, equiv)
+C8        Spare flops with tied clocks could read as   medium    Clock, reset and scan pins tied low,         sign-off of fc_port_eco2 (clocks, constrained, crossings, equiv)
           unclocked or unconstrained registers, or as            outputs open, so they drive nothing
           unmatched in the equivalence proof
 ========  ===========================================  ========  ===========================================  =====================

@@ -20,7 +20,7 @@ and the finish and GDS another 45 s.
 
 The first version of the plan (two flops a cluster, 33 clusters, core clusters on a 6 x 4 grid,
 straight-line reach) was given to a fresh review with only the requirements and the
-specification. Its findings are rows S1 to S8 of the design review. The plan that r22 signs off
+specification. Its findings are rows C1 to C8 of the design review. The plan that r22 signs off
 answers them with three flops a cluster, three rx clusters beside ``rx_frame``, core clusters on
 the centre lines of the logic bands, reach measured round the macros, and a budget of the
 planned change. The review's report ended in the middle of its eighth finding, which is recorded
