@@ -13,6 +13,7 @@ ROOT_GATE = re.compile(r"^u_(\w+)_clk_gate\.u_gate$")
 PASS_CELLS = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 DIODE = re.compile(r"^sg13g2_antenna")
+TIE = re.compile(r"^sg13g2_tie")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
 
@@ -422,8 +423,19 @@ def chain_rows(layout):
         if len(domains) != 1:
             raise LayoutError(f"chain {index} runs through the domains {', '.join(sorted(domains))}")
         rows.append([index, next(iter(domains)), f"{len(flops):,}", f"``{port}``", f"``{end}``"])
-    scan_flops = sum(1 for master in layout.masters.values() if SCAN_FLOP.match(master))
-    return rows, on_chains, scan_flops
+    scan_flops = [inst for inst, master in layout.masters.items() if SCAN_FLOP.match(master)]
+    spares = [inst for inst in scan_flops if unused(layout, inst)]
+    return rows, on_chains, len(scan_flops) - len(spares), len(spares)
+
+
+def unused(layout, inst):
+    # A spare flop has its clock on a tie cell and its output open. It belongs to no chain, so it
+    # is left out of the count that the chains must reach.
+    pins = layout.inst_pins[inst]
+    clock = pins.get("CLK")
+    if clock is None or "Q" in pins:
+        return False
+    return any(other != "PIN" and TIE.match(layout.masters.get(other, "")) for other, _ in layout.connections[clock])
 
 
 # OUTPUT
@@ -443,7 +455,7 @@ def main():
         supplies = supply_rows(layout)
         straps = strap_rows(layout)
         clocks = clock_rows(layout)
-        chains, on_chains, scan_flops = chain_rows(layout)
+        chains, on_chains, scan_flops, spare_flops = chain_rows(layout)
     except (LayoutError, OSError, KeyError, ValueError) as error:
         sys.exit(f"pin_tables: {error}")
     if on_chains != scan_flops:
@@ -474,9 +486,11 @@ def main():
         "",
         rst_table(["Pin", "Edge", "Pin at", "Domain", "Root mux", "Distance um", "Buffers", "Root gate"], clocks),
     ]
+    spare_note = (f"The {spare_flops:,} spare scan flops, whose clock is tied off and whose output is open, "
+                  "lie on no chain and are not counted below. " if spare_flops else "")
     chain_text = head + [
-        f"Scan chains as stitched ({on_chains:,} of {scan_flops:,} scan flops lie on a chain, each chain in one "
-        "domain):",
+        f"{spare_note}Scan chains as stitched ({on_chains:,} of {scan_flops:,} scan flops lie on a chain, each "
+        "chain in one domain):",
         "",
         rst_table(["Chain", "Domain", "Flops", "Input", "Output"], chains),
     ]

@@ -5,12 +5,13 @@ import os
 import re
 import statistics
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pin_tables import sha256
 from rst_table import rst_table
 
-DEF_INPUT = "build/flow/fc_port.final.def"
+CONFIG = "signoff/{name}.toml"
 MODES = ("func", "shift")
 CORNER_ORDER = ("slow", "typ", "fast")
 
@@ -38,6 +39,18 @@ def item(report, check, name):
         if entry["name"] == name:
             return entry
     raise ReportError(f"check {check} has no item {name}")
+
+
+def layout_input(report):
+    # The report lists every file that its sign-off read, the frozen start layout of an ECO among
+    # them, so the signed layout is the one that the configuration of the report names.
+    path = CONFIG.format(name=need(report, "name", "the report"))
+    try:
+        with open(path, "rb") as handle:
+            files = tomllib.load(handle).get("files", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ReportError(f"can't read the configuration of the report ({error}); give --signed")
+    return need(files, "def", f"[files] of {path}")
 
 
 def corners_of(report, mode):
@@ -280,7 +293,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report_dir")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--signed", default=DEF_INPUT, help="the layout input of the report, as the configuration names it")
+    parser.add_argument("--signed", help="the layout input of the report, as the configuration names it "
+                        "(by default read from signoff/NAME.toml, NAME being the report's name)")
     parser.add_argument("--run", required=True)
     parser.add_argument("--timing", required=True)
     parser.add_argument("--power", required=True)
@@ -289,7 +303,7 @@ def main():
     try:
         with open(os.path.join(args.report_dir, "report.json")) as handle:
             report = json.load(handle)
-        signed = need(need(report, "inputs", "the report"), args.signed, "the report's inputs")
+        signed = need(need(report, "inputs", "the report"), args.signed or layout_input(report), "the report's inputs")
         digest = sha256(args.def_file)
         if signed != digest:
             raise ReportError(f"{args.def_file} is not the layout that this sign-off read "

@@ -11,7 +11,7 @@ mkdir -p "$work/report"
 # LAYOUT NOT SIGNED OFF
 cp "$final" "$work/other.def"
 echo "# changed" >> "$work/other.def"
-python3 scripts/signoff_tables.py "$signoff" --def "$work/other.def" --signed "$final" --run test \
+python3 scripts/signoff_tables.py "$signoff" --def "$work/other.def" --run test \
     --timing "$work/timing.rst" --power "$work/power.rst" > "$work/stale_layout.log" 2>&1
 if [ $? -eq 0 ] || ! grep -q "is not the layout that this sign-off read" "$work/stale_layout.log"; then
     echo "FAIL: the sign-off table script took a layout that was not signed off"
@@ -30,7 +30,7 @@ report = json.load(open(sys.argv[1]))
 report["checks"]["ir"]["items"] = []
 json.dump(report, open(sys.argv[2], "w"))
 PY
-python3 scripts/signoff_tables.py "$work/report" --def "$final" --signed "$final" --run test \
+python3 scripts/signoff_tables.py "$work/report" --def "$final" --run test \
     --timing "$work/timing.rst" --power "$work/power.rst" > "$work/no_ir.log" 2>&1
 if [ $? -eq 0 ] || ! grep -q "check ir has no item drop/VDD" "$work/no_ir.log"; then
     echo "FAIL: the sign-off table script passed a report without IR drop items"
