@@ -259,6 +259,8 @@ signoff-1.0: clock-check views check-top-metal
 # The pin, clock, scan and sign-off tables of the integration notes are written from the final DEF
 # and the whole sign-off of that DEF. RUN names the run in every table, for example RUN=r19.
 # Neither target rebuilds the layout, so they read exactly the files that were signed off.
+# The sign-off script holds FINAL_DEF to the layout input named in the report's configuration
+# (signoff/NAME.toml), so FINAL_DEF may be a copy of that layout anywhere, a clean checkout's too.
 SIGNOFF_DIR ?= build/signoff
 FINAL_DEF ?= $(FLOW_DIR)/fc_port.final.def
 GENERATED := doc/generated
@@ -266,7 +268,7 @@ GENERATED := doc/generated
 integration-tables:
 	$(if $(RUN),,$(error give the run name, for example make integration-tables RUN=r19))
 	python3 scripts/pin_tables.py $(FINAL_DEF) --run $(RUN) --pins $(GENERATED)/pins.rst --chains $(GENERATED)/scan_chains.rst
-	python3 scripts/signoff_tables.py $(SIGNOFF_DIR) --def $(FINAL_DEF) --signed $(FINAL_DEF) --run $(RUN) \
+	python3 scripts/signoff_tables.py $(SIGNOFF_DIR) --def $(FINAL_DEF) --run $(RUN) \
 		--timing $(GENERATED)/boundary_timing.rst --power $(GENERATED)/power.rst
 	python3 -c "import docutils.core; docutils.core.publish_string(open('doc/integration.rst').read(), \
 		source_path='doc/integration.rst', writer_name='null', settings_overrides={'report_level': 2, 'halt_level': 2})"
@@ -279,3 +281,4 @@ clean:
 	rm -rf $(FLOW_DIR)
 include eco/eco.mk
 include eco/spare.mk
+include eco/far.mk

@@ -5,7 +5,7 @@
 # released routed database by eco/stage.tcl. Each step reruns only when its inputs' content does.
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/fc_port/eco
 ECO_SESSION = FC_ODB=$(ECO_RESULTS)/6_final.odb FC_SPEF=$(ECO_RESULTS)/6_final.spef $(PNR_EXE) -exit -threads $(PNR_THREADS)
