@@ -11,7 +11,8 @@ FAR_RTL_FILES = $(addprefix $(FAR_SRC)/,$(RTL_FILES))
 FAR_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/fc_port/far
 FAR_SIGNOFF_CONFIG = signoff/fc_port_eco3.toml
 
-.PHONY: far far-src far-synth far-diff far-route far-finish far-gds far-ci-flow
+.PHONY: far far-src far-synth far-diff far-route far-finish far-gds far-ci-flow far-check far-table far-clock-check \
+	far-views far-stop-restart far-four-state far-scan-shift far-signoff-function signoff-far far-ci
 
 # PATCHED SOURCES
 
@@ -103,3 +104,72 @@ far-ci-flow: $(FAR_RESULTS)/5_route.odb
 	[ -s $(FAR_DIR)/fc_port.route.v ] || { echo "FAIL: no routed 1.3 netlist"; exit 1; }; \
 	$(EQUIV_CMD) $(FAR_DIR)/fc_port.route.v $(FAR_DIR)/equiv $(EQUIV_THREADS) $(FAR_RTL_FILES) || status=1; \
 	exit $$status
+
+# SPARE CHECK, CLOCK CHECK AND VIEWS OF RELEASE 1.3
+
+# The spare check holds the unused spares to the plan and the used ones to the stage's report.
+FAR_CHECK = $(SPARE_CHECK) --used $(FAR_DIR)/far.txt
+
+$(FAR_DIR)/dont_touch.txt: $(FAR_DIR)/fc_port.final.def scripts/list_dont_touch.tcl
+	FC_ODB=$(FAR_RESULTS)/6_final.odb FC_OUT=$@ $(PNR_EXE) -exit -threads $(PNR_THREADS) scripts/list_dont_touch.tcl \
+		> $(FAR_DIR)/dont_touch.log 2>&1 || { tail -20 $(FAR_DIR)/dont_touch.log; exit 1; }
+
+far-check: $(FAR_DIR)/dont_touch.txt
+	@status=0; $(FAR_CHECK) $(FAR_DIR)/fc_port.final.def --dont-touch $< > $(FAR_DIR)/spare_check.txt || status=$$?; \
+		cat $(FAR_DIR)/spare_check.txt; exit $$status
+
+# The table of the used spares in the integration notes, from the final DEF; RUN names the run.
+far-table: $(FAR_DIR)/dont_touch.txt
+	$(if $(RUN),,$(error give the run name, for example make far-table RUN=r23))
+	$(FAR_CHECK) $(FAR_DIR)/fc_port.final.def --dont-touch $< --run $(RUN) --used-table $(GENERATED)/far_spares.rst > /dev/null
+
+# The release 1.3 layout: final database, DEF and GDS, and the spare check on them.
+far: $(FAR_DIR)/fc_port.gds far-check
+
+FAR_LAYOUT = LAYOUT=$(FAR_DIR) VIEW_RESULTS=$(FAR_RESULTS) VIEWS=$(FAR_DIR)/views
+
+far-clock-check: $(FAR_DIR)/fc_port.final.def
+	$(MAKE) --no-print-directory clock-check $(FAR_LAYOUT)
+
+far-views: $(FAR_DIR)/fc_port.gds
+	$(MAKE) --no-print-directory views $(FAR_LAYOUT)
+
+# SIMULATIONS OF RELEASE 1.3
+
+# The stop and restart seeds on the patched RTL and on the final 1.3 netlist must pass with the
+# exact counts, and with every expected CORE_LOST rise skewed by one they must fail at every core
+# stop that they judge.
+far-stop-restart: $(FAR_DIR)/fc_port.final.def
+	@mkdir -p $(FAR_DIR)/stop_restart
+	$(ECO_BENCH_RUNS) $(FAR_SRC)/rtl $(FAR_SRC)/tb $(FAR_DIR)/stop_restart/rtl stop_restart "$(ECO_SEEDS)" \
+		| tee $(FAR_DIR)/stop_restart/rtl.txt
+	$(ECO_BENCH_RUNS) $(FAR_RESULTS)/6_final.v $(FAR_SRC)/tb $(FAR_DIR)/stop_restart/netlist stop_restart "$(ECO_SEEDS)" \
+		| tee $(FAR_DIR)/stop_restart/netlist.txt
+	$(ECO_BENCH_RUNS) $(FAR_SRC)/rtl $(FAR_SRC)/tb $(FAR_DIR)/stop_restart/skew stop_restart "$(ECO_SEEDS)" \
+		"+core_lost_skew=1 +max_errors=0" | tee $(FAR_DIR)/stop_restart/skew.txt
+	python3 scripts/check_bench_logs.py pass $(FAR_DIR)/stop_restart/rtl/stop_restart_*.log
+	python3 scripts/check_bench_logs.py pass $(FAR_DIR)/stop_restart/netlist/stop_restart_*.log
+	python3 scripts/check_bench_logs.py every-stop-fails $(FAR_DIR)/stop_restart/skew/stop_restart_*.log
+
+far-four-state: $(FAR_DIR)/src.sha
+	bash tools/sim_four_state.sh $(SIM_EXE) $(FAR_SRC)/rtl $(FAR_DIR)/four_state $(FAR_SRC)/tb
+
+far-scan-shift: $(FAR_DIR)/fc_port.route.v
+	bash tools/scan_shift.sh $(SIM_EXE) $(VIEWER_EXE) $< $(FAR_DIR)/scan_shift
+
+# SIGN-OFF OF RELEASE 1.3
+
+FAR_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+far-signoff-function: $(FAR_DIR)/src.sha
+	signoff run $(FAR_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+		--out build/signoff_far_function
+
+signoff-far: far far-clock-check far-views far-stop-restart
+	signoff run $(FAR_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_far $(FAR_SIGNOFF_FLAGS)
+
+# CONTINUOUS INTEGRATION OF RELEASE 1.3
+
+# CI runs the 1.3 stage on the spare database that it routes itself, the flow checks and the
+# equivalence proof on the result, the spare check and the scan flush.
+far-ci: far-ci-flow far-check far-scan-shift far-four-state

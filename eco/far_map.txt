@@ -11,11 +11,20 @@
 #     or tree:@CELL/PIN for the nearest net with room in the buffer tree below that released net
 # move NET NEWNET ENDPOINTS
 #     the loads of NET in the fan-in cone of the register inputs ENDPOINTS (a glob) go to NEWNET
+# chain DOMAIN NAME ...
+#     the flops of those cells join a scan chain of the domain, in that order
 # register NAME RTL_NAME
 #     the spare flop of cell NAME stands for the register RTL_NAME of the patched RTL
 
-# RECEIVE SIDE, LOGIC ONE
+# RECEIVE SIDE, LOGIC ONES
 cell rx_one inv_1 rx_0,rx_1,rx_2 A=tie Y=far_one
+cell sync_one inv_1 core_5 A=tie Y=far_sync_one
+
+# RECEIVE SIDE, CLEAR RELEASED ON RX_CLK
+cell clear_meta sdfrbpq_1 core_5 CLK=leaf:rx RESET_B=far_clear_n D=far_sync_one Q=far_clear_meta
+cell clear_sync sdfrbpq_1 core_5 CLK=leaf:rx RESET_B=far_clear_n D=far_clear_meta Q=far_clear_sync
+cell clear_rx_n nor2_1 core_5,rx_0,rx_1,rx_2 A=far_clear_sync B=tree:test_mode Y=far_clear_rx_n
+cell clear_rx inv_1 core_5,rx_0,rx_1,rx_2 A=far_clear_rx_n Y=far_rst_n
 
 # RECEIVE SIDE, SOF DELAY LINE
 cell sof_d1 sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_one D=@u_rx_frame.is_sof_q$_DFF_PP0_/D Q=far_sof_1
@@ -24,19 +33,24 @@ cell sof_d2 sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_one D=far_sof_1 Q=f
 # RECEIVE SIDE, WINDOW
 cell window_n nor2_1 rx_0,rx_1,rx_2 A=far_armed B=@u_ingress_buf.freeze_ack_q$_DFF_PP0_/D Y=far_window_n
 cell window inv_1 rx_0,rx_1,rx_2 A=far_window_n Y=far_window
-cell armed sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_clear_n D=far_window Q=far_armed
+cell armed sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_rst_n D=far_window Q=far_armed
+cell freeze_q sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_rst_n D=@u_ingress_buf.freeze_ack_q$_DFF_PP0_/D Q=far_freeze_q
 
 # RECEIVE SIDE, MISSED SOF
 cell missed_a nand2_1 rx_0,rx_1,rx_2 A=far_sof_2 B=far_window Y=far_missed_a
-cell sof_n inv_1 rx_0,rx_1,rx_2 A=@u_rx_frame.sof_out_q$_DFF_PP0_/Q Y=far_sof_out_n
-cell taken nor2_1 rx_0,rx_1,rx_2 A=@u_ingress_buf.freeze_ack_q$_DFF_PP0_/D B=far_sof_out_n Y=far_taken
-cell missed nor2_1 rx_0,rx_1,rx_2 A=far_missed_a B=far_taken Y=far_missed
+cell unfrozen nor2_1 rx_0,rx_1,rx_2 A=@u_ingress_buf.freeze_ack_q$_DFF_PP0_/D B=far_freeze_q Y=far_unfrozen
+cell missed a21oi_1 rx_0,rx_1,rx_2 A1=far_unfrozen A2=@u_rx_frame.sof_out_q$_DFF_PP0_/Q B1=far_missed_a Y=far_missed
+
+# RECEIVE SIDE, RX_LOST HELD IN THE WINDOW
+cell running_n nor2_1 core_5,rx_0,rx_1,rx_2 A=@u_rx_frame.running_q$_DFF_PP0_/Q B=far_window Y=far_running_n
+cell running inv_1 core_5,rx_0,rx_1,rx_2 A=far_running_n Y=far_running
+move @u_rx_frame.running_q$_DFF_PP0_/Q far_running u_rx_frame.lost_q*
 
 # RECEIVE SIDE, COUNT
-cell count_0 sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_clear_n D=far_next_0 Q=far_count_0
-cell count_1 sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_clear_n D=far_next_1 Q=far_count_1
-cell count_2 sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_clear_n D=far_next_2 Q=far_count_2
-cell count_3 sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_clear_n D=far_next_3 Q=far_count_3
+cell count_0 sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_rst_n D=far_next_0 Q=far_count_0
+cell count_1 sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_rst_n D=far_next_1 Q=far_count_1
+cell count_2 sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_rst_n D=far_next_2 Q=far_count_2
+cell count_3 sdfrbpq_1 rx_0,rx_1,rx_2 CLK=leaf:rx RESET_B=far_rst_n D=far_next_3 Q=far_count_3
 cell next_0 xor2_1 rx_0,rx_1,rx_2 A=far_count_0 B=far_missed X=far_next_0
 cell carry_1_n nand2_1 rx_0,rx_1,rx_2 A=far_missed B=far_count_0 Y=far_carry_1_n
 cell next_1 xnor2_1 rx_0,rx_1,rx_2 A=far_count_1 B=far_carry_1_n Y=far_next_1
@@ -80,10 +94,17 @@ cell enable inv_1 time_0,time_2,core_10,core_15 A=far_enable_n Y=far_enable
 move @eco_cell_64/Y far_enable u_rst_ctrl.core_lost_total_q*
 move @u_rst_ctrl._0767_/Y far_enable u_rst_ctrl.core_lost_total_q*
 
+# SCAN CHAINS
+chain rx clear_meta clear_sync sof_d1 sof_d2 armed freeze_q count_0 count_1 count_2 count_3
+chain time take_q clear
+
 # REGISTERS OF THE PATCHED RTL
 register sof_d1 u_rx_frame.far_sof_q[0]
 register sof_d2 u_rx_frame.far_sof_q[1]
 register armed u_rx_frame.far_armed_q
+register freeze_q u_rx_frame.far_freeze_q
+register clear_meta u_rx_frame.u_far_rst_sync.g_sync.meta_q
+register clear_sync u_rx_frame.u_far_rst_sync.sync_q
 register count_0 u_rx_frame.far_lost_q[0]
 register count_1 u_rx_frame.far_lost_q[1]
 register count_2 u_rx_frame.far_lost_q[2]

@@ -23,7 +23,7 @@ diff -ru a/rtl/cfg_unit.v b/rtl/cfg_unit.v
      assign cfg_write = bus_write_q;
 diff -ru a/rtl/fc_port.v b/rtl/fc_port.v
 --- a/rtl/fc_port.v	2026-12-25 22:09:41.094578124 +0000
-+++ b/rtl/fc_port.v	2026-12-25 22:09:56.886223138 +0000
++++ b/rtl/fc_port.v	2026-12-25 22:54:07.352283909 +0000
 @@ -358,6 +358,10 @@
      wire [8:0]  ing_frames_held;
      wire        ing_frame_open;
@@ -46,7 +46,7 @@ diff -ru a/rtl/fc_port.v b/rtl/fc_port.v
      );
  
      time_base u_time_base (
-@@ -479,7 +485,10 @@
+@@ -479,7 +485,11 @@
          .cfg_rx_req       (cfg_rx_req),
          .cfg_rx_addr      (cfg_rx_addr),
          .cfg_rx_ack       (cfg_rx_ack),
@@ -54,11 +54,12 @@ diff -ru a/rtl/fc_port.v b/rtl/fc_port.v
 +        .cfg_rx_rdata     (cfg_rx_rdata),
 +        .core_freeze      (ing_core_freeze),
 +        .far_clear_n      (far_clear_n),
++        .test_mode        (test_mode),
 +        .far_lost         (far_lost)
      );
  
      // INGRESS BUFFER AND POLICER
-@@ -538,7 +547,8 @@
+@@ -538,7 +548,8 @@
          .line_pop         (line_pop),
          .ing_frames_held  (ing_frames_held),
          .ing_frame_open   (ing_frame_open),
@@ -68,7 +69,7 @@ diff -ru a/rtl/fc_port.v b/rtl/fc_port.v
      );
  
      policer u_policer (
-@@ -642,6 +652,8 @@
+@@ -642,6 +653,8 @@
          .ing_frames_held   (ing_frames_held),
          .ing_frame_open    (ing_frame_open),
          .ing_held_final    (ing_held_final),
@@ -100,7 +101,7 @@ diff -ru a/rtl/ingress_buf.v b/rtl/ingress_buf.v
      assert property (@(posedge rx_clk) disable iff (rx_rst_n !== 1'b1) rx_stop |=> (write_enable_q == 4'd0));
 diff -ru a/rtl/rst_ctrl.v b/rtl/rst_ctrl.v
 --- a/rtl/rst_ctrl.v	2026-12-25 22:09:41.095993961 +0000
-+++ b/rtl/rst_ctrl.v	2026-12-25 22:33:15.259785095 +0000
++++ b/rtl/rst_ctrl.v	2026-12-25 22:54:07.351641533 +0000
 @@ -46,7 +46,11 @@
      output wire        tx_in_reset_req,
      output wire [31:0] core_lost_total,
@@ -167,20 +168,19 @@ diff -ru a/rtl/rst_ctrl.v b/rtl/rst_ctrl.v
          end
      end
  
-@@ -589,6 +614,9 @@
+@@ -589,6 +614,8 @@
      assign core_lost_total = core_lost_total_q;
      assign tx_lost_total = tx_lost_total_q;
      assign stop_counts = {core_stops_q, tx_stops_q, rx_stops_q};
 +    assign far_take = far_take_q;
-+    // Scan shifts through the clear register, so the clear is forced off in test mode.
-+    assign far_clear_n = far_clear_n_q | test_mode;
++    assign far_clear_n = far_clear_n_q;
  
      // ASSERTIONS
      wire [2:0] tx_levels = {tx_send_lr_q, tx_send_lrr_q, tx_link_hold_q};
 diff -ru a/rtl/rx_frame.v b/rtl/rx_frame.v
 --- a/rtl/rx_frame.v	2026-12-25 22:09:41.096148822 +0000
-+++ b/rtl/rx_frame.v	2026-12-25 22:09:53.253330050 +0000
-@@ -38,7 +38,12 @@
++++ b/rtl/rx_frame.v	2026-12-25 22:54:07.350990963 +0000
+@@ -38,7 +38,13 @@
      input  wire        cfg_rx_req,
      input  wire [3:0]  cfg_rx_addr,
      output wire        cfg_rx_ack,
@@ -190,42 +190,76 @@ diff -ru a/rtl/rx_frame.v b/rtl/rx_frame.v
 +    // FRAMES SENT DURING A CORE STOP
 +    input  wire        core_freeze,
 +    input  wire        far_clear_n,
++    input  wire        test_mode,
 +    output wire [3:0]  far_lost
  );
  
      localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
-@@ -439,6 +444,35 @@
- 
-     assign rx_alive = alive_q[3];
+@@ -400,6 +406,50 @@
+     assign rx_seen_lrr = seen_lrr_q;
+     assign rx_seen_idle = seen_idle_q;
  
 +    // FRAMES SENT DURING A CORE STOP
 +    // The delay line has no reset and follows the decode through its two stages, so every SOF
-+    // word is seen here while the working half or the partner half is in reset. The count and the
-+    // window are cleared by the reset controller once the count has been added to CORE_LOST, at a
-+    // time when neither can change.
++    // word is seen here while the working half or the partner half is in reset. The window opens
++    // at the freeze and stays open until the reset controller clears it, once the count has been
++    // added to CORE_LOST. The clear is released on this clock.
 +    reg [1:0] far_sof_q;
 +    reg       far_armed_q;
++    reg       far_freeze_q;
 +    reg [3:0] far_lost_q;
++    wire      far_rst_n;
 +
++    reset_sync u_far_rst_sync (
++        .clk       (clk),
++        .arst_n    (far_clear_n),
++        .release_n (1'b1),
++        .test_mode (test_mode),
++        .rst_n     (far_rst_n)
++    );
++
++    // The delayed freeze covers the cycle in which the partner reset clears the freeze and the
++    // decode through different trees, so a SOF in the last stage then counts once.
 +    wire far_window = far_armed_q | core_freeze;
-+    wire far_missed = far_sof_q[1] & far_window & (core_freeze | ~sof_out_q);
++    wire far_taken = ~(core_freeze | far_freeze_q) & sof_out_q;
++    wire far_missed = far_sof_q[1] & far_window & ~far_taken;
 +
 +    always @(posedge clk) begin
 +        far_sof_q <= {far_sof_q[0], sof_word};
 +    end
 +
-+    always @(posedge clk or negedge far_clear_n) begin
-+        if (!far_clear_n) begin
++    always @(posedge clk or negedge far_rst_n) begin
++        if (!far_rst_n) begin
 +            far_armed_q <= 1'b0;
++            far_freeze_q <= 1'b0;
 +            far_lost_q <= 4'd0;
 +        end else begin
 +            far_armed_q <= far_window;
++            far_freeze_q <= core_freeze;
 +            if (far_missed)
 +                far_lost_q <= far_lost_q + 4'd1;
 +        end
 +    end
 +
 +    assign far_lost = far_lost_q;
++
+     // SOF CUT BEFORE THE INGRESS BUFFER
+     // The flag follows a SOF through the two decode stages on the keep-alive reset, and a SOF
+     // that a reset of the working half finds there is counted once the clock runs.
+@@ -414,7 +464,8 @@
+             running_q <= 1'b1;
+     end
+ 
+-    wire sof_cut = ~running_q & (sof_flight_q | (sof_word & input_loaded_q));
++    // Inside a core stop's window the far count takes the SOF instead.
++    wire sof_cut = ~(running_q | far_window) & (sof_flight_q | (sof_word & input_loaded_q));
+ 
+     always @(posedge clk or negedge rx_keep_rst_n) begin
+         if (!rx_keep_rst_n) begin
+@@ -439,6 +490,7 @@
+ 
+     assign rx_alive = alive_q[3];
+ 
 +
      // RECEIVE COUNTERS
  

@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
 
 set cells {}
 set moves {}
+set chains {}
 set registers {}
 set map [open $::env(FC_FAR_MAP)]
 foreach line [split [read $map] \n] {
@@ -46,6 +47,7 @@ foreach line [split [read $map] \n] {
             lappend cells [lrange $words 1 end]
         }
         move { lappend moves [lrange $words 1 end] }
+        chain { lappend chains [lrange $words 1 end] }
         register { lappend registers [lrange $words 1 end] }
         default { utl::error FLW 991 "unknown mapping line: $line" }
     }
@@ -110,24 +112,26 @@ proc tree_net_with_room {kind domain place} {
     return $best
 }
 
-# A net of a buffer tree below a released net, such as a reset tree, has room below the fanout
-# limit of 8; the nearest one serves. Inverters end the search, so the polarity stays.
+# A net of a buffer tree below a released net, such as a reset or scan enable tree, has room
+# below the fanout limit of 8; the nearest one of the root's polarity serves. Repair left
+# inverter pairs in these trees, so the search counts the inversions.
 proc buffered_net_with_room {root place} {
     set best ""
     set best_distance 0
-    set front [list $root]
+    set front [list [list $root 0]]
     while {[llength $front] > 0} {
-        set net [lindex $front end]
+        lassign [lindex $front end] net inverted
         set front [lrange $front 0 end-1]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-                set output [$inst findITerm X]
-                if {[$output getNet] ne "NULL"} { lappend front [$output getNet] }
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+                set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+                if {[$output getNet] ne "NULL"} { lappend front [list [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]] }
             }
         }
-        if {[loads_of $net] >= 8} continue
+        if {$inverted || [loads_of $net] >= 8} continue
         set driver [driver_of $net]
         if {$driver eq ""} continue
         set distance [manhattan [centre [$driver getInst]] $place]
@@ -199,14 +203,18 @@ proc touch {net} {
     if {[lsearch -exact $::touched $net] < 0} { lappend ::touched $net }
 }
 
+# A tie net stays untouchable once a spare's input has left it.
 proc rewire {iterm net} {
     set old [$iterm getNet]
+    set kept 0
     if {$old ne "NULL"} {
+        set kept [$old isDoNotTouch]
         $old setDoNotTouch 0
         touch $old
     }
     $iterm disconnect
     $iterm connect $net
+    if {$kept} { $old setDoNotTouch 1 }
     touch $net
 }
 
@@ -295,7 +303,7 @@ foreach cell $cells {
         if {$reference eq "tie"} continue
         if {[regexp {^(leaf|trunk):([a-z]+)$} $reference -> kind domain]} {
             set net [tree_net_with_room $kind $domain [centre $best]]
-        } elseif {[regexp {^tree:(@.*)$} $reference -> root]} {
+        } elseif {[regexp {^tree:(.+)$} $reference -> root]} {
             set net [buffered_net_with_room [net_of $root] [centre $best]]
         } else {
             set net [net_of $reference]
@@ -323,6 +331,55 @@ foreach move $moves {
     }
     if {$moved == 0} { utl::error FLW 999 "no load of $reference lies in the cone of $pattern" }
     far_note "moved $moved loads of [$net getName] to $target"
+}
+
+# SCAN CHAINS
+
+# The used flops of a domain join one of its chains between two released flops A and B, where
+# B's scan input is on A's output. The link chosen is the one nearest to the first and last of
+# them, and each takes its scan enable from the nearest net with room of the scan enable tree.
+proc scan_flop {inst} { regexp {^sg13g2_sdf} [[$inst getMaster] getName] }
+
+foreach chain $chains {
+    set domain [lindex $chain 0]
+    set flops {}
+    foreach name [lrange $chain 1 end] {
+        set spare ""
+        dict for {key value} $assigned { if {$value eq $name} { set spare [$block findInst $key] } }
+        if {$spare eq ""} { utl::error FLW 1006 "chain cell $name is not assigned" }
+        lappend flops $spare
+    }
+    set first [centre [lindex $flops 0]]
+    set last [centre [lindex $flops end]]
+    set best ""
+    set best_cost 0
+    foreach inst [$block getInsts] {
+        if {![scan_flop $inst] || [string match spare_* [$inst getName]]} continue
+        set input [$inst findITerm SCD]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set driver [driver_of [$input getNet]]
+        if {$driver eq "" || [[$driver getMTerm] getName] ne "Q"} continue
+        set previous [$driver getInst]
+        if {![scan_flop $previous] || [string match spare_* [$previous getName]]} continue
+        set cost [expr {[manhattan [centre $previous] $first] + [manhattan $last [centre $inst]]}]
+        if {$best ne "" && $cost >= $best_cost} continue
+        if {[clock_root [$inst findITerm CLK]] ne $domain || [clock_root [$previous findITerm CLK]] ne $domain} continue
+        set best $inst
+        set best_cost $cost
+    }
+    if {$best eq ""} { utl::error FLW 1007 "no chain link of the $domain domain" }
+    set link [[$best findITerm SCD] getNet]
+    set previous [[driver_of $link] getInst]
+    set source $link
+    foreach flop $flops {
+        $flop setDoNotTouch 0
+        rewire [$flop findITerm SCD] $source
+        rewire [$flop findITerm SCE] [buffered_net_with_room [net_of scan_en] [centre $flop]]
+        set source [[$flop findITerm Q] getNet]
+        $flop setDoNotTouch 1
+    }
+    rewire [$best findITerm SCD] $source
+    far_note "chain of $domain: [llength $flops] flops between [$previous getName] and [$best getName], [um $best_cost] um of detour"
 }
 
 # CHECKS ON THE EDITS

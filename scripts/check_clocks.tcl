@@ -51,6 +51,7 @@ proc tied {net} {
 }
 
 set arrivals {}
+set sink_slews {}
 set sinks 0
 set macro_sinks 0
 set spare_sinks 0
@@ -75,6 +76,8 @@ foreach pin $clock_pins {
         continue
     }
     dict lappend arrivals $domain [list $early $late [get_full_name $pin]]
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} { dict lappend sink_slews $domain [list $slew [get_full_name $pin]] }
     incr sinks
 }
 if {$sinks == 0} { fail "no clock sinks found" }
@@ -106,9 +109,29 @@ foreach domain [lsort [dict keys $insertion_limit]] {
     }
 }
 
+# CLOCK PIN SLEW
+
+# Every judged sink's clock pin slew is held to the cell library's transition limit of the
+# corner, the binding rule where the constraints set none, and the tree's slow-corner aim is
+# printed beside it.
+set library [open $platform/lib/sg13g2_stdcell_$cell_corner.lib]
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} [read $library] -> library_limit]} {
+    fail "no default_max_transition in the cell library of $corner"
+    set library_limit 0
+}
+close $library
+foreach domain [lsort [dict keys $sink_slews]] {
+    set worst [lindex [lsort -real -index 0 [dict get $sink_slews $domain]] end]
+    puts [format "clock pin slew: %-6s worst %.3f ns at %s, limit %.3f ns (tree aim 0.20 ns at slow)" \
+        $domain [lindex $worst 0] [lindex $worst 1] $library_limit]
+    if {[lindex $worst 0] > $library_limit} {
+        fail [format "%s clock pin slew %.3f ns at %s is over %.3f ns" $domain [lindex $worst 0] [lindex $worst 1] $library_limit]
+    }
+}
+
 # CLOCK SLEW
 
-# Only a limit that the constraints set on clock paths is checked here, at every pin of the tree.
+# A limit that the constraints set on clock paths is checked here, at every pin of the tree.
 set handle [open $::env(FC_SDC)]
 set constraints [read $handle]
 close $handle

@@ -185,3 +185,17 @@ scheme = "qualified"
 from = ["u_rx_frame.cfg_rdata_q", "u_time_base.cfg_rdata_q", "u_tx_frame.cfg_rdata_q"]
 to = ["u_cfg_unit.rsp_data_q"]
 reason = "held data of a toggle handshake, taken only after the toggle has passed its sync_cell, and stable until the acknowledge returns"
+
+# Release 1.3 names the spare flops of the far count by their output nets, since the flops keep
+# their spare names in the layout.
+[[crossing]]
+scheme = "qualified"
+from = ["far_count_*"]
+to = ["u_rst_ctrl.core_lost_total_q"]
+reason = "far count held on rx_clk from two edges after the receive side's release until the clear, and taken in the cycle after the link comes up, which follows from the rx levels seen_idle, seen_lr, seen_lrr and room_ok through their sync_cells"
+
+[[crossing]]
+scheme = "reset"
+from = ["far_clear_q"]
+modes = ["func"]
+reason = "clear of the far count from the reset controller, asserted asynchronously and released through a reset_sync on rx_clk"
