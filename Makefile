@@ -20,7 +20,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	check-views-sdc check-abstract check-top-metal test-views test-check-views-sdc test-check-abstract \
 	test-check-top-metal check-floorplan test-check-floorplan signoff integration-tables test-integration-tables \
 	signoff-1.0 clean FORCE
-all: spare
+all: far
 
 # CONTENT STAMPS
 
@@ -246,10 +246,13 @@ ci-flow: route
 SIGNOFF_FLAGS ?=
 
 # make signoff runs the sign-off of every release: the release 1.0 layout, the ECO of release 1.1
-# (signoff-eco, in eco/eco.mk) and the spare layout of release 1.2 (signoff-spare, in
-# eco/spare.mk). Under make -j they run side by side, each with SIGNOFF_CORES; three at once
-# ran out of memory on 47 GB.
-signoff: signoff-1.0 signoff-eco signoff-spare
+# (signoff-eco, in eco/eco.mk), the spare layout of release 1.2 (signoff-spare, in eco/spare.mk)
+# and the metal-only change of release 1.3 (signoff-far, in eco/far.mk). They run two at a time,
+# each with SIGNOFF_CORES, since three at once ran out of memory on this machine's 47 GB. Each
+# pair builds its own layouts first; a failure in the first pair stops the second.
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-1.0 signoff-eco
+	$(MAKE) --no-print-directory -j2 signoff-spare signoff-far
 
 signoff-1.0: clock-check views check-top-metal
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_FLAGS)

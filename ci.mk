@@ -15,23 +15,25 @@ signoff-early: $(FLOW_DIR)/fc_port.placed.def
 # The flow runs at full size through detailed routing with its checks and the equivalence proof;
 # the scan chains are then flushed on the routed netlist. The ECO of release 1.1 then gets the
 # same on its patched copy and its routed database, after the test of the netlist difference,
-# and the spare stage of release 1.2 the same on the ECO's final database with the spare check.
-# The sign-off command's function checks of both releases run beside the layout work, each
-# with its own cores, and every part's log is printed once all have ended.
+# the spare stage of release 1.2 the same on the ECO's final database with the spare check, and
+# the metal-only stage of release 1.3 the same on the spare database. The sign-off command's
+# function checks of release 1.0 and of the current release's patched copy, coverage included,
+# run beside the layout work, each with its own cores, and every part's log is printed once all
+# have ended.
 CI_LOGS = build/ci
-ECO_FUNCTION_CORES = 8
+FAR_FUNCTION_CORES = 8
 
 ci:
 	@mkdir -p $(CI_LOGS)
-	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-src far-src
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-function SIGNOFF_CORES=3 > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory eco-signoff-function SIGNOFF_CORES=$(ECO_FUNCTION_CORES) \
-		> $(CI_LOGS)/eco_function.log 2>&1 & eco_function=$$!; \
+	$(MAKE) --no-print-directory far-signoff-function SIGNOFF_CORES=$(FAR_FUNCTION_CORES) \
+		> $(CI_LOGS)/far_function.log 2>&1 & far_function=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1 || status=1; \
 	wait $$function || status=1; \
-	wait $$eco_function || status=1; \
-	for part in layout function eco_function; do echo "=== $$part"; cat $(CI_LOGS)/$$part.log; done; \
+	wait $$far_function || status=1; \
+	for part in layout function far_function; do echo "=== $$part"; cat $(CI_LOGS)/$$part.log; done; \
 	[ $$status = 0 ] && echo "CI PASS" || echo "CI FAIL"; \
 	exit $$status
 
@@ -40,6 +42,7 @@ ci-layout: place check-floorplan test-check-floorplan signoff-early ci-flow sim-
 	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FLOW_DIR)/fc_port.route.v
 	$(MAKE) --no-print-directory eco-ci
 	$(MAKE) --no-print-directory spare-ci
+	$(MAKE) --no-print-directory far-ci
 
 eco-ci: test-eco-diff eco-ci-flow eco-frozen-check test-eco-frozen eco-four-state eco-scan-shift test-bench-logs \
 	eco-ci-stop-restart

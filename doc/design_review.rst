@@ -9,7 +9,9 @@ from a review of the floorplan for the outline at RTL freeze, before its first p
 L rows are limits of the design that the specification now states as rules, since the RTL is
 frozen. Rows E1 onwards come from a review of the core stop count of release 1.1, made on its
 rule before the ECO was applied to the layout. Rows C1 onwards come from a review of the first
-spare cell plan of release 1.2, given only the requirements, the specification and that plan.
+spare cell plan of release 1.2, given only the requirements, the specification and that plan. Rows M1 onwards come from a
+review of the release 1.3 change (the frames sent during a core stop), given the requirements,
+the specification change, the RTL patch and the mapping onto spare cells.
 
 ========  ===========================================  ========  ===========================================  =====================
 Case      Failing case                                 Severity  Fix                                          Covered by
@@ -164,4 +166,32 @@ C7        Spare flops stand on no scan chain, and a    medium    Stated in the p
 C8        Spare flops with tied clocks could read as   medium    Clock, reset and scan pins tied low,         sign-off of fc_port_eco2 (clocks, constrained, crossings, equiv)
           unclocked or unconstrained registers, or as            outputs open, so they drive nothing
           unmatched in the equivalence proof
+M1        A loss of sync during a port disable keeps   high      Inside the far window the SOF cut term of    ``far_count`` (loss of sync across the restart)
+          the rx working half in reset after the core            RX_LOST is held off (running_q OR the
+          restart, and a SOF word that the PCS                   window), so the far count alone takes such
+          presents then counted in the far count and             a word; the rule says so
+          in RX_LOST as a SOF cut, twice for one
+          frame
+M2        The partner reset clears the freeze level    medium    A delayed copy of the freeze, cleared only   none, no simulation with delays was run
+          and the receive decode through two trees,              with the count, holds the taken term low in
+          so with a SOF in the last delay stage the              the cycle of the reset, so the missed term
+          missed term could pulse and drop or corrupt            cannot change then
+          one count
+M3        If rx_clk makes no edge after edge R, the    medium    Stated in the rule: the window opens at the  ``far_count`` (rx_clk stopped at the freeze)
+          window never opens: SOF words at R-2 to R              first rx_clk edge after R, and without one
+          count nowhere and those after the restart              the stop's far frames are lost without a
+          go to RX_LOST                                          count
+M4        The far count's clear was released           medium    The clear passes a reset_sync on rx_clk;     sign-off of fc_port_eco3 (crossings, slack recovery and removal)
+          asynchronously to rx_clk, against the rule             both crossings are declared (qualified held
+          that every domain releases its reset on its            data, and a reset)
+          own clock, and the two new crossings were
+          not declared
+M5        A second core stop after the far end's side  low       Stated in the rule: the count is 4 bits and  none, a listed limit of release 1.3
+          of a link reset has completed, and before              wraps at 16, which needs such a sequence or
+          the block's side has, gives the far end new            a far end that breaks the credit rule
+          credit inside one window, so the bound of
+          BB_CREDIT frames can be exceeded
+M6        The register map said nothing of the second  low       The register map names the release that      wording
+          step of CORE_LOST, and the ID register                 counts these frames and says that ID is the
+          cannot tell release 1.3 from 1.2                       same in every release
 ========  ===========================================  ========  ===========================================  =====================

@@ -11,7 +11,9 @@ Release 1.1 is a functional ECO of release 1.0 on its routed database (run r21).
 pins, outline, supply grid, placement and clock roots are those of release 1.0, and its views
 are in ``views/1.1``. What it changes for the chip is listed in Release 1.1 below. Release 1.2
 adds spare cells to the release 1.1 layout (run r22), with its views in ``views/1.2``, and
-Release 1.2 below gives them and the way a metal-only ECO uses them.
+Release 1.2 below gives them and the way a metal-only ECO uses them. Release 1.3 makes the
+first such ECO on the release 1.2 layout (run r23), with its views in ``views/1.3``, and
+Release 1.3 below says what it changes.
 
 Every figure names the run it comes from. The tables are written by scripts from the final
 DEF and from the whole sign-off of that DEF (``make integration-tables RUN=name``), so they
@@ -273,6 +275,36 @@ buffer in each clock region and is the starting point.
 The trial joined the input of one weak buffer in each clock region to the output net of a
 register beside it, with the buffer's output left open (run r22,
 ``runs/r22_spare_cells.rst``). Its sign-off of the frozen base layers, routing and DRC passed.
+
+Release 1.3
+-----------
+
+Release 1.3 is the release 1.2 layout with new metal only (run r23). It counts in ``CORE_LOST``
+the frames that the far end sends while the receive side is frozen or in reset at a core stop,
+which releases 1.1 and 1.2 lost without a count. Every cell, its place and the fill are those of
+release 1.2. The floorplan notes, section Far count in metal, give the mapping.
+
+.. include:: generated/far_spares.rst
+
+* Software: ``CORE_LOST`` now rises in two steps at each port disable. The first comes at the
+  core's acknowledge, as in release 1.1. The second comes one ``time_clk`` cycle after
+  ``STATUS[0]`` (``link_up``) rises after the restart and adds the frames that the far end sent
+  during the stop. Software that accounts for a port disable therefore reads ``CORE_LOST`` once
+  ``STATUS[0]`` is set again. While the link stays down the second step is held, and a second
+  port disable before the link comes up adds its frames to the same step. Each step is at most 15
+  frames while the far end keeps to its credit; the counter itself is 32 bits wide as before.
+* Software cannot tell release 1.3 from 1.2 by a register, since ``ID`` is the same in every
+  release. The chip's own release record has to say which count a part has.
+* ``RX_LOST`` no longer counts a SOF that the PCS presents while the rx working half is in reset
+  inside a core stop's window (a loss of sync during a port disable), because ``CORE_LOST``
+  counts it now. Outside such a window ``RX_LOST`` is unchanged.
+* Scan: the ten used rx flops join chain 5 and the two time flops join chain 7, so those chains
+  have 959 and 798 flops (table Scan chains above). The chip's test program must take the new
+  lengths. Every other chain is unchanged.
+* Abstract and models: the LEF of release 1.3 equals release 1.2's. The timing models differ from
+  release 1.2's by a few picoseconds in the arcs of the ports, from the rerouted nets.
+* Spares: the unused spares of the table in Release 1.2 stay as they were, tied and fixed. The
+  table above lists the 49 that release 1.3 uses, which a later fix must not take.
 
 Hand-off views
 --------------

@@ -447,10 +447,13 @@ core stop, see Core stop count), 5 ``TX_LOST`` (frames cut by a transmit stop), 
 count of each domain ([7:0] rx, [15:8] tx, [23:16] core); read and write: 8
 ``TX_TS_LEAD`` (ns, reset 0).
 
-``CORE_LOST`` has its address, width and reset in every release. Releases 1.1 and 1.2 count
-every frame of the Core stop count, and 1.2 changes no register. Release 1.0 left out a received frame still arriving at the
-stop or committed after edge F+4, a frame cut by an rx stop at the freeze, and a
-configuration request whose answer was not sent whole.
+``CORE_LOST`` has its address, width and reset in every release. Release 1.3 counts every
+frame of the Core stop count, the frames that the far end sends during the stop included, and
+adds those in a second step of each stop, one cycle after the link comes up. Releases 1.1 and
+1.2 count every frame of the Core stop count but those, and 1.2 changes no register. Release 1.0
+also left out a received frame still arriving at the stop or committed after edge F+4, a frame
+cut by an rx stop at the freeze, and a configuration request whose answer was not sent whole.
+The ``ID`` register is the same in every release.
 
 Latency
 -------
@@ -617,6 +620,42 @@ side keeps the frame open and it is counted as the frame still arriving.
 The rule is exact at the RTL. In silicon the synchronizers of ``port_en`` and of the stop
 into the receive side can resolve one cycle later when two edges nearly meet, which moves
 F or R by one edge.
+
+Frames sent during the stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 also counts the frames that the far end sends while the receive side is frozen or
+in reset. From edge R-2 on, every SOF word that the block takes at the PCS inputs and that the
+receive side does not take as the start of a frame counts once in ``CORE_LOST``, until the link
+comes up after the restart. These are the SOF words taken from edge R-2 until the rx partner
+half leaves its reset, one wake period after the core reset ends, and any SOF word in the first
+rx_clk edges after that release that the receive side misses. A SOF word is a valid SOF ordered
+set as Receive defines it, and it counts whatever follows it, so a frame that is cut short or has
+a bad CRC counts too. No other word counts.
+
+* The count of these frames is held on rx_clk and added to ``CORE_LOST`` at the ``time_clk``
+  edge after the one at which the link comes up after the restart. The core's count of the stop
+  is still added at its acknowledge. The held count is cleared in the next cycle.
+* A core stop that begins before the link has come up adds its frames to the same held count,
+  which is added once, after the link comes up after the last restart. If the link does not come
+  up, the count stays held.
+* From edge R until the link comes up the far end can send only on the credit that it held at
+  edge R, since the block sends no R_RDY for a frame that it does not take and the link reset
+  drops every R_RDY still owed. That credit is at most ``BB_CREDIT`` as of the last link reset
+  (4 bits), so the held count has 4 bits. It wraps at 16 frames, which a far end reaches only by
+  breaking the credit rule, or where a second stop falls after the far end's side of a link
+  reset has completed and before the block's side has, so that the far end holds new credit in
+  the same window.
+* A loss of sync inside the window resets the rx working half, and a SOF word that the PCS still
+  presents then counts here, not in ``RX_LOST``. Outside a core stop's window nothing is counted
+  in ``CORE_LOST`` for a loss of sync, and ``RX_LOST`` counts as before.
+* The window opens at the first rx_clk edge after edge R. If rx_clk makes no edge after edge R
+  until the core reset, the window of that stop does not open: the SOF words at edges R-2 to R are
+  lost without a count, and those that the PCS presents while the rx working half is still in
+  reset after the restart count in ``RX_LOST``. A stopped rx_clk takes no word, so it counts
+  nothing.
+* A port disable is what starts a core stop. An FC link reset alone (LR received or
+  ``CTRL[0]``) stops no receive path, so it loses no frame and counts nothing here.
 
 Link reset protocol
 ~~~~~~~~~~~~~~~~~~~

@@ -10,9 +10,11 @@ FAR_PATCHES = eco/rtl.patch eco/tb.patch eco/far_rtl.patch $(wildcard eco/far_tb
 FAR_RTL_FILES = $(addprefix $(FAR_SRC)/,$(RTL_FILES))
 FAR_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/fc_port/far
 FAR_SIGNOFF_CONFIG = signoff/fc_port_eco3.toml
+# The far count's directed cases run in the sign-off's bench as a run of their own.
+FAR_BENCH_RUNS = +test=far_count
 
 .PHONY: far far-src far-synth far-diff far-route far-finish far-gds far-ci-flow far-check far-table far-clock-check \
-	far-views far-stop-restart far-four-state far-scan-shift far-signoff-function signoff-far far-ci
+	far-views far-stop-restart far-four-state far-scan-shift far-signoff-function signoff-far far-ci test-far-check test-clock-pin-slew
 
 # PATCHED SOURCES
 
@@ -20,7 +22,7 @@ $(FAR_DIR)/src.sha: FORCE
 	@mkdir -p $(FAR_DIR) && fresh=$$(mktemp -d $(FAR_DIR)/src.XXXXXX) && \
 	cp -r rtl tb $$fresh/ && \
 	for patch in $(FAR_PATCHES); do patch -s -p1 -d $$fresh < $$patch || exit 1; done && \
-	python3 scripts/eco_design.py design.json $(FAR_SRC) > $$fresh/design.json && \
+	python3 scripts/eco_design.py design.json $(FAR_SRC) $(FAR_BENCH_RUNS) > $$fresh/design.json && \
 	(cd $$fresh && find . -type f ! -name '*.orig' | sort | xargs sha256sum) > $$fresh.sha && \
 	if cmp -s $$fresh.sha $@ && [ -d $(FAR_SRC) ]; then rm -rf $$fresh $$fresh.sha; \
 	else rm -rf $(FAR_SRC) && mv $$fresh $(FAR_SRC) && mv $$fresh.sha $@ && cp $(FAR_SRC)/design.json $(FAR_DIR)/design.json \
@@ -33,7 +35,10 @@ far-src: $(FAR_DIR)/src.sha
 # The patched copy is synthesized with the release's script. The difference against the release
 # 1.1 synthesis names the registers, macros and ports whose inputs changed, and the stage maps
 # exactly those onto spare cells.
-$(eval $(call stamp,far_synth,$(FAR_DIR)/src.sha $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,))
+# Only the RTL of the copy counts, so a testbench change leaves the netlist alone.
+$(FAR_RTL_FILES): $(FAR_DIR)/src.sha ;
+
+$(eval $(call stamp,far_synth,$(FAR_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,))
 
 far-synth: $(FAR_DIR)/synth/fc_port.v
 
@@ -172,4 +177,10 @@ signoff-far: far far-clock-check far-views far-stop-restart
 
 # CI runs the 1.3 stage on the spare database that it routes itself, the flow checks and the
 # equivalence proof on the result, the spare check and the scan flush.
-far-ci: far-ci-flow far-check far-scan-shift far-four-state
+far-ci: far-ci-flow far-check test-far-check test-clock-pin-slew far-scan-shift far-four-state
+
+test-far-check: $(FAR_DIR)/dont_touch.txt
+	sh tests/cases/far_spare_check.sh "$(SPARE_CHECK)" $(FAR_DIR)/fc_port.final.def $< $(FAR_DIR)/far.txt $(FAR_DIR)/check_test
+
+test-clock-pin-slew: $(FAR_DIR)/fc_port.final.def
+	sh tests/cases/clock_pin_slew.sh "$(PNR_EXE) -exit -threads $(PNR_THREADS)" $(FAR_RESULTS)/6_final.odb $(FAR_DIR)/check_test

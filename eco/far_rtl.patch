@@ -1,6 +1,6 @@
 diff -ru a/rtl/cfg_unit.v b/rtl/cfg_unit.v
 --- a/rtl/cfg_unit.v	2026-12-25 22:09:41.097392185 +0000
-+++ b/rtl/cfg_unit.v	2026-12-25 22:09:53.256150282 +0000
++++ b/rtl/cfg_unit.v	2026-12-25 23:26:31.670689707 +0000
 @@ -54,6 +54,8 @@
      input  wire [8:0]              ing_frames_held,
      input  wire                    ing_frame_open,
@@ -10,12 +10,13 @@ diff -ru a/rtl/cfg_unit.v b/rtl/cfg_unit.v
      input  wire [3:0]              eb_frames_held,
      input  wire [4:0]              fab_frames_held,
      output wire                    core_stop_ack,
-@@ -713,7 +715,9 @@
+@@ -713,7 +715,10 @@
      assign core_stop_ack = stop_ack_q;
      // The frames open at the stop are added after the register of the buffered ones, which
      // keeps the release's adder and its place in the layout.
 -    assign core_lost_count = lost_count_q + {13'd0, stop_count_q};
-+    wire [15:0] lost_operand = {lost_count_q[15:4], far_take ? far_lost : lost_count_q[3:0]};
++    // The core holds no count when the far count is taken, so the two share the low bits.
++    wire [15:0] lost_operand = {lost_count_q[15:4], lost_count_q[3:0] | (far_lost & {4{far_take}})};
 +
 +    assign core_lost_count = lost_operand + {13'd0, stop_count_q};
  

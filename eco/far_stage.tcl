@@ -83,20 +83,22 @@ proc clock_root {iterm} {
 
 # A net of a tree has room below the kit's fanout limit of 8. A leaf drives registers, a trunk net
 # drives the tree's buffers, and a register on a trunk net takes a spare buffer in between, so
-# that its clock arrives with the leaves'.
+# that its clock arrives with the leaves'. A long branch slows the edge at every sink of the
+# leaf, so the mapping bounds the distance, and a leaf keeps one load below the limit: a full
+# leaf with a new branch 45 um long read 157 ps at the typical corner, over the 150 ps allowed.
 proc loads_of {net} {
     set count 0
     foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr count } }
     return $count
 }
 
-proc tree_net_with_room {kind domain place} {
+proc tree_net_with_room {kind domain place reach} {
     set best ""
     set best_distance 0
     foreach net [[ord::get_db_block] getNets] {
         if {![string match clknet_* [$net getName]]} continue
         if {[string match clknet_leaf* [$net getName]] != ($kind eq "leaf")} continue
-        if {[loads_of $net] >= 8} continue
+        if {[loads_of $net] >= 7} continue
         set driver [driver_of $net]
         if {$driver eq ""} continue
         set input [[$driver getInst] findITerm A]
@@ -108,6 +110,9 @@ proc tree_net_with_room {kind domain place} {
         }
     }
     if {$best eq ""} { utl::error FLW 992 "no $kind net of the $domain tree has room" }
+    if {$best_distance > $reach * 1000} {
+        utl::error FLW 1008 "the nearest $kind of the $domain tree with room is [um $best_distance] um away, over $reach um"
+    }
     far_note "clock: [$best getName], $kind of $domain, [um $best_distance] um away, [loads_of $best] loads before"
     return $best
 }
@@ -301,8 +306,8 @@ foreach cell $cells {
         set iterm [$best findITerm $pin_name]
         if {$iterm eq "NULL"} { utl::error FLW 997 "$type has no pin $pin_name" }
         if {$reference eq "tie"} continue
-        if {[regexp {^(leaf|trunk):([a-z]+)$} $reference -> kind domain]} {
-            set net [tree_net_with_room $kind $domain [centre $best]]
+        if {[regexp {^(leaf|trunk):([a-z]+):([0-9]+)$} $reference -> kind domain reach]} {
+            set net [tree_net_with_room $kind $domain [centre $best] $reach]
         } elseif {[regexp {^tree:(.+)$} $reference -> root]} {
             set net [buffered_net_with_room [net_of $root] [centre $best]]
         } else {

@@ -120,6 +120,8 @@ if {![regexp {default_max_transition\s*:\s*([0-9.]+)} [read $library] -> library
     set library_limit 0
 }
 close $library
+# A lower limit can be given for a test of this check.
+if {[info exists ::env(FC_CLOCK_PIN_SLEW_LIMIT)]} { set library_limit $::env(FC_CLOCK_PIN_SLEW_LIMIT) }
 foreach domain [lsort [dict keys $sink_slews]] {
     set worst [lindex [lsort -real -index 0 [dict get $sink_slews $domain]] end]
     puts [format "clock pin slew: %-6s worst %.3f ns at %s, limit %.3f ns (tree aim 0.20 ns at slow)" \
