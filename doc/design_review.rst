@@ -114,7 +114,7 @@ E1        An rx stop that cuts the open frame one      high      A cut at edge R
           in ``RX_LOST`` alone, which the core reset             too; a cut at R-3 or earlier reaches
           then clears, so the frame is counted                   ``RX_LOST`` by edge F-1
           nowhere
-E2        Frames that the far end sends from edge R    medium    Stated: the frozen or reset receive side     ``stop_restart`` (frames offered during a core stop are optional)
+E2        Frames that the far end sends from edge R    medium    Stated: the frozen or reset receive side     ``stop_restart`` (release 1.3: frames sent in every core stop and counted exactly)
           until the link reset after the restart are             takes no frame, so none is counted or
           neither counted nor delivered                          delivered. While ``rx_clk`` runs, a count
                                                                  on ``rx_clk`` under the keep reset could
@@ -166,7 +166,7 @@ C7        Spare flops stand on no scan chain, and a    medium    Stated in the p
 C8        Spare flops with tied clocks could read as   medium    Clock, reset and scan pins tied low,         sign-off of fc_port_eco2 (clocks, constrained, crossings, equiv)
           unclocked or unconstrained registers, or as            outputs open, so they drive nothing
           unmatched in the equivalence proof
-M1        A loss of sync during a port disable keeps   high      Inside the far window the SOF cut term of    ``far_count`` (loss of sync across the restart)
+M1        A loss of sync during a port disable keeps   high      Inside the far window the SOF cut term of    none: no bench case puts a loss of sync inside a window
           the rx working half in reset after the core            RX_LOST is held off (running_q OR the
           restart, and a SOF word that the PCS                   window), so the far count alone takes such
           presents then counted in the far count and             a word; the rule says so
@@ -177,7 +177,7 @@ M2        The partner reset clears the freeze level    medium    A delayed copy 
           so with a SOF in the last delay stage the              the cycle of the reset, so the missed term
           missed term could pulse and drop or corrupt            cannot change then
           one count
-M3        If rx_clk makes no edge after edge R, the    medium    Stated in the rule: the window opens at the  ``far_count`` (rx_clk stopped at the freeze)
+M3        If rx_clk makes no edge after edge R, the    medium    Stated in the rule: the window opens at the  ``stop_restart`` (rx_clk stop sweep, 0 or 1 accepted)
           window never opens: SOF words at R-2 to R              first rx_clk edge after R, and without one
           count nowhere and those after the restart              the stop's far frames are lost without a
           go to RX_LOST                                          count

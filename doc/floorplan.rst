@@ -475,7 +475,7 @@ Far count in metal
 
 Release 1.3 counts in ``CORE_LOST`` the frames that the far end sends during a core stop
 (*Interface and register specification*, Core stop count, Frames sent during the stop). The
-change is made on the release 1.2 routed layout in metal alone: 49 spare cells of seven clusters
+change is made on the release 1.2 routed layout in metal alone: 56 spare cells of eight clusters
 take the new logic, and no cell is added, moved, resized or removed. ``eco/far_map.txt`` gives
 each cell of the change its type and clusters, and the stage (``eco/far_stage.tcl``) takes the
 nearest free spare of that type to the released cells that the cell joins.
@@ -483,35 +483,44 @@ nearest free spare of that type to the released cells that the cell joins.
 =================  ================================================  =====  =====  =============
 Part               Logic                                             Flops  Gates  Clusters
 =================  ================================================  =====  =====  =============
-delay line         two flops without reset after the SOF decode      2      1      rx_0 to rx_2
-window             armed flag and a delayed freeze, both cleared     2      3      rx_0 to rx_2
+delay line         two flops without reset after the SOF decode      2      1      core_5, rx
+window             armed flag and a delayed freeze, both cleared     2      5      rx_0 to rx_2
                    with the count; the missed term (A21OI)
-count              4 bits, XOR, XNOR and NAND carry chain, a buf_4   4      13     rx_0 to rx_2,
-                   for each bit towards the reset controller                       core_5
+count              4 bits, XOR, XNOR and NAND carry chain, a leaf    4      14     rx_0 to rx_2,
+                   buffer, a buf_4 for each bit towards the reset                  core_5
+                   controller
 clear on rx_clk    two-flop reset synchronizer, OR with test_mode    2      3      core_5
-RX_LOST hold       ``running_q`` OR the window into the SOF cut      0      2      core_5, rx
-take and clear     take one cycle after the link comes up, clear     2      7      time_0,
-                   one cycle later, OR with test_mode, buf_4                       core_10,
+``RX_LOST`` hold   ``running_q`` OR the window into the SOF cut      0      2      core_5
+take and clear     take one cycle after the link comes up, clear     2      6      time_0,
+                   one cycle later, OR with test_mode, buf_4                       time_2,
+                                                                                   core_10,
                                                                                    core_15
-adder operand      three MUX2 and an A22OI on the low four bits of   0      7      core_10,
-and enable         the core's count, and the adder's enable OR the                 core_15,
+adder operand      the core's low four bits OR the far count gated   0      13     core_10,
+and enable         with the take, and the adder's enable OR the                    core_15,
                    take                                                            time_0
 =================  ================================================  =====  =====  =============
 
-* Clocks: each rx flop takes the nearest leaf of the rx tree that has room under the fanout
-  limit of 8 (leaves 32 to 35 and 31 of that tree), and each time flop a leaf of the time tree
-  with room (leaf 45, 140 um away, since every time leaf near the reset controller has 8
-  loads). No clock buffer is added, so the sinks arrive with their leaves.
+* Operand: the core's count bits have the least slack of the change's paths, since they run
+  through the adder's carry chain within the 7.843 ns bound of their crossing. Each reaches the
+  adder through an inverter and a NAND (or an AOI and an inverter) in the cluster beside the adder,
+  core_10 for bits 1 and 2 and core_15 for bits 0 and 3, and the far count is gated with the take
+  in time_0. A MUX2 in time_0 cost 0.69 ns on bit 2 and failed setup by 0.089 ns.
+* Clocks: each rx flop takes the nearest leaf of the rx tree that keeps one load below the fanout
+  limit, within 100 um (leaves 29, 31, 33 and 35). The count and the second delay stage take a
+  spare buffer on the trunk net above those leaves (``clknet_5_6__f``), so that they arrive with
+  the leaves' sinks. The time flops take leaf 45 of the time tree, 140 to 160 um away, since every
+  time leaf near the reset controller is full.
 * Resets: the time flops take the nearest net of the time reset tree with room. The rx count,
-  window and delayed freeze are cleared by the time domain's clear through a reset synchronizer
-  on rx_clk, which the kit's reset rule needs. The delay line has no reset, as its RTL.
-* Scan: the 10 rx flops join the rx chain between ``u_rx_frame.g_tick[16].u_sync_tick.sync_q``
-  and ``u_ingress_buf.commit_count_q[3]``, and the two time flops join the time chain between
-  ``u_time_base.lead_q[20]`` and ``u_time_base.lead_q[2]``. Each flop takes its scan enable from
-  the nearest net of the scan enable tree with room and of its polarity. The chains grow from
-  949 to 959 and from 796 to 798 flops.
-* Crossing: the held count reaches the adder of ``CORE_LOST`` through four buf_4 drivers, about
-  1 mm. It is stable from two rx_clk edges after the receive side's release until the clear, and
-  the take follows the link up, which needs the rx levels through their sync_cells.
-* Routing: only the 113 nets whose pins changed are routed again, with every cell fixed and the
+  window and delayed freeze are cleared by the reset controller's clear through a reset
+  synchronizer on rx_clk, since every domain releases its reset on its own clock. The delay line
+  has no reset, as its RTL.
+* Scan: the 10 rx flops join the rx chain between ``u_rx_frame.u_sync_cfg_req.sync_q`` and
+  ``u_rx_frame.u_sync_cfg_req.meta_q``, those behind the leaf buffer first, and the two time flops
+  join the time chain between ``u_time_base.lead_q[20]`` and ``u_time_base.lead_q[2]``. Each flop
+  takes its scan enable from the nearest net of the scan enable tree with room and of its
+  polarity.
+* Crossing: the held count reaches the adder through four buf_4 drivers, about 1 mm. It is stable
+  from two rx_clk edges after the receive side's release until the clear, and the take follows
+  the link up, which needs the rx levels through their sync_cells.
+* Routing: only the 122 nets whose pins changed are routed again, with every cell fixed and the
   fill kept.

@@ -304,7 +304,7 @@ release 1.2. The floorplan notes, section Far count in metal, give the mapping.
 * Abstract and models: the LEF of release 1.3 equals release 1.2's. The timing models differ from
   release 1.2's by a few picoseconds in the arcs of the ports, from the rerouted nets.
 * Spares: the unused spares of the table in Release 1.2 stay as they were, tied and fixed. The
-  table above lists the 49 that release 1.3 uses, which a later fix must not take.
+  table above lists the 56 that release 1.3 uses, which a later fix must not take.
 
 Hand-off views
 --------------

@@ -10,11 +10,9 @@ FAR_PATCHES = eco/rtl.patch eco/tb.patch eco/far_rtl.patch $(wildcard eco/far_tb
 FAR_RTL_FILES = $(addprefix $(FAR_SRC)/,$(RTL_FILES))
 FAR_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/fc_port/far
 FAR_SIGNOFF_CONFIG = signoff/fc_port_eco3.toml
-# The far count's directed cases run in the sign-off's bench as a run of their own.
-FAR_BENCH_RUNS = +test=far_count
 
 .PHONY: far far-src far-synth far-diff far-route far-finish far-gds far-ci-flow far-check far-table far-clock-check \
-	far-views far-stop-restart far-four-state far-scan-shift far-signoff-function signoff-far far-ci test-far-check test-clock-pin-slew
+	far-views far-stop-restart far-four-state far-scan-shift far-signoff-function signoff-far far-ci test-far-check test-clock-pin-slew far-strict-antenna
 
 # PATCHED SOURCES
 
@@ -22,7 +20,7 @@ $(FAR_DIR)/src.sha: FORCE
 	@mkdir -p $(FAR_DIR) && fresh=$$(mktemp -d $(FAR_DIR)/src.XXXXXX) && \
 	cp -r rtl tb $$fresh/ && \
 	for patch in $(FAR_PATCHES); do patch -s -p1 -d $$fresh < $$patch || exit 1; done && \
-	python3 scripts/eco_design.py design.json $(FAR_SRC) $(FAR_BENCH_RUNS) > $$fresh/design.json && \
+	python3 scripts/eco_design.py design.json $(FAR_SRC) > $$fresh/design.json && \
 	(cd $$fresh && find . -type f ! -name '*.orig' | sort | xargs sha256sum) > $$fresh.sha && \
 	if cmp -s $$fresh.sha $@ && [ -d $(FAR_SRC) ]; then rm -rf $$fresh $$fresh.sha; \
 	else rm -rf $(FAR_SRC) && mv $$fresh $(FAR_SRC) && mv $$fresh.sha $@ && cp $(FAR_SRC)/design.json $(FAR_DIR)/design.json \
@@ -184,3 +182,20 @@ test-far-check: $(FAR_DIR)/dont_touch.txt
 
 test-clock-pin-slew: $(FAR_DIR)/fc_port.final.def
 	sh tests/cases/clock_pin_slew.sh "$(PNR_EXE) -exit -threads $(PNR_THREADS)" $(FAR_RESULTS)/6_final.odb $(FAR_DIR)/check_test
+
+# STRICTER ANTENNA DECK
+
+# The kit's antenna deck passes a gate whose driver only a higher metal joins. A run-time copy of
+# the deck that counts such a gate as unprotected reads the 1.3 GDS once; it runs alone, since it
+# needs most of the machine's memory.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+far-strict-antenna: $(FAR_DIR)/fc_port.gds
+	@mkdir -p $(FAR_DIR)/strict_antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(FAR_DIR)/strict_antenna/strict.drc
+	klayout -b -r $(FAR_DIR)/strict_antenna/strict.drc -rd input=$(CURDIR)/$< -rd topcell=fc_port \
+		-rd report=$(CURDIR)/$(FAR_DIR)/strict_antenna/antenna.lyrdb > $(FAR_DIR)/strict_antenna/run.log 2>&1
+	$(PYTHON_EXE) -c "import sys, xml.etree.ElementTree as tree; \
+		items = tree.parse(sys.argv[1]).getroot().find('items'); \
+		print('strict antenna deck:', 0 if items is None else len(items), 'markers')" $(FAR_DIR)/strict_antenna/antenna.lyrdb

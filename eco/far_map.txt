@@ -29,8 +29,10 @@ cell clear_rx inv_1 core_5,rx_0,rx_1,rx_2 A=far_clear_rx_n Y=far_rst_n
 
 # RECEIVE SIDE, LEAF BUFFER OF THE COUNT
 # The leaves near the receive clusters have room for three more sinks, so the count and the
-# second delay stage take a leaf buffer of their own.
-cell rx_leaf buf_1 rx_0,rx_1,rx_2 A=leaf:rx:100 X=far_rx_clk
+# second delay stage take a leaf buffer of their own. It hangs on the trunk net above the leaves
+# beside it, so that its sinks arrive with theirs; on a leaf it added 0.24 ns and took the scan
+# skew to 0.599 ns.
+cell rx_leaf buf_1 rx_0,rx_1,rx_2 A=trunk:rx:150 X=far_rx_clk
 
 # RECEIVE SIDE, SOF DELAY LINE
 cell sof_d1 sdfrbpq_1 core_5 CLK=leaf:rx:100 RESET_B=far_one D=@u_rx_frame.is_sof_q$_DFF_PP0_/D Q=far_sof_1

@@ -34,6 +34,9 @@ own = ["$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"]
 
 # TARGETS
 
+# The change uses spare cells alone, so no cell is added, removed, moved or resized. The stage
+# routes the 122 nets whose pins changed, and the router may move one released net aside for
+# each, so at most 244 nets are rerouted.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -52,7 +55,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 244
 
 # MODES
 
