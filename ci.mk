@@ -17,23 +17,22 @@ signoff-early: $(FLOW_DIR)/fc_port.placed.def
 # same on its patched copy and its routed database, after the test of the netlist difference,
 # the spare stage of release 1.2 the same on the ECO's final database with the spare check, and
 # the metal-only stage of release 1.3 the same on the spare database. The sign-off command's
-# function checks of release 1.0 and of the current release's patched copy, coverage included,
-# run beside the layout work, each with its own cores, and every part's log is printed once all
-# have ended.
+# function checks of the current release's patched copy, coverage included, run beside the layout
+# work on cores of their own, and every part's log is printed once both have ended. That copy
+# holds the released RTL and testbench and every patch since, and the mutant builds of a second
+# copy beside it took CI past 45 minutes.
 CI_LOGS = build/ci
-FAR_FUNCTION_CORES = 8
+FAR_FUNCTION_CORES = 11
 
 ci:
 	@mkdir -p $(CI_LOGS)
 	$(MAKE) --no-print-directory eco-src far-src
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-function SIGNOFF_CORES=3 > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory far-signoff-function SIGNOFF_CORES=$(FAR_FUNCTION_CORES) \
 		> $(CI_LOGS)/far_function.log 2>&1 & far_function=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1 || status=1; \
-	wait $$function || status=1; \
 	wait $$far_function || status=1; \
-	for part in layout function far_function; do echo "=== $$part"; cat $(CI_LOGS)/$$part.log; done; \
+	for part in layout far_function; do echo "=== $$part"; cat $(CI_LOGS)/$$part.log; done; \
 	[ $$status = 0 ] && echo "CI PASS" || echo "CI FAIL"; \
 	exit $$status
 

@@ -12,7 +12,7 @@ FAR_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/fc_port/far
 FAR_SIGNOFF_CONFIG = signoff/fc_port_eco3.toml
 
 .PHONY: far far-src far-synth far-diff far-route far-finish far-gds far-ci-flow far-check far-table far-clock-check \
-	far-views far-stop-restart far-four-state far-scan-shift far-signoff-function signoff-far far-ci test-far-check test-clock-pin-slew far-strict-antenna
+	far-views far-stop-restart far-four-state far-scan-shift far-signoff-function signoff-far far-ci test-far-check test-clock-pin-slew far-strict-antenna far-image
 
 # PATCHED SOURCES
 
@@ -199,3 +199,9 @@ far-strict-antenna: $(FAR_DIR)/fc_port.gds
 	$(PYTHON_EXE) -c "import sys, xml.etree.ElementTree as tree; \
 		items = tree.parse(sys.argv[1]).getroot().find('items'); \
 		print('strict antenna deck:', 0 if items is None else len(items), 'markers')" $(FAR_DIR)/strict_antenna/antenna.lyrdb
+
+# The picture of the 1.3 layout: the clusters whose spares the change uses in blue.
+far-image: $(FAR_DIR)/fc_port_far.png
+
+$(FAR_DIR)/fc_port_far.png: $(FAR_DIR)/fc_port.gds scripts/spare_image.py
+	$(PYTHON_EXE) scripts/spare_image.py $< $(FAR_DIR)/fc_port.final.def $@ $(FAR_DIR)/far.txt
