@@ -17,9 +17,9 @@ Release 1.3 below says what it changes.
 
 Every figure names the run it comes from. The tables are written by scripts from the final
 DEF and from the whole sign-off of that DEF (``make integration-tables RUN=name``), so they
-follow the layout. The tables below are those of run r22, the release 1.2 layout at the
+follow the layout. The tables below are those of run r23, the release 1.3 layout at the
 specified outline (die 2697.60 x 1934.04 um), which passed the whole sign-off from a clean
-checkout of commit ``ee6764e``.
+checkout of commit ``ce84e98``.
 
 Crossbar
 --------
@@ -68,7 +68,7 @@ Sign-off times the block flat at the slow (1.08 V, 125 C), typical (1.20 V, 25 C
 .. include:: generated/boundary_timing.rst
 
 * The crossbar budgets (5.1 ns in and out) count from the block's mean core clock arrival at
-  its registers, 1.789 ns slow, 1.143 ns typical and 0.781 ns fast in run r22. The chip's core
+  its registers, 1.789 ns slow, 1.143 ns typical and 0.781 ns fast in run r23. The chip's core
   clock tree must therefore give the crossbar's registers the same arrival, that is the
   arrival at this block's ``core_clk`` pin plus the mean arrival above, within the crossbar's
   own skew allowance. The block's clock check holds the latest register clock to 3.0 ns in
@@ -105,21 +105,21 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, 106 for ``VDD`` and 106 for ``VSS`` in run
-r22 (table above). Inside the block the straps feed Metal5 straps and the Metal1 rails. The
+r23 (table above). Inside the block the straps feed Metal5 straps and the Metal1 rails. The
 block draws nothing on TopMetal2 (no wire above Metal5 for signals, none above TopMetal1 for
 supplies), and its abstract leaves TopMetal2 open.
 
 .. include:: generated/power.rst
 
 *Block specification*, Power grid, gives each rail a static drop of at most 2.5% (30 mV of
-1.2 V) at the typical corner, fed at the TopMetal1 pins. The block used 0.055% of it in run r22, which leaves
+1.2 V) at the typical corner, fed at the TopMetal1 pins. The block used 0.055% of it in run r23, which leaves
 2.445% (29.3 mV) for the chip's grid, so the chip must provide the following on TopMetal2:
 
 * straps across the block for ``VDD`` and ``VSS`` that cross every TopMetal1 strap of their net
   and join it with TopVia2. The block's drop was computed with all 106 strap pins of each rail
   held at the supply, so a strap left unjoined voids that figure.
 * a drop of at most 29.3 mV per rail from the chip's supply to the TopMetal1 pins of every copy
-  at the workload current (78.2 mA a block in run r22, about 0.63 A for eight copies), or a
+  at the workload current (78.3 mA a block in run r23, about 0.63 A for eight copies), or a
   smaller share if the chip keeps part of the 2.5% for its bumps and pads.
 
 The drop is static. Dynamic drop, glitch power and the current at peak activity were not
@@ -337,7 +337,8 @@ Not checked
 * The inside of the SRAMs, which DRC and LVS take as black boxes.
 * The stricter copy of the kit's antenna deck, which also counts a driver that is joined only on
   a higher metal, in the sign-off. The kit's own antenna deck and its extra rules run in the
-  sign-off of release 1.2 (run r22).
+  sign-off of releases 1.2 and 1.3 (runs r22 and r23). The stricter copy ran once on the 1.3
+  GDS outside the sign-off and found no marker (run r23).
 * The width and spacing of the chip's TopMetal2 straps over the block, and their vias to the
   TopMetal1 straps.
 * Dynamic IR drop, glitch power and electromigration.

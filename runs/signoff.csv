@@ -50,3 +50,20 @@ fc_port_eco2,setup_slack_ns,0.116636
 fc_port_eco2,synth_cells,61028
 fc_port_eco2,timed_endpoints,59626
 fc_port_eco2,wire_length_um,5.97421e+06
+fc_port_eco3,bench_fabric_in_bits_per_cycle,64
+fc_port_eco3,bench_fabric_out_bits_per_cycle,64
+fc_port_eco3,bench_rx_line_rate_pct,100
+fc_port_eco3,bench_tx_line_rate_pct,100
+fc_port_eco3,cell_area_um2,1.35668e+06
+fc_port_eco3,core_area_um2,5.12109e+06
+fc_port_eco3,die_area_um2,5.21727e+06
+fc_port_eco3,excepted_endpoints,1252
+fc_port_eco3,exceptions,28
+fc_port_eco3,hold_slack_ns,0.053022
+fc_port_eco3,max_delays_ns,27.253
+fc_port_eco3,period_ns,7.843
+fc_port_eco3,power_mw,93.9558
+fc_port_eco3,setup_slack_ns,0.092649
+fc_port_eco3,synth_cells,60813
+fc_port_eco3,timed_endpoints,59682
+fc_port_eco3,wire_length_um,5.98824e+06
