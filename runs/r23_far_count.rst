@@ -105,31 +105,56 @@ Clean checkout
 --------------
 
 A clean checkout of commit ``5227006``, with a fresh build folder, ran ``make signoff
-SIGNOFF_CORES=7 FAR_SIGNOFF_FLAGS=--record`` from 00:11. The first pair rebuilt r19, r21 and
-their views and took 1 hour 30 minutes:
+SIGNOFF_CORES=7 FAR_SIGNOFF_FLAGS=--record`` from 00:11. It passed releases 1.0, 1.1 and 1.2
+(31, 32 and 32 checks) and every check of ``fc_port_eco3`` but the DRC with the kit's extra
+rules, which was stopped before it ended, so it gave no verdict for release 1.3.
+
+A clean checkout of commit ``ce84e98``, with a fresh build folder, then ran the same command in
+one run from 04:25 to 07:21 (2 hours 56 minutes, 15 cores). The first pair rebuilt r19 and r21
+from synthesis with their views and took 1 hour 18 minutes; the second pair built r22 and r23
+and took 1 hour 38 minutes. The final DEFs of all four layouts are bit-identical to the working
+tree's, and the 1.3 GDS differs from it only in the dates of its library and structure records.
+The verdicts, and the checks of ``fc_port_eco3`` that ran longest:
 
 ::
 
     SIGNOFF PASS fc_port: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS fc_port_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS fc_port_eco2: 32 passed; not applicable: levels, faults
+    PASS  equiv        6 of 6 items passed, 4993 s
+    PASS  rtl          7 of 7 items passed, 5268 s
+    PASS  drc          4 of 4 items passed, 5329 s
+    PASS  power        6 of 6 items passed, 5438 s
+    PASS  ir           2 of 2 items passed, 5535 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=60813 ... power_mw=93.956 period_ns=7.843 setup_slack_ns=0.092649
+             hold_slack_ns=0.053022 timed_endpoints=59682 exceptions=28 excepted_endpoints=1252
+    SIGNOFF PASS fc_port_eco3: 31 passed; not applicable: levels, faults, record
 
-The second pair built r22 and r23, whose final DEFs are bit-identical to the working tree's:
+``synth_cells`` of ``fc_port_eco3`` counts the cells of the 1.3 patched RTL's own synthesis,
+the netlist that its configuration names as synthesized; the layout's cells are those of
+release 1.2. The same run
+passed the stop and restart seeds 1 to 10 on the 1.3 patched RTL and netlist (0 of 107 missed)
+and missed 107 of 107 with the skewed count in each. The 17 rows of ``fc_port_eco3`` that it
+wrote are those of ``runs/signoff.csv``.
+
+``signoff run signoff/fc_port_eco3.toml -j 14 --out build/signoff_far_release --release`` on
+that checkout, with those rows, then ran from 07:21 to 08:09 (48 minutes):
 
 ::
 
-    SIGNOFF PASS fc_port_eco2: 32 passed; not applicable: levels, faults
-    PASS  frozen       5 of 5 items passed, 367 s
-    PASS  crossings    21 of 21 items passed, 1402 s
-    PASS  slack        36 of 36 items passed, 1640 s
-    PASS  clocks       19 of 19 items passed, 2578 s
-    PASS  coverage     3 of 3 items passed, 4845 s
-    PASS  mutants      2 of 2 items passed, 5061 s
-    PASS  rtl          7 of 7 items passed, 5499 s
+    PASS  antenna      1 of 1 items passed, 1616 s
+    PASS  drc          4 of 4 items passed, 1958 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  slack        36 of 36 items passed, 2008 s
+    PASS  rtl          7 of 7 items passed, 2653 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fc_port_eco3: 32 passed; not applicable: levels, faults
 
-The sign-off of ``fc_port_eco3`` had passed every check above and the rest but DRC with the
-kit's extra rules, which runs on one core and was still running when this record was written;
-its verdict, the rows it records in ``runs/signoff.csv`` and the ``--release`` run of
-``fc_port_eco3`` are not part of this record.
+Every figure equals the recorded one. The extra rules, which the release run leaves out, passed
+in the run before it.
 
 Other checks
 ------------
@@ -142,7 +167,9 @@ Other checks
   slow). ``tests/cases/clock_pin_slew.sh`` and ``tests/cases/far_spare_check.sh`` show the new
   checks failing.
 * The stricter copy of the kit's antenna deck ran to the end on the 1.3 GDS in 19 minutes and
-  4.4 GB and found no marker. It ran beside the clean checkout's sign-offs, not alone.
+  4.4 GB and found no marker, beside the first clean checkout's sign-offs. It ran again alone on
+  the machine on that checkout's 1.3 GDS (``make far-strict-antenna``): 18 minutes 25 seconds,
+  at most 4.3 GB in klayout's own log, ``strict antenna deck: 0 markers``.
 * CI on a clean clone of commit ``1a5ab0a`` passed in 25 minutes 22 seconds, beside two sign-off
   runs.
 

@@ -37,4 +37,4 @@ r22,2026-12-25,signoff,0.117,,,,0.000,0.091,0,0,1356678,82694,65.6,spare cells o
 r22,2026-12-25,trial,,,,,,,0,0,1356678,82694,65.6,metal-only trial on the 1.2 database: one spare buffer input joined in each clock region; frozen base_layers routing drc pass; 8 nets rerouted
 r22,2026-12-25,release,0.117,,,,0.000,0.091,0,0,1356678,82694,65.6,clean checkout of ee6764e: make -j3 signoff SIGNOFF PASS fc_port (31) and fc_port_eco1 (32); fc_port_eco2 stopped by the OOM killer and rerun by make signoff-spare --record SIGNOFF PASS (31); signoff --release of fc_port_eco2 SIGNOFF PASS (32) without the extra rules; figures unchanged
 r23,2026-12-26,signoff,0.093,,,,0.000,0.091,0,0,1356678,82694,65.6,metal-only change of release 1.3 on the r22 database: 56 spares used 0 cells added moved removed resized 161 nets rerouted; shift hold 0.053; strict antenna deck 0 markers
-r23,2026-12-26,release,0.093,,,,0.000,0.091,0,0,1356678,82694,65.6,clean checkout of 5227006: make signoff SIGNOFF PASS fc_port (31) fc_port_eco1 (32) fc_port_eco2 (32); fc_port_eco3 see runs/r23_far_count.rst
+r23,2026-12-26,release,0.093,,,,0.000,0.091,0,0,1356678,82694,65.6,clean checkout of ce84e98: make signoff in one run of 2 h 56 min SIGNOFF PASS fc_port (31) fc_port_eco1 (32) fc_port_eco2 (32) fc_port_eco3 (31; record written); signoff --release of fc_port_eco3 SIGNOFF PASS (32) without the extra rules; figures unchanged; an earlier clean checkout of 5227006 passed 1.0 to 1.2 and was stopped in the 1.3 DRC
