@@ -11,3 +11,10 @@ REV2_UNIT_JOBS = 4
 REV2_UNIT_THREADS = 2
 # The synthesis note that counts a unit's clock gates and the bits behind them.
 REV2_UNIT_GATES = SEQ-011
+
+# Each unit's gated netlist is proved against its RTL with the hints of its synthesis stages.
+REV2_UNIT_EQUIV = sh tools/rev2_unit_equiv.sh
+
+# A testbench file of the project's own on RTL or a netlist; the simulator exits 0 on a failing
+# bench, so the script judges the log.
+BENCH_FILE_RUN = bash tools/bench_file.sh $(SIM_EXE)

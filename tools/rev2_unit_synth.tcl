@@ -1,7 +1,7 @@
-# Usage: gatesyn tools/rev2_unit_synth.tcl OUT_DIR SDC THREADS MODULE PARAMETERS CLOCKS RTL_FILES..
-# PARAMETERS is NAME=VALUE,.. or -, CLOCKS is PORT:PERIOD,..
-lassign $argv out_dir sdc_file threads module parameters clocks
-set rtl_files [lrange $argv 6 end]
+# Usage: gatesyn tools/rev2_unit_synth.tcl OUT_DIR SDC THREADS MODULE PARAMETERS CLOCKS UNGATED RTL_FILES..
+# PARAMETERS is NAME=VALUE,.. or -, CLOCKS is PORT:PERIOD,.., UNGATED is REGISTER,.. or -
+lassign $argv out_dir sdc_file threads module parameters clocks ungated
+set rtl_files [lrange $argv 7 end]
 file mkdir $out_dir
 
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -51,7 +51,11 @@ read_sdc $sdc_file
 
 # A gate drives its bank straight, as a leaf of the tree, so it holds 8 bits at most (the
 # fanout limit), and every gated bank is then as deep in the tree as an ungated one.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+set ungated_registers {}
+if {$ungated ne "-"} {
+    foreach register [split $ungated ,] { lappend ungated_registers ${register}* }
+}
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 -except $ungated_registers
 
 synthesize -stages $out_dir/stages
 
