@@ -131,6 +131,66 @@ foreach domain [lsort [dict keys $sink_slews]] {
     }
 }
 
+# LOCAL CLOCK GATES
+
+# Every gate below the root gates is judged at its clock pin like a sink, with its arrival and
+# slew printed for each domain. Its test enable must be scan_en, so that the chains shift
+# through it, and its enable must not be tied, since a tied-low gate stops its bank.
+# A test enable reaches scan_en through the buffers and inverter pairs that repair put on that net.
+proc from_port {net port} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return 0 }
+        foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return [expr {!$inverted}] } }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^sg13g2_inv_} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_buf_} $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set gates {}
+set wrong_test_enable {}
+foreach inst [$block getInsts] {
+    if {![regexp {lgcp} [[$inst getMaster] getName]]} continue
+    if {[regexp {^u_(core|tx)_clk_gate\.u_gate$} [$inst getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} { fail "clock gate [$inst getName] has no clock"; continue }
+    # An untouchable spare gate holds its clock on a tie cell.
+    if {[$inst isDoNotTouch] && [tied $clock_net]} continue
+    set domain [domain_of $clock_net]
+    if {$domain eq ""} { fail "clock gate [$inst getName] traces back to no root clock mux"; continue }
+    if {![from_port [[$inst findITerm SCE] getNet] scan_en]} { lappend wrong_test_enable [$inst getName] }
+    set enable [[$inst findITerm GATE] getNet]
+    if {$enable eq "NULL" || [tied $enable]} { fail "clock gate [$inst getName] has a tied or open enable" }
+    set pin [get_pins [$inst getName]/CLK]
+    set late [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $late] || abs($late) > 1e6} { fail "clock gate [$inst getName] has no clock arrival"; continue }
+    dict lappend gates $domain [list $late $slew [$inst getName]]
+}
+foreach domain [lsort [dict keys $gates]] {
+    set entries [dict get $gates $domain]
+    set by_late [lsort -real -index 0 $entries]
+    set by_slew [lsort -real -index 1 $entries]
+    puts [format "clock gates: %-6s %5d, clock pin arrival %.3f to %.3f ns, worst slew %.3f ns at %s" $domain [llength $entries] \
+        [lindex $by_late 0 0] [lindex $by_late end 0] [lindex $by_slew end 1] [lindex $by_slew end 2]]
+    if {[lindex $by_slew end 1] > $library_limit} {
+        fail [format "%s clock gate pin slew %.3f ns at %s is over %.3f ns" $domain [lindex $by_slew end 1] [lindex $by_slew end 2] $library_limit]
+    }
+}
+if {[dict size $gates] == 0} { puts "clock gates: none below the root gates" }
+if {[llength $wrong_test_enable] > 0} {
+    fail "[llength $wrong_test_enable] clock gates have a test enable that scan_en does not drive, such as [lindex $wrong_test_enable 0]"
+}
+
 # CLOCK SLEW
 
 # A limit that the constraints set on clock paths is checked here, at every pin of the tree.

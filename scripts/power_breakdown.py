@@ -379,6 +379,13 @@ def main():
                              ", ".join(f"{unit} {count}" for unit, count in units) or "-"])
         bin_rows.append(["all clocked", len(registers), mw(sum(register["power"] for register in registers)), ""])
 
+        # Registers by domain
+        domain_rows = []
+        for domain in DOMAINS:
+            members = [register for register in registers if register["domain"] == domain]
+            power = sum(register["power"] for register in members)
+            domain_rows.append([domain, len(members), mw(power), share(power, kinds["registers"])])
+
         per_unit = collections.defaultdict(list)
         for register in registers:
             per_unit[register["unit"]].append(register)
@@ -396,6 +403,7 @@ def main():
         rst_table("Power by kind", ["kind", "instances", "mW", "share"], kind_rows),
         rst_table("Power by unit (mW)", ["unit"] + columns + ["total", "share"], unit_rows),
         rst_table("Clock tree and gates by the units they feed", ["unit", "mW", "share"], fed_rows),
+        rst_table("Registers by domain", ["domain", "registers", "mW", "share"], domain_rows),
         rst_table("Registers by load rate", ["load rate", "registers", "mW", "units with most"], bin_rows),
         rst_table("Registers by unit", ["unit", "registers", "mW", "under 1%", "share", "mW under 1%"],
                   register_unit_rows),
