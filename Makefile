@@ -1,25 +1,35 @@
 include tools/tools.mk
 include tools/views.mk
+include tools/rev2.mk
 include ci.mk
 
 FLOW_DIR ?= build/flow
-RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/fc_port/base
+# A revision of the base layers runs these rules with a flow variant and settings of its own,
+# which add their files to the stamps below; the release's own build leaves both as they are.
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
+FLOW_EXTRA_INPUTS ?=
+RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/fc_port/$(FLOW_VARIANT)
 STAMPS := $(FLOW_DIR)/stamps
-LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/fc_port/base
+LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/fc_port/$(FLOW_VARIANT)
 VIEWS := $(FLOW_DIR)/views
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+# What synthesis reads, the RTL itself unless a revision synthesizes its units apart first.
+SYNTH_FILES ?= $(RTL_FILES)
+# The reference of the equivalence proof of the routed netlist.
+EQUIV_FILES ?= $(RTL_FILES)
 FUNC_SDC := constraints/fc_port_func.sdc
 
 # The flow's stage targets have no order among themselves, so each call runs them one at a time,
 # also under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
-	OPENROAD_EXE=$(PNR_EXE)
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	OPENROAD_EXE=$(PNR_EXE) $(if $(filter-out base,$(FLOW_VARIANT)),FLOW_VARIANT=$(FLOW_VARIANT))
 
 .PHONY: all synth floorplan place cts grt route finish gds views compare-models clock-check check-global-route ci-flow \
 	check-views-sdc check-abstract check-top-metal test-views test-check-views-sdc test-check-abstract \
 	test-check-top-metal check-floorplan test-check-floorplan signoff integration-tables test-integration-tables \
-	signoff-1.0 clean FORCE
+	signoff-1.0 signoff-all clean FORCE
 all: far
 
 # CONTENT STAMPS
@@ -34,13 +44,13 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "inputs of $(1) changed"; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/count_cells.tcl,))
-$(eval $(call stamp,floorplan,$(FLOW_DIR)/synth/fc_port.v,flow/config.mk flow/macro_place.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl flow/make_tracks.tcl flow/edges.tcl $(FUNC_SDC)))
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb,flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/edges.tcl flow/place_repair.tcl flow/write_views.tcl flow/report_timing.tcl flow/save_image.tcl))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb,flow/cts.mk flow/cts_repair.tcl flow/scan_clock.tcl tools/tools.mk $(FUNC_SDC)))
-$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,flow/route.mk flow/macro_antennas.tcl))
-$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb,flow/route.mk tools/route_repair.tcl constraints/fc_port_shift.sdc $(FUNC_SDC)))
-$(eval $(call stamp,finish,$(RESULTS)/5_route.odb,flow/route.mk))
+$(eval $(call stamp,synth,$(SYNTH_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/count_cells.tcl,))
+$(eval $(call stamp,floorplan,$(FLOW_DIR)/synth/fc_port.v,flow/config.mk flow/macro_place.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl flow/make_tracks.tcl flow/edges.tcl $(FUNC_SDC) $(FLOW_EXTRA_INPUTS)))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb,flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/edges.tcl flow/place_repair.tcl flow/write_views.tcl flow/report_timing.tcl flow/save_image.tcl $(FLOW_EXTRA_INPUTS)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb,flow/cts.mk flow/cts_repair.tcl flow/scan_clock.tcl tools/tools.mk $(FUNC_SDC) $(FLOW_EXTRA_INPUTS)))
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,flow/route.mk flow/macro_antennas.tcl $(FLOW_EXTRA_INPUTS)))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb,flow/route.mk tools/route_repair.tcl constraints/fc_port_shift.sdc $(FUNC_SDC) $(FLOW_EXTRA_INPUTS)))
+$(eval $(call stamp,finish,$(RESULTS)/5_route.odb,flow/route.mk $(FLOW_EXTRA_INPUTS)))
 
 # SYNTHESIS
 
@@ -48,7 +58,7 @@ synth: $(FLOW_DIR)/synth/fc_port.v
 
 $(FLOW_DIR)/synth/fc_port.v: $(STAMPS)/synth.sha
 	@mkdir -p $(FLOW_DIR)/synth $(RESULTS)
-	$(SYNTH_CMD) $(FLOW_DIR)/synth $(FUNC_SDC) $(SYNTH_THREADS) $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 \
+	$(SYNTH_CMD) $(FLOW_DIR)/synth $(FUNC_SDC) $(SYNTH_THREADS) $(SYNTH_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/synth/synth.log; exit 1; }
 	tclsh scripts/count_cells.tcl $(FLOW_DIR)/synth/fc_port.v > $(FLOW_DIR)/synth/units.txt
 	cp $(FLOW_DIR)/synth/fc_port.v $(RESULTS)/1_2_yosys.v
@@ -223,7 +233,7 @@ test-check-floorplan: $(FLOW_DIR)/fc_port.placed.def
 
 # The flow through detailed routing, then its checks at each corner and mode (layout checks and
 # the routed netlist from the first session), then equivalence of that netlist with the RTL.
-CI_SESSION = FC_ODB=$(RESULTS)/5_route.odb FC_DRC_REPORT=$(FLOW_DIR)/reports/ihp-sg13g2/fc_port/base/5_route_drc.rpt \
+CI_SESSION = FC_ODB=$(RESULTS)/5_route.odb FC_DRC_REPORT=$(FLOW_DIR)/reports/ihp-sg13g2/fc_port/$(FLOW_VARIANT)/5_route_drc.rpt \
 	$(PNR_EXE) -exit -threads $(PNR_THREADS)
 
 ci-flow: route
@@ -235,7 +245,7 @@ ci-flow: route
 		grep -E '^(FAIL|slack|  )' $(FLOW_DIR)/ci_$${corner}_$$mode.log; \
 	done; done; \
 	[ -s $(FLOW_DIR)/fc_port.route.v ] || { echo "FAIL: no routed netlist"; exit 1; }; \
-	$(EQUIV_CMD) $(FLOW_DIR)/fc_port.route.v $(FLOW_DIR)/equiv $(EQUIV_THREADS) $(RTL_FILES) || status=1; \
+	$(EQUIV_CMD) $(FLOW_DIR)/fc_port.route.v $(FLOW_DIR)/equiv $(EQUIV_THREADS) $(EQUIV_FILES) || status=1; \
 	exit $$status
 
 # SIGN-OFF
@@ -245,14 +255,20 @@ ci-flow: route
 # TopMetal2 check, which the chip's grid needs. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# make signoff runs the sign-off of every release: the release 1.0 layout, the ECO of release 1.1
-# (signoff-eco, in eco/eco.mk), the spare layout of release 1.2 (signoff-spare, in eco/spare.mk)
-# and the metal-only change of release 1.3 (signoff-far, in eco/far.mk). They run two at a time,
-# each with SIGNOFF_CORES, since three at once ran out of memory on this machine's 47 GB. Each
-# pair builds its own layouts first; a failure in the first pair stops the second.
-signoff:
+# make signoff signs off the current release, 2.0 (signoff-rev2, in eco/rev2.mk). make signoff-all
+# also signs off the release 1.0 layout, the ECO of release 1.1 (signoff-eco, in eco/eco.mk), the
+# spare layout of release 1.2 (signoff-spare, in eco/spare.mk) and the metal-only change of
+# release 1.3 (signoff-far, in eco/far.mk), and runs the checks that continuous integration ran on
+# releases 1.1 to 1.3 before release 2.0 (ci-releases). The sign-offs run two at a time, each with
+# SIGNOFF_CORES, since three at once ran out of memory on this machine's 47 GB, and release 2.0
+# alone last. Each pair builds its own layouts first; a failure stops the waves after it.
+signoff: signoff-rev2
+
+signoff-all:
 	$(MAKE) --no-print-directory -j2 signoff-1.0 signoff-eco
 	$(MAKE) --no-print-directory -j2 signoff-spare signoff-far
+	$(MAKE) --no-print-directory signoff-rev2
+	$(MAKE) --no-print-directory ci-releases
 
 signoff-1.0: clock-check views check-top-metal
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_FLAGS)
@@ -285,3 +301,4 @@ clean:
 include eco/eco.mk
 include eco/spare.mk
 include eco/far.mk
+include eco/rev2.mk

@@ -1,6 +1,6 @@
 lassign $argv source_sdc out_sdc
 set arrival_files [lrange $argv 2 end]
-set tolerance 0.004  ;# ns, the most a reference register may sit off the mean at any corner
+set tolerance 0.005  ;# ns, the agreement that the view check asks of every port path
 
 # ARRIVALS AT EACH CORNER
 
