@@ -11,7 +11,9 @@ frozen. Rows E1 onwards come from a review of the core stop count of release 1.1
 rule before the ECO was applied to the layout. Rows C1 onwards come from a review of the first
 spare cell plan of release 1.2, given only the requirements, the specification and that plan. Rows M1 onwards come from a
 review of the release 1.3 change (the frames sent during a core stop), given the requirements,
-the specification change, the RTL patch and the mapping onto spare cells.
+the specification change, the RTL patch and the mapping onto spare cells. Rows G1 onwards come
+from a review of the clock gating plan of release 2.0, given the requirements, the specification
+and the plan as the first 2.0 layout built it.
 
 ========  ===========================================  ========  ===========================================  =====================
 Case      Failing case                                 Severity  Fix                                          Covered by
@@ -166,7 +168,7 @@ C7        Spare flops stand on no scan chain, and a    medium    Stated in the p
 C8        Spare flops with tied clocks could read as   medium    Clock, reset and scan pins tied low,         sign-off of fc_port_eco2 (clocks, constrained, crossings, equiv)
           unclocked or unconstrained registers, or as            outputs open, so they drive nothing
           unmatched in the equivalence proof
-M1        A loss of sync during a port disable keeps   high      Inside the far window the SOF cut term of    none: no bench case puts a loss of sync inside a window
+M1        A loss of sync during a port disable keeps   high      Inside the far window the SOF cut term of    the M1 testbench (four cases) on the 1.3 and 2.0 RTL and netlists
           the rx working half in reset after the core            RX_LOST is held off (running_q OR the
           restart, and a SOF word that the PCS                   window), so the far count alone takes such
           presents then counted in the far count and             a word; the rule says so
@@ -194,4 +196,24 @@ M5        A second core stop after the far end's side  low       Stated in the r
 M6        The register map said nothing of the second  low       The register map names the release that      wording
           step of CORE_LOST, and the ID register                 counts these frames and says that ID is the
           cannot tell release 1.3 from 1.2                       same in every release
+G1        Synthesized alone, ``time_base`` took the    medium    The registers that take held data from       crossings check of the 2.0 sign-off (21
+          core's held address (``time_addr_q``,                  another domain keep their enable             entries, none to a gate enable)
+          ``time_write_q``) into the enables of 8                multiplexer (``REV2_UNITS``, last field),
+          gates of ``lead_q`` and ``time_high_q``, so            and the time domain is left ungated
+          the crossing ended at a clock gate enable
+G2        The tree builder put a buffer of its own     high      Each gate is placed among its flops before   clock check on the routed 2.0 layout
+          behind 1,210 of 1,222 gates, so gated                  the tree, the tree is built of buffers       (slow, typical and fast, both modes)
+          flops were one or two levels deeper than               alone, the rx, tx and time domains stay
+          ungated ones: core skew 0.826 ns, time                 ungated, and the scan trunk is balanced
+          0.686 ns, scan insertion 3.210 ns and skew             again; the buffer behind a gate stays,
+          1.092 ns in ``shift``                                  since the kit's gate has one drive strength
+G3        The mean core arrival at the ``fab_`` port   high      open: the port registers keep their enable   ``scripts/check_port_arrival.py`` on the
+          registers rose to 2.125, 1.370 and 0.928 ns            multiplexer, but the tree balances them to   2.0 sign-off, listed in ``signoff/pending``
+          (slow, typical, fast), 0.15 to 0.34 ns past            the gated banks one buffer deeper, so the
+          release 1.3, so the chip's crossbar budgets            arrival stays 0.15 to 0.31 ns late (run
+          would no longer hold                                   record of release 2.0)
+G4        The release 1.2 spare plan placed into the   medium    The 2.0 plan keeps count, mix, lines and     spare check on the final 2.0 layout
+          2.0 layout leaves rx and tx cells 930 and              reach, and places every rx cluster
+          760 um from a spare flop of their region               farthest first, since the far count that
+          (limits 500 and 560 um)                                three of them stood beside is now logic
 ========  ===========================================  ========  ===========================================  =====================

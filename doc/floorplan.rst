@@ -295,6 +295,38 @@ fast     func   0.856                0.563, 0.723, 0.414  n/a            0.201 (
 fast     shift  1.062                1.023, 1.023, 0.936  1.062          0.201 (scan)
 =======  =====  ===================  ===================  =============  ===============
 
+Gated branches (release 2.0)
+----------------------------
+
+Release 2.0 clocks the enabled core register banks through gates that synthesis infers
+(*Block specification*, Clock gating). The floorplan, macro rows, grid, scan chains and pins are
+those of release 1.0, and the pins take exactly the places of the release 1.0 build
+(``eco/rev2_pins.tcl``), so the block stays a drop-in. The gates sit in the core tree as follows:
+
+* Each gate holds a bank of 4 to 8 flops and stands below the core root mux and root gate, so a
+  core stop shuts every local gate's clock as well.
+* Before the tree is built, each gate is moved to the centre of its flops and the rows are
+  legalized again (``eco/rev2_pre_cts.tcl``). The placer had left gates up to a few hundred um
+  from their banks, where it pulled them towards their enable logic.
+* The kit's gate has one drive strength, too weak for the tree's slew aim, so the tree builder
+  puts a buffer behind nearly every gate, and a gated bank is one level deeper than an ungated
+  leaf. The tree balances the other core sinks to that depth.
+* The tree is built of buffers alone. Where it used an inverter pair behind a gate, that bank
+  came up to 0.2 ns later than those behind a buffer.
+* In ``shift`` every gate is open through ``scan_en``, so the scan clock reaches every flop
+  through the same cells as in ``func``. The deeper core tree now balances the scan trunk
+  without buffers ahead of any root mux (``FC_SCAN_STAGES``).
+
+The rx, tx and time trees stay ungated. With gates there, the time tree's gated banks came up
+to 0.68 ns after its ungated ones, and in ``shift`` the gated tx tree reached 2.98 ns against
+2.7 ns. The run record of release 2.0 gives every attempt and its figures.
+
+The mean core clock arrival at the ``fab_`` port registers is the chip's reference for the
+crossbar budgets (*Integration notes*, Crossbar), and release 2.0 was to keep it within 0.1 ns of
+release 1.3's at each corner (1.789, 1.143 and 0.781 ns at the slow, typical and fast corners).
+The port registers stay ungated, but the tree balances them to the deeper gated banks, so the
+arrival is about a buffer level later (*Integration notes*, Release 2.0).
+
 Scan
 ----
 

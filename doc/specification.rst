@@ -47,6 +47,40 @@ The four functional clocks are asynchronous. The constraints declare no clock gr
 Every crossing path keeps a maximum delay of one period of the faster clock, counted
 without clock latency, and no hold check.
 
+Clock gating (release 2.0)
+--------------------------
+
+From release 2.0 the core registers that load on an enable are clocked through gates of their
+own, each an ``sg13g2_slgcp_1`` below the core root mux and root gate, so a core stop shuts them
+with the rest of the core tree. The gates are not written in the RTL. Synthesis infers them from
+the register enables, so the RTL, the equivalence proof and the sign-off see the enables as
+before. The rules are:
+
+* A gate holds 4 to 8 register bits of one enable in one core unit. Its enable is the registers'
+  own load condition, made in the core domain from core registers, and is timed to the gate's
+  latch like any data input.
+* A register that takes held data from another domain keeps its enable multiplexer, so that the
+  crossing ends at its data pin as declared. So do the crossbar port registers (``fab_*``),
+  whose clock arrival the chip's crossbar budgets rest on, and the registers of the ingress
+  buffer's rx half.
+* The rx, tx and time domains are not gated. Together they hold 18% of the register power, and
+  their gated trees missed the skew, slew and scan insertion limits.
+* In ``shift`` every local gate is transparent. Its test enable is ``scan_en``, so the chains
+  shift through every gate, and the capture cycle uses the functional enables. The root gates
+  keep ``test_mode`` as their test enable.
+* Resets need no clock. Every gated register is reset asynchronously by its domain's reset, so a
+  gate that is shut at a reset, a stop or a restart leaves no register in an unknown state. A
+  gate's latch is not reset. It follows the enable while the clock is low, so the first edge
+  after the core clock starts again passes only if the enable was high before it.
+* The SRAMs keep their registered chip enables (``A_MEN``, ``B_MEN``), which already shut each
+  macro between accesses.
+* No RTL enable is added, so the 2.0 copy has no patch of its own after release 1.3's.
+
+Synthesis infers no gate at the top of the block, because every unit's asynchronous reset there is
+made by another register or passes the ``test_mode`` bypass. Each gated unit is therefore
+synthesized alone with its clocks and reset as ports, and the top then takes the units' gated
+netlists as they are. The bank size and the saving are derived in the run record of release 2.0.
+
 Clock-domain crossings
 ----------------------
 
