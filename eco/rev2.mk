@@ -226,7 +226,7 @@ rev2-stop-restart: $(REV2_DIR)/fc_port.final.def
 # on the release 1.3 RTL and netlist and on the 2.0 RTL and netlist, with its failing case.
 M1_RUN = $(BENCH_FILE_RUN)
 
-rev2-m1: $(REV2_DIR)/fc_port.final.def
+rev2-m1: $(REV2_DIR)/fc_port.final.def far
 	@mkdir -p $(REV2_DIR)/m1
 	$(M1_RUN) $(FAR_SRC)/rtl $(REV2_DIR)/m1/rtl_1.3 tests/bench/m1_tb.sv fc_port_m1_tb
 	$(M1_RUN) $(FAR_RESULTS)/6_final.v $(REV2_DIR)/m1/netlist_1.3 tests/bench/m1_tb.sv fc_port_m1_tb
@@ -253,7 +253,7 @@ $(FAR_DIR)/design_idle.json: $(FAR_DIR)/src.sha scripts/idle_design.py $(IDLE_BE
 $(REV2_DIR)/design_idle.json: $(REV2_DIR)/src.sha scripts/idle_design.py $(IDLE_BENCH)
 	python3 scripts/idle_design.py $(REV2_DIR)/design.json --out $@
 
-rev2-idle: $(FAR_DIR)/design_idle.json $(REV2_DIR)/design_idle.json $(REV2_DIR)/fc_port.final.def
+rev2-idle: $(FAR_DIR)/design_idle.json $(REV2_DIR)/design_idle.json $(REV2_DIR)/fc_port.final.def far
 	signoff run signoff/fc_port_eco3_idle.toml --only power -j $(SIGNOFF_CORES) --out build/signoff_idle13
 	signoff run signoff/fc_port_rev2_idle.toml --only power -j $(SIGNOFF_CORES) --out build/signoff_idle_rev2
 	python3 scripts/idle_power.py build/signoff_idle_rev2 --reference build/signoff_idle13 --share 60% --breakdown
@@ -294,7 +294,9 @@ rev2-port-arrival:
 test-port-arrival:
 	sh tests/cases/port_arrival.sh build/signoff_rev2 $(REV2_DIR)/arrival_test
 
-signoff-rev2: rev2 rev2-clock-check rev2-views rev2-stop-restart rev2-m1 rev2-idle
+# The frozen table starts from the release 1.0 final DEF, and the M1 case and the idle reference
+# run on the release 1.3 layout, so both are built first.
+signoff-rev2: $(FLOW_DIR)/fc_port.final.def rev2 rev2-clock-check rev2-views rev2-stop-restart rev2-m1 rev2-idle
 	signoff run $(REV2_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_rev2 $(REV2_SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory rev2-port-arrival
 
