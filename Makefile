@@ -223,7 +223,7 @@ test-check-top-metal:
 	PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/top_metal_shape.sh $(LAYOUT)/check_test
 
 check-floorplan: $(FLOW_DIR)/fc_port.placed.def
-	FC_DEF=$< FC_CONFIG=flow/config.mk FC_SYNTH=$(FLOW_DIR)/synth $(VIEWER_EXE) -no_splash -exit scripts/check_floorplan.tcl
+	FC_DEF=$< FC_CONFIG=flow/config.mk FC_SYNTH=$(FLOW_DIR)/synth $(FLOORPLAN_PENDING) $(VIEWER_EXE) -no_splash -exit scripts/check_floorplan.tcl
 
 test-check-floorplan: $(FLOW_DIR)/fc_port.placed.def
 	VIEWER_EXE=$(VIEWER_EXE) sh tests/cases/turned_macro.sh $< $(LAYOUT)/check_test

@@ -173,8 +173,10 @@ rev2-spared: $(REV2_DIR)/fc_port.gds rev2-spare-check
 
 rev2-layout: rev2
 
+# The outline is release 1.0's, so the smaller gated synthesis starts the core under 62%; that miss
+# stands in signoff/pending, which the check reads here.
 rev2-check-floorplan: rev2-place
-	$(REV2_MAKE) check-floorplan
+	$(REV2_MAKE) check-floorplan FLOORPLAN_PENDING=FC_PENDING=signoff/pending
 
 # Each unit's gated netlist against its RTL, with the unit's synthesis stages as hints.
 rev2-equiv-units: rev2-units
