@@ -13,13 +13,15 @@ are in ``views/1.1``. What it changes for the chip is listed in Release 1.1 belo
 adds spare cells to the release 1.1 layout (run r22), with its views in ``views/1.2``, and
 Release 1.2 below gives them and the way a metal-only ECO uses them. Release 1.3 makes the
 first such ECO on the release 1.2 layout (run r23), with its views in ``views/1.3``, and
-Release 1.3 below says what it changes.
+Release 1.3 below says what it changes. Release 2.0 is a new layout of the block built from
+synthesis with clock gates (run r24), a drop-in for release 1.3, with its views in ``views/2.0``,
+and Release 2.0 below says what it changes.
 
 Every figure names the run it comes from. The tables are written by scripts from the final
 DEF and from the whole sign-off of that DEF (``make integration-tables RUN=name``), so they
-follow the layout. The tables below are those of run r23, the release 1.3 layout at the
-specified outline (die 2697.60 x 1934.04 um), which passed the whole sign-off from a clean
-checkout of commit ``ce84e98``.
+follow the layout. The tables below are those of run r24, the release 2.0 layout at the
+specified outline (die 2697.60 x 1934.04 um), whose working-tree sign-off passed every check but
+the record of its figures.
 
 Crossbar
 --------
@@ -68,7 +70,8 @@ Sign-off times the block flat at the slow (1.08 V, 125 C), typical (1.20 V, 25 C
 .. include:: generated/boundary_timing.rst
 
 * The crossbar budgets (5.1 ns in and out) count from the block's mean core clock arrival at
-  its registers, 1.789 ns slow, 1.143 ns typical and 0.781 ns fast in run r23. The chip's core
+  its registers, 1.973 ns slow, 1.278 ns typical and 0.872 ns fast in run r24 (1.789, 1.143 and
+  0.781 ns in release 1.3, run r23). The chip's core
   clock tree must therefore give the crossbar's registers the same arrival, that is the
   arrival at this block's ``core_clk`` pin plus the mean arrival above, within the crossbar's
   own skew allowance. The block's clock check holds the latest register clock to 3.0 ns in
@@ -105,22 +108,23 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, 106 for ``VDD`` and 106 for ``VSS`` in run
-r23 (table above). Inside the block the straps feed Metal5 straps and the Metal1 rails. The
+r24 (table above). Inside the block the straps feed Metal5 straps and the Metal1 rails. The
 block draws nothing on TopMetal2 (no wire above Metal5 for signals, none above TopMetal1 for
 supplies), and its abstract leaves TopMetal2 open.
 
 .. include:: generated/power.rst
 
 *Block specification*, Power grid, gives each rail a static drop of at most 2.5% (30 mV of
-1.2 V) at the typical corner, fed at the TopMetal1 pins. The block used 0.055% of it in run r23, which leaves
-2.445% (29.3 mV) for the chip's grid, so the chip must provide the following on TopMetal2:
+1.2 V) at the typical corner, fed at the TopMetal1 pins. The block used 0.044% of it in run r24
+(0.055% in release 1.3), which leaves 2.456% (29.5 mV) for the chip's grid, so the chip must
+provide the following on TopMetal2:
 
 * straps across the block for ``VDD`` and ``VSS`` that cross every TopMetal1 strap of their net
   and join it with TopVia2. The block's drop was computed with all 106 strap pins of each rail
   held at the supply, so a strap left unjoined voids that figure.
-* a drop of at most 29.3 mV per rail from the chip's supply to the TopMetal1 pins of every copy
-  at the workload current (78.3 mA a block in run r23, about 0.63 A for eight copies), or a
-  smaller share if the chip keeps part of the 2.5% for its bumps and pads.
+* a drop of at most 29.5 mV per rail from the chip's supply to the TopMetal1 pins of every copy
+  at the workload current (53.6 mA a block in run r24, about 0.43 A for eight copies; 78.3 mA
+  in release 1.3), or a smaller share if the chip keeps part of the 2.5% for its bumps and pads.
 
 The drop is static. Dynamic drop, glitch power and the current at peak activity were not
 measured, so the chip grid should hold a margin over these figures.
@@ -306,6 +310,44 @@ release 1.2. The floorplan notes, section Far count in metal, give the mapping.
 * Spares: the unused spares of the table in Release 1.2 stay as they were, tied and fixed. The
   table above lists the 56 that release 1.3 uses, which a later fix must not take.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the block, built from synthesis (run r24), with the function of
+release 1.3 and clock gates in the core that synthesis infers from the register enables
+(*Block specification*, Clock gating). It is a drop-in for release 1.3: the outline, the pins,
+their order, layers and shapes are those of release 1.0, which every release 1.x keeps, and its
+LEF has the pins and outline of release 1.3's. The register map, the port behaviour and the
+rules of the *Interface and register specification* are those of release 1.3. The tables above
+are those of release 2.0, and its views are in ``views/2.0``.
+
+* Power: 64.3 mW on the workload at the typical corner, against 94.0 mW in release 1.3, and 46.0
+  mW idle (link up, idle words both ways, no frames), against 81.4 mW. By kind on the workload:
+  registers 29.7 mW (56.9), core clock tree 10.5 mW (14.7), rx, tx and time trees 4.1 mW (4.3),
+  clock gates 2.1 mW (0.0), SRAMs 14.7 mW (14.7) and other logic 3.2 mW (3.4). The workload
+  current falls from 78.3 to 53.6 mA a block. The power varies more with traffic than before: an
+  idle port now draws 72% of a loaded one, against 87%.
+* Clock arrival at the crossbar ports: the mean core clock arrival at the ``fab_`` port
+  registers is 1.973, 1.278 and 0.872 ns at the slow, typical and fast corners, 0.184, 0.134 and
+  0.091 ns later than release 1.3's. That is over the 0.1 ns at which the chip's crossbar budgets
+  would need no change at the slow and typical corners (``signoff/pending``, ``port_arrival``).
+  A chip that drops 2.0 in for 1.3 must delay the crossbar's core clock by that much, or take the
+  difference out of the crossbar's 5.1 ns budgets on both sides, and check its hold to the
+  block's inputs with the earlier crossbar clock.
+* Timing models: the Liberty models of ``views/2.0`` are written from the 2.0 layout as before,
+  one corner a session. Their arcs at the crossbar ports follow the later core tree, and the
+  view constraints name ``u_fabric_in.entry_q[3][35]`` as the core reference register.
+* Scan: the chains are stitched afresh in the same eight domains and strips, with 1,875 flops in
+  each core chain and 959, 553 and 798 in the rx, tx and time chains (table Scan chains above).
+  The test program must take the core chains' new lengths. In ``shift`` every local gate is open
+  through ``scan_en``, so shift needs nothing new from the tester; in a capture cycle the gates
+  follow their functional enables.
+* Spares: release 2.0 has its own 31 clusters of the release 1.2 mix, none used, in places of
+  its own layout. The spare table of Release 1.2 and the far count table of Release 1.3 do not
+  describe release 2.0; a later metal-only fix of 2.0 starts from its final database.
+* The release 1.3 far count and the release 1.1 core stop count are synthesized logic in release
+  2.0, so neither takes a spare cell.
+
 Hand-off views
 --------------
 
@@ -317,7 +359,7 @@ are also released under ``views/``.
 * The views' SDC stand alone. The source constraints count the crossbar, control and scan
   budgets from the mean register clock of the block, which a helper of the sign-off command
   finds. The views' SDC name one register of each clock as ``-reference_pin`` instead, the one
-  within 4 ps of the mean at every corner, so one file serves each mode at all corners. They
+  nearest the mean over every corner (within 5 ps), so one file serves each mode at all corners. They
   are valid with the block's own netlist and parasitics, and they time every endpoint that the
   source constraints time within 5 ps.
 * The models agree with the flat routed block within 12 ps on the ports that have budgets

@@ -38,3 +38,6 @@ r22,2026-12-25,trial,,,,,,,0,0,1356678,82694,65.6,metal-only trial on the 1.2 da
 r22,2026-12-25,release,0.117,,,,0.000,0.091,0,0,1356678,82694,65.6,clean checkout of ee6764e: make -j3 signoff SIGNOFF PASS fc_port (31) and fc_port_eco1 (32); fc_port_eco2 stopped by the OOM killer and rerun by make signoff-spare --record SIGNOFF PASS (31); signoff --release of fc_port_eco2 SIGNOFF PASS (32) without the extra rules; figures unchanged
 r23,2026-12-26,signoff,0.093,,,,0.000,0.091,0,0,1356678,82694,65.6,metal-only change of release 1.3 on the r22 database: 56 spares used 0 cells added moved removed resized 161 nets rerouted; shift hold 0.053; strict antenna deck 0 markers
 r23,2026-12-26,release,0.093,,,,0.000,0.091,0,0,1356678,82694,65.6,clean checkout of ce84e98: make signoff in one run of 2 h 56 min SIGNOFF PASS fc_port (31) fc_port_eco1 (32) fc_port_eco2 (32) fc_port_eco3 (31; record written); signoff --release of fc_port_eco3 SIGNOFF PASS (32) without the extra rules; figures unchanged; an earlier clean checkout of 5227006 passed 1.0 to 1.2 and was stopped in the 1.3 DRC
+r24,2026-12-26,route,0.302,2.649,1.425,1.289,0.000,0.102,0,0,,,64.0,release 2.0 attempt 1: core units synthesized apart with 1825 inferred gates of 4 bits or more in every domain; flow timing; core skew 0.451 and time 0.684 ns; scan 1.018 ns skew and 2.891 ns insertion
+r24,2026-12-26,route,,,,,,,,,,,,release 2.0 attempt 3: 1222 gates of 4 to 8 bits; core skew 0.826 time 0.686 scan 1.092 ns; 53.8 mW workload 33.3 mW idle by the sign-off power analysis; reviewed (G1 to G4)
+r24,2026-12-26,signoff,0.212,,,,0.000,0.069,0,0,1288235,71821,64.3,release 2.0 attempt 13: core gated only (912 gates 6488 bits) with the release 1.0 pins; 64.27 mW workload 46.05 mW idle; clock check 0.590 ns core and scan; port arrival +0.184/+0.134/+0.091 ns open; working-tree sign-off 31 checks pass and record had no row yet
