@@ -63,7 +63,7 @@ ifeq ($(FLOW_VARIANT),base)
 .PHONY: rev2 rev2-src rev2-units rev2-synth rev2-place rev2-cts rev2-grt rev2-route rev2-finish rev2-layout \
 	rev2-check-floorplan rev2-equiv-units test-rev2-unit-equiv rev2-ci-flow rev2-spare-check rev2-spared \
 	rev2-clock-check rev2-views rev2-stop-restart rev2-m1 rev2-four-state rev2-scan-shift rev2-signoff-function \
-	rev2-signoff-early signoff-rev2 rev2-idle test-idle-power test-rev2-gate-check rev2-port-arrival test-port-arrival rev2-ci
+	rev2-signoff-early signoff-rev2 rev2-idle test-idle-power test-rev2-gate-check rev2-port-arrival test-port-arrival rev2-ci rev2-strict-antenna
 
 # PATCHED SOURCES
 
@@ -271,6 +271,17 @@ test-idle-power:
 # four-state runs of the copy and the scan flush of the routed netlist.
 rev2-ci: rev2-check-floorplan rev2-signoff-early rev2-ci-flow test-rev2-unit-equiv rev2 test-rev2-gate-check \
 	rev2-four-state rev2-scan-shift
+
+# The stricter copy of the kit's antenna deck (far.mk) on the 2.0 GDS, alone.
+rev2-strict-antenna: $(REV2_DIR)/fc_port.gds
+	@mkdir -p $(REV2_DIR)/strict_antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(REV2_DIR)/strict_antenna/strict.drc
+	klayout -b -r $(REV2_DIR)/strict_antenna/strict.drc -rd input=$(CURDIR)/$< -rd topcell=fc_port \
+		-rd report=$(CURDIR)/$(REV2_DIR)/strict_antenna/antenna.lyrdb > $(REV2_DIR)/strict_antenna/run.log 2>&1
+	$(PYTHON_EXE) -c "import sys, xml.etree.ElementTree as tree; \
+		items = tree.parse(sys.argv[1]).getroot().find('items'); \
+		print('strict antenna deck:', 0 if items is None else len(items), 'markers')" $(REV2_DIR)/strict_antenna/antenna.lyrdb
 
 # SIGN-OFF OF RELEASE 2.0
 

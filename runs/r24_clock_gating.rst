@@ -200,6 +200,9 @@ Lines of the working-tree sign-off (``make signoff``, run r24)::
             error run: runs/signoff.csv has no row for fc_port_rev2: run once with --record, and commit it
     SIGNOFF FAIL fc_port_rev2 (not signed off): 31 passed; failed: record; not applicable: levels, faults
 
+The stricter copy of the kit's antenna deck (``make rev2-strict-antenna``) ran alone on the 2.0 GDS
+in 20 minutes 41 seconds with about 4.1 GB and found no marker.
+
 Function checks of the 2.0 copy: bench 19 of 19, coverage 97.1% of lines and 94.7% of branches,
 mutants 93.3% (100.0% in control), with survivors 4 and 14 as in every release before. The stop and
 restart seeds 1 to 10 pass on the 2.0 RTL and netlist with 0 of 107 core stop checks missed, and
@@ -219,5 +222,9 @@ Not checked
 * The core skew (0.590 ns) and the typical clock pin slew (148.9 ps) are close to their limits,
   and placement runs of other settings moved the core skew by up to 0.3 ns; a change of netlist
   or placement must rerun the clock check.
-* The stricter copy of the kit's antenna deck was not run on the 2.0 GDS.
+* The figures were recorded by a run of the figure-making checks with ``--record`` after the
+  whole run; a ``--release`` run that would judge them was stopped unfinished, so no run has ended
+  ``SIGNOFF PASS fc_port_rev2``. A clean checkout of commit ``71d10d7`` passed the same 31 checks
+  (record failed, no rows then) with every figure equal and bit-identical final DEFs of releases
+  1.0, 1.3 and 2.0. No clean checkout has run ``make signoff-all`` in one run.
 * The rx, tx and time domains are not gated; the idle figure meets its bound by 2.8 mW.
