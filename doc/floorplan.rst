@@ -455,7 +455,8 @@ The planned change
 The next planned change counts in ``CORE_LOST`` the frames that the far end sends while the
 receive side is frozen or in reset (*Design review*, E2). While ``rx_clk`` runs, a count on
 ``rx_clk`` under the keep reset, which neither a freeze nor a receive reset clears, can take
-them. The far end holds at most ``BB_CREDIT`` = 3 credits, so a 4-bit count is enough.
+them. The far end holds at most the three credits that the block advertises, so a 4-bit count
+is enough.
 ``CORE_LOST`` itself is kept on ``time_clk`` in the reset controller, which adds the core's held
 count at a core stop. One synchronizer brings the receive side's level into that domain, and
 the held 4-bit count is added through the same adder at a later event, when the core's held

@@ -96,8 +96,10 @@ Clocks and resets
 * ``time_clk`` must never stop while the block is in use, because it runs the reset
   controller.
 * ``rx_clk`` is the only clock that may stop in operation (*Interface and register
-  specification*, Ports), for example on loss of sync. The block then resets its rx domain
-  after 64 ``time_clk`` cycles without an acknowledge and waits for the clock to return.
+  specification*, Ports), and ``rx_clk`` may stop only on loss of sync, while ``rx_los`` is
+  high. The block stops its rx domain on ``rx_los``, resets it once the domain acknowledges
+  or after 64 ``time_clk`` cycles in which ``rx_clk`` shows no activity, and waits for the
+  clock to return.
 * The reset controller gates ``core_clk`` and ``tx_clk`` inside the block while their domains
   are stopped, so the chip needs no gate of its own for them.
 * ``por_n`` low, ``rx_los`` high and ``port_en`` low must each last at least 8 ``time_clk``

@@ -32,7 +32,8 @@ and ``scan_en``.
 Port                     Dir  Clock     Function
 =======================  ===  ========  ============================================
 ``core_clk``             in   n/a       127.5 MHz core clock
-``rx_clk``               in   n/a       106.25 MHz recovered receive clock, may stop
+``rx_clk``               in   n/a       106.25 MHz recovered receive clock, may
+                                        stop, only while ``rx_los`` is high
 ``tx_clk``               in   n/a       106.25 MHz transmit reference
 ``time_clk``             in   n/a       100 MHz time base clock, never stopped
 ``por_n``                in   async     power-on reset, low active
@@ -111,7 +112,8 @@ bits [23:0], ``TYPE`` is word 2 bits [31:24], ``OX_ID`` is word 4 bits [31:16].
 ================  ========  ==============================================
 Frame kind        TYPE      Handling
 ================  ========  ==============================================
-configuration     ``FE``    only on the fabric, answered on the fabric
+configuration     ``FE``    answered on the fabric, from the link it is
+                            handled as data
 clock sync        ``E8``    timestamped at receive and transmit
 data              others     forwarded
 ================  ========  ==============================================
@@ -152,21 +154,24 @@ R_RDY adds one link credit to the transmit side.
 Buffer-to-buffer credit
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The far end may send ``BB_CREDIT`` frames (3) before it needs an R_RDY. The ingress
-buffer holds 2048 words, and a maximum frame takes 536 words (two status words and
-534 words of header and payload, rounded up to four words). For every received frame,
-good or dropped, one R_RDY is owed. An owed R_RDY is released when the free space, less
-the frame itself, still holds ``(BB_CREDIT - owed + 1)`` maximum frames, where ``owed``
-counts the frames received and not yet answered. Otherwise it is released when reading
-frees that space. At an otherwise empty buffer the R_RDY of any frame of up to 440 words,
-a minimum frame among them, is released at the frame's EOF.
+The far end may send three frames before it needs an R_RDY. This credit is fixed and is
+not the ``BB_CREDIT`` register, which holds the credit towards the far end. The ingress
+buffer holds 2048 words, and a maximum frame takes 536 words (two status words and 534
+words of header and payload, rounded up to four words). For every received frame, good or
+dropped, one R_RDY is owed. An owed R_RDY is released when the free space, less the frame
+itself, still holds ``(3 - owed + 1)`` maximum frames, where ``owed`` counts the frames
+received and not yet answered. Otherwise it is released when reading frees that space. At
+an otherwise empty buffer the R_RDY of any frame of up to 440 words, a minimum frame among
+them, is released at the frame's EOF.
 
-The transmit side sends released R_RDYs in the gaps between frames, before any Idle of
-the gap, and never inside a frame. A gap holds at least six words and at least two Idles
-before the next SOF, so it grows when more than four R_RDYs are waiting. With
-``BB_CREDIT`` of 3, the receive side reaches line rate only while the transmitted frames
-leave a gap at least every 45 words less the credit loop (three minimum frames at 15
-words each). The throughput workload runs minimum frames both ways at once.
+The transmit side sends released R_RDYs in the gaps between frames and never inside a
+frame. Those released before a gap begins go ahead of its Idles. An R_RDY released after
+the first Idle of a gap goes at once while no frame waits to start, and otherwise in the
+next gap. A gap holds at least six words and at least two Idles before the next SOF, so
+it grows when more than four R_RDYs are waiting. With three credits, the receive side
+reaches line rate only while the transmitted frames leave a gap at least every 45 words
+less the credit loop (three minimum frames at 15 words each). The throughput workload runs
+minimum frames both ways at once.
 
 Fabric interface
 ----------------
@@ -195,7 +200,8 @@ Frames to the crossbar
 
 Each stored frame is policed (see Policing). A passed frame is sent with
 ``fab_out_qid`` set to the VL's ``QID``. Configuration responses go out between frames
-with ``fab_out_qid`` equal to ``CFG_QID``. Frames leave in the order received.
+with ``fab_out_qid`` equal to ``CFG_QID`` as it stands before the request's commands.
+Frames leave in the order received.
 
 Frames from the crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,7 +210,8 @@ A frame with TYPE ``FE`` is a configuration frame and goes to the configuration 
 whatever its qid. Any other frame goes to queue ``fab_in_qid``. The block discards and
 counts a frame (``FAB_IN_DISCARDS``) whose qid is ``NUM_QUEUES`` or more. A SOF that
 arrives while a frame is open cuts the open frame, which is discarded and counted
-(``FAB_IN_CUT``); the new frame is taken.
+(``FAB_IN_CUT``); the new frame is taken. A frame discarded for its qid counts in
+``FAB_IN_DISCARDS`` only, also when cut.
 
 The frame buffer holds 256 pages of 64 bytes. While it has no free page the block takes
 no beats and returns no credits. Once it has been full for ``FULL_TIMEOUT`` core cycles
@@ -267,14 +274,19 @@ words). A new selection is taken only when fewer than ``GUARD_WORDS - 8`` words 
 previous frame remain to be sent, so the previous frame delays the SOF of the selected one
 by at most ``GUARD_WORDS`` words. The transmit side starts a frame once the whole
 frame, or 128 words of it, is in the elastic buffer, so it never runs dry while the core
-domain runs. It sends SOF, the header and payload, the CRC computed by the block, and
-the EOF from the frame's status. Between frames it sends R_RDYs and Idles.
+domain runs. Together these two rules let back-to-back frames leave at line rate only at
+the minimum size, since a longer frame is still being moved into the elastic buffer when
+the previous frame and its gap have been sent. The transmit side sends SOF, the header and
+payload, the CRC computed by the block, and the EOF from the frame's status. Between
+frames it sends R_RDYs and Idles.
 
 For a sync frame the transmit side asks the time base for the time before it sends the
 SOF. The block writes the local time at which the time base takes the request, plus
 ``TX_TS_LEAD`` ns, as a 64-bit value into payload words 0 and 1 (word 0 the upper half),
 and computes the CRC after that. ``TX_TS_LEAD`` is set to the measured delay from the
-request to the SOF. The block makes a transmit record with the same time.
+request to the SOF. The block makes a transmit record with the same time. A sync frame
+with fewer than two payload words takes only the words that fit, the upper half first,
+and its record is made all the same.
 
 A frame cut by a stop of the core or transmit domain ends at once with an EOFa, and the
 far end discards it. A link reset that another domain's stop starts lets the frame on
@@ -320,7 +332,8 @@ the next cycle.
 A gate change at offset ``T`` reaches the queue's eligibility flag 0 to 4 core cycles
 after the tick ``cycle start + T``, never before it. Writing ``CTRL.SWAP`` makes the
 shadow active at the next cycle start. Writes to the shadow table are refused with an
-error while a swap is pending.
+error while a swap is pending. A ``SWAP`` written while one is pending is taken without
+error, and the tables swap once.
 
 Policing
 --------
@@ -366,7 +379,8 @@ LAST_TICK`` (24 bits, then limited to 2^20 - 1):
    and is counted in ``POL_DROPS``.
 
 After a core reset both tables are cleared to 0 before the first frame is read, so every
-VL starts disabled.
+VL starts disabled. Configuration accesses to spaces 1 and 2 that read or write an entry
+wait until then, about 512 core cycles after the core reset.
 
 Configuration
 -------------
@@ -384,10 +398,11 @@ Bits       Field
 
 The commands are carried out in order. The answer is a frame with the request's header,
 ``D_ID`` and ``S_ID`` swapped, and one beat for each command: bit 63 as sent, bit 62 set
-for an error, the address, and the read data (for a write, the data written). Its prefix
-has SOFi3, EOFt, the length and the arrival tick of the request. An access to a domain
-that is in reset, a refused write or an unknown address completes at once with the
-error bit set.
+for an error, the address, and the read data (for a write, the data written), with
+other bits 0. Its prefix has SOFi3, EOFt, the length of the request, the arrival tick
+from the request's prefix, and every other status field 0 (VL and sync bit included).
+An access to a domain that is in reset, a refused write or an unknown address completes
+at once with the error bit set.
 
 ======  ===============================  =========
 Space   Contents                         Domain
@@ -402,8 +417,8 @@ Space   Contents                         Domain
 ======  ===============================  =========
 
 In spaces 1 to 3, ``h`` = 0 is bits [31:0] and ``h`` = 1 bits [63:32] of entry ``v``
-or ``e``. A write of ``h`` = 0 is held and the entry is written with the write of
-``h`` = 1. A read returns the entry's current contents.
+or ``e``. A write of ``h`` = 0 is held and written with the next write of ``h`` = 1 in
+that space, into that write's entry. A read returns the entry's current contents.
 
 Space 0 (core):
 
@@ -411,35 +426,59 @@ Space 0 (core):
 Offset   Name                 R/W  Reset       Function
 =======  ===================  ===  ==========  =============================================
 0x000    ``ID``               R    0x46430001  block identification
-0x001    ``CTRL``             W    0           [0] link reset, [1] ``SWAP``; self-clearing
+0x001    ``CTRL``             W    0           [0] link reset, [1] ``SWAP``; self-clearing,
+                                               reads 0
 0x002    ``STATUS``           R    n/a         [0] ``link_up``, [1] active table (0 A, 1 B),
                                                [2] swap pending, [3] rx in reset,
                                                [4] tx in reset
 0x003    ``BB_CREDIT``        RW   3           [3:0] link credit after a link reset
 0x004    ``CFG_QID``          RW   0           [4:0] qid of configuration answers
 0x005    ``CYCLE_TICKS``      RW   100000      [23:0] schedule cycle length
-0x006    ``SCHED_COUNT``      RW   0           [9:0] entries in the shadow table, taken as
+0x006    ``SCHED_COUNT``      RW   0           [9:0] entries in the shadow table, at most
+                                               512 (a larger value acts as 512), taken as
                                                the active table's count at a swap
 0x007    ``GUARD_WORDS``      RW   24          [7:0]
-0x008    ``FULL_TIMEOUT``     RW   65536       [23:0] core cycles
+0x008    ``FULL_TIMEOUT``     RW   65536       [23:0] core cycles, 0 discards as soon as
+                                               the buffer is full
 0x010+q  ``IDLE_SLOPE_q``     RW   0           [15:0] slope, [16] shaper on
 0x040    ``FAB_IN_FRAMES``    R    0           frames taken into queues
 0x041    ``FAB_IN_CUT``       R    0
 0x042    ``FAB_IN_DISCARDS``  R    0
-0x043    ``FAB_OUT_FRAMES``   R    0           frames sent to the crossbar
+0x043    ``FAB_OUT_FRAMES``   R    0           data frames sent to the crossbar
 0x044    ``POL_PASSES``       R    0
 0x045    ``POL_DROPS``        R    0
-0x046    ``CFG_FRAMES``       R    0           configuration frames answered
+0x046    ``CFG_FRAMES``       R    0           configuration frames whose answer has been
+                                               sent whole
 0x047    ``TX_FEED_FRAMES``   R    0           frames moved to the elastic buffer
 0x048    ``TX_ABANDONED``     R    0           frames abandoned by a transmit stop
 =======  ===================  ===  ==========  =============================================
 
 Space 4 (rx), read only, cleared by a core reset and kept over an rx stop:
-0 ``RX_FRAMES``, 1 ``RX_CRC_ERRORS``, 2 ``RX_CODE_ERRORS``, 3 ``RX_FORMAT_ERRORS``,
-4 ``RX_OVERFLOWS``, 5 ``RX_RRDY``, 6 ``RX_LR``, 7 ``RX_LOST`` (frames cut by an rx stop).
 
-Space 5 (tx), read only: 0 ``TX_FRAMES``, 1 ``TX_ABORTS`` (frames ended with EOFa),
-2 ``TX_RRDY``, 3 ``TX_SYNC``.
+=======  ======================  ==========================================================
+Offset   Name                    Function
+=======  ======================  ==========================================================
+0        ``RX_FRAMES``           frames stored in the ingress buffer
+1        ``RX_CRC_ERRORS``
+2        ``RX_CODE_ERRORS``
+3        ``RX_FORMAT_ERRORS``
+4        ``RX_OVERFLOWS``
+5        ``RX_RRDY``
+6        ``RX_LR``               link resets started by the far end (three LR seen)
+7        ``RX_LOST``             frames cut by an rx stop, and SOF words taken while the rx
+                                 working half is in reset outside a core stop's window
+=======  ======================  ==========================================================
+
+Space 5 (tx), read only:
+
+=======  ======================  ==========================================================
+Offset   Name                    Function
+=======  ======================  ==========================================================
+0        ``TX_FRAMES``           frames started on the wire, those ended with EOFa included
+1        ``TX_ABORTS``           frames ended with EOFa
+2        ``TX_RRDY``
+3        ``TX_SYNC``
+=======  ======================  ==========================================================
 
 Space 6 (time), read only: 0 local time [31:0], 1 local time [63:32] (taken with the
 read of offset 0), 2 tick, 3 ``TIME_RECORDS_LOST``, 4 ``CORE_LOST`` (frames lost at a
@@ -543,9 +582,9 @@ What each reset does alone:
   in both. Queued frames are kept.
 * link reset: the block sends LR (it starts) or LRR (it answers), sends no frame and no
   R_RDY until the protocol completes, and reloads the link credit (see Output queues). It
-  completes the protocol only when the ingress buffer has room for ``BB_CREDIT``
-  maximum frames, and drops every R_RDY still owed from before. A link reset runs after
-  every restart of rx, tx or core.
+  completes the protocol only when the ingress buffer has room for three maximum frames,
+  and drops every R_RDY still owed from before. A link reset runs after every restart of
+  rx, tx or core.
 
 No port accepts a transfer while the logic behind it is in reset: ``fab_ready`` and
 ``fab_in_credit`` stay low, ``fab_out_valid`` stays low, and ``tx_data`` carries Idles or
@@ -602,12 +641,13 @@ It is not passed over if its decision or a frame ahead of it is still waiting at
 The ports do not show the edge between those two cases, so a count that holds such a frame
 or leaves it out both meet the rule.
 
-If ``rx_clk`` stops before edge R, R is the last rising edge that it makes instead. The
-receive side then gives no answer, and the core takes the count at edge F+32. This holds
-while a stopped ``rx_clk`` stays stopped until the core reset. The rule does not cover a
-stopped ``rx_clk`` that starts again during the stop. The frame open at its stop and a
-frame whose EOF word was taken at one of its last three edges may then be counted or not,
-and a restart in the last few core cycles before edge F+32 can leave one of them out.
+If ``rx_clk`` stops before edge R, which it does only with ``rx_los`` high, R is the last
+rising edge that it makes instead. The receive side then gives no answer, and the core
+takes the count at edge F+32. This holds while a stopped ``rx_clk`` stays stopped until
+the core reset. The rule does not cover a stopped ``rx_clk`` that starts again during the
+stop. The frame open at its stop and a frame whose EOF word was taken at one of its last
+three edges may then be counted or not, and a restart in the last few core cycles before
+edge F+32 can leave one of them out.
 
 An rx stop that meets a core stop cuts the open frame at the third rising ``rx_clk`` edge
 after the third ``time_clk`` edge that samples ``rx_los`` high. ``RX_LOST`` rises at the
@@ -641,11 +681,10 @@ a bad CRC counts too. No other word counts.
   up, the count stays held.
 * From edge R until the link comes up the far end can send only on the credit that it held at
   edge R, since the block sends no R_RDY for a frame that it does not take and the link reset
-  drops every R_RDY still owed. That credit is at most ``BB_CREDIT`` as of the last link reset
-  (4 bits), so the held count has 4 bits. It wraps at 16 frames, which a far end reaches only by
-  breaking the credit rule, or where a second stop falls after the far end's side of a link
-  reset has completed and before the block's side has, so that the far end holds new credit in
-  the same window.
+  drops every R_RDY still owed. That credit is at most three frames, and the held count has
+  4 bits. It wraps at 16 frames, which a far end reaches only by breaking the credit rule, or
+  where a second stop falls after the far end's side of a link reset has completed and before
+  the block's side has, so that the far end holds new credit in the same window.
 * A loss of sync inside the window resets the rx working half, and a SOF word that the PCS still
   presents then counts here, not in ``RX_LOST``. Outside a core stop's window nothing is counted
   in ``CORE_LOST`` for a loss of sync, and ``RX_LOST`` counts as before.
@@ -663,5 +702,4 @@ Link reset protocol
 A side that starts sends LR until it has seen three LRR, then sends Idle until it has
 seen three Idles; the link is then up. A side that sees three LR sends LRR until it has
 seen three Idles, then sends Idle; the link is then up. In both roles, the side sends
-LRR or its first Idle only while its ingress buffer has room for ``BB_CREDIT`` maximum
-frames.
+LRR or its first Idle only while its ingress buffer has room for three maximum frames.

@@ -175,8 +175,8 @@ Sizes
 
 * Ingress buffer: 8 KB, 2048 words, as 512 lines of four words. A frame takes its two
   status words, six header words and the payload, rounded up to whole lines, so a
-  maximum frame (2136 bytes) takes 536 words. ``BB_CREDIT`` of 3 needs 1608 words, which
-  leaves 440 words of slack for frames still being read.
+  maximum frame (2136 bytes) takes 536 words. The advertised credit of three frames needs
+  1608 words, which leaves 440 words of slack for frames still being read.
 * Frame buffer: 16 KB as 256 pages of 64 bytes. A maximum frame takes 34 pages, so seven
   fill the buffer.
 * Fabric credits: 32 beats in each direction. The longest credit loop is the crossbar's
