@@ -211,7 +211,12 @@ whatever its qid. Any other frame goes to queue ``fab_in_qid``. The block discar
 counts a frame (``FAB_IN_DISCARDS``) whose qid is ``NUM_QUEUES`` or more. A SOF that
 arrives while a frame is open cuts the open frame, which is discarded and counted
 (``FAB_IN_CUT``); the new frame is taken. A frame discarded for its qid counts in
-``FAB_IN_DISCARDS`` only, also when cut.
+``FAB_IN_DISCARDS`` only, also when cut. A frame cut before its third beat (TYPE) is taken
+as a data frame. A cut configuration request is not counted in ``CFG_FRAMES``. Its answer
+has started, and ends at once: each beat after the prefix that the request's ``LENGTH``
+calls for (``LENGTH``/8 rounded up) and that has not been sent goes out as an error beat
+(bit 62 set, other bits 0), with ``eof`` on the last. If that many beats have been sent
+already, the answer ends with one error beat.
 
 The frame buffer holds 256 pages of 64 bytes. While it has no free page the block takes
 no beats and returns no credits. Once it has been full for ``FULL_TIMEOUT`` core cycles
@@ -284,12 +289,16 @@ For a sync frame the transmit side asks the time base for the time before it sen
 SOF. The block writes the local time at which the time base takes the request, plus
 ``TX_TS_LEAD`` ns, as a 64-bit value into payload words 0 and 1 (word 0 the upper half),
 and computes the CRC after that. ``TX_TS_LEAD`` is set to the measured delay from the
-request to the SOF. The block makes a transmit record with the same time. A sync frame
-with fewer than two payload words takes only the words that fit, the upper half first,
-and its record is made all the same.
+request to the SOF. The block makes a transmit record with the same time. Once the
+transmit side has asked for the time, it sends the frame's SOF when the answer comes, even
+if a stop or a link reset has begun since, and the frame is then on the wire for the rules
+below. Every transmit record so belongs to a frame whose SOF was sent, and a frame has one
+record. A sync frame with fewer than two payload words takes only the words that fit, the
+upper half first, and its record is made all the same.
 
 A frame cut by a stop of the core or transmit domain ends at once with an EOFa, and the
-far end discards it. A link reset that another domain's stop starts lets the frame on
+far end discards it. A sync frame whose time was asked for before the stop sends its SOF
+and then the EOFa. A link reset that another domain's stop starts lets the frame on
 the wire finish, then sends its LR or LRR.
 
 Time base
@@ -358,7 +367,7 @@ Bits       Field
 [63:53]    ``WIN_WIDTH``, window length in units of 32 ticks
 =========  ==================================================================
 
-``POL_STATE`` entry (64 bits, written by the policer):
+``POL_STATE`` entry (64 bits, written by the policer and by configuration):
 
 =========  ==================================================================
 Bits       Field
@@ -448,7 +457,7 @@ Offset   Name                 R/W  Reset       Function
 0x044    ``POL_PASSES``       R    0
 0x045    ``POL_DROPS``        R    0
 0x046    ``CFG_FRAMES``       R    0           configuration frames whose answer has been
-                                               sent whole
+                                               sent whole, cut requests not included
 0x047    ``TX_FEED_FRAMES``   R    0           frames moved to the elastic buffer
 0x048    ``TX_ABANDONED``     R    0           frames abandoned by a transmit stop
 =======  ===================  ===  ==========  =============================================
@@ -486,10 +495,13 @@ core stop, see Core stop count), 5 ``TX_LOST`` (frames cut by a transmit stop), 
 count of each domain ([7:0] rx, [15:8] tx, [23:16] core); read and write: 8
 ``TX_TS_LEAD`` (ns, reset 0).
 
-``CORE_LOST`` has its address, width and reset in every release. Release 1.3 counts every
+``CORE_LOST`` has its address, width and reset in every release. Release 2.0 counts every
 frame of the Core stop count, the frames that the far end sends during the stop included, and
-adds those in a second step of each stop, one cycle after the link comes up. Releases 1.1 and
-1.2 count every frame of the Core stop count but those, and 1.2 changes no register. Release 1.0
+adds those in a second step of each stop, one cycle after the link comes up. Release 1.3 does
+the same, but counts a frame cut by an rx stop only when the cut falls at edge R-2 to R.
+Releases 1.1 and
+1.2 count every frame of the Core stop count of release 1.3 but those that the far end sends,
+and 1.2 changes no register. Release 1.0
 also left out a received frame still arriving at the stop or committed after edge F+4, a frame
 cut by an rx stop at the freeze, and a configuration request whose answer was not sent whole.
 The ``ID`` register is the same in every release.
@@ -526,8 +538,14 @@ descriptor write (enqueue) and read (dequeue)  the write goes first
                                                frame's state write is seen by the next frame
 ``POL_PARAM`` read and configuration write     configuration in slot 2; a write is seen by
                                                every decision whose slot 0 read follows it
+``POL_STATE`` configuration write and a        a configuration write (the write of h = 1) in
+decision of that VL                            a slot 2 between the decision's state read and
+                                               its state write stands; the decision keeps its
+                                               outcome, its state write is dropped, and the
+                                               next decision reads the written state
 back-to-back frames of one VL                  the second decision takes the first one's new
-                                               state (bypass)
+                                               state (bypass), unless a configuration write of
+                                               the entry came between their two reads
 shadow write while a swap is pending           refused with an error
 schedule swap and a cycle start                the swap takes effect at that start if it was
                                                written 4 core cycles or more before it
@@ -552,7 +570,9 @@ link reset         LR received or    tx, link credit state            n/a
 
 An input shorter than its minimum length may be missed. Once taken, every domain reset
 is held for at least 64 ``time_clk`` cycles (64 cycles of any domain clock), which
-clears every synchronizer, pipeline and handshake.
+clears every synchronizer, pipeline and handshake. The synchronizers of the tick count
+into the receive side have no reset, so a SOF taken in the first cycle after an rx reset
+ends takes the current tick.
 
 Except at power-on, a running domain is first made idle, then reset: the reset
 controller asks the domain to stop, the domain drops its SRAM enables and port outputs
@@ -564,11 +584,14 @@ releases the domain's reset, then releases the partner halves, then runs a link 
 What each reset does alone:
 
 * rx: frames committed to the ingress buffer are kept and later delivered. The frame
-  being received is lost and counted in ``RX_LOST``. This includes a frame whose SOF the
+  being received is lost and counted in ``RX_LOST``, and also in ``CORE_LOST`` when a port
+  disable comes before an answer can show that count (see Core stop count). This includes a frame whose SOF the
   block has taken when ``rx_clk`` stops, which is counted once the clock runs again. The
   block takes receive words only at rising edges of ``rx_clk``, so a SOF that the PCS
   presents after the last rising edge before the clock stops is not taken and not counted.
-  The rx counters are kept.
+  The rx counters are kept. A frame stored in the ingress buffer, or dropped there for
+  lack of room, as ``rx_clk`` stops is counted in ``RX_FRAMES`` or ``RX_OVERFLOWS`` once the
+  clock runs again.
 * core: ``fab_ready`` falls and the receive side stops taking frames. Every frame lost
   with the core is counted in ``CORE_LOST``, as the core stop count below defines. These
   are the frames held in the ingress buffer, beat buffer, frame buffer and elastic buffer,
@@ -578,10 +601,13 @@ What each reset does alone:
 * tx: the frame on the wire ends with EOFa (``TX_LOST``), the frame being moved into the
   elastic buffer is abandoned (``TX_ABANDONED``) and its pages freed. A frame that lies
   whole in the elastic buffer and has not started is abandoned and counted in
-  ``TX_ABANDONED`` as well. A frame cut on the wire while it is still being moved counts
+  ``TX_ABANDONED`` as well. A sync frame whose time was asked for has started, so it ends
+  with EOFa and counts in ``TX_LOST``. A frame cut on the wire while it is still being moved counts
   in both. Queued frames are kept.
 * link reset: the block sends LR (it starts) or LRR (it answers), sends no frame and no
-  R_RDY until the protocol completes, and reloads the link credit (see Output queues). It
+  R_RDY until the protocol completes, and reloads the link credit (see Output queues). A
+  sync frame whose time was asked for before the link reset sends its SOF and EOFa before
+  the first LR or LRR. It
   completes the protocol only when the ingress buffer has room for three maximum frames,
   and drops every R_RDY still owed from before. A link reset runs after every restart of
   rx, tx or core.
@@ -651,11 +677,16 @@ edge F+32 can leave one of them out.
 
 An rx stop that meets a core stop cuts the open frame at the third rising ``rx_clk`` edge
 after the third ``time_clk`` edge that samples ``rx_los`` high. ``RX_LOST`` rises at the
-next ``rx_clk`` edge. A frame that the rx stop cuts at edge R-2, R-1 or R is counted here
-as well, because its ``RX_LOST`` count comes after edge F-1, when no answer can show it any
-more, and the core reset clears ``RX_LOST``. A frame that it cuts at edge R-3 or earlier is
-counted in ``RX_LOST`` alone. A cut after edge R does not happen, since the frozen receive
-side keeps the frame open and it is counted as the frame still arriving.
+next ``rx_clk`` edge. A read of space 4 ends with the error bit from two core cycles after
+the rx stop begins until the rx working half leaves its reset, at rising ``rx_clk`` edge W,
+and the first read after that is answered at edge W+3 at the earliest. An answer leaves on
+``fab_out`` by edge F-1 only if it was read at edge R-4 or earlier. The frame that the rx
+stop cuts is therefore counted here as well when edge R comes no later than edge W+6, which
+includes every rx stop that has not ended by edge R, and in ``RX_LOST`` alone when R comes
+later. The core reset clears ``RX_LOST``. When W is R-8 or R-7, an answer can show that
+count only in some phases of the clocks, and the frame is then counted in ``RX_LOST`` alone.
+A cut after edge R does not happen, since the frozen receive side keeps the frame open and
+it is counted as the frame still arriving.
 
 The rule is exact at the RTL. In silicon the synchronizers of ``port_en`` and of the stop
 into the receive side can resolve one cycle later when two edges nearly meet, which moves

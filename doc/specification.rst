@@ -97,7 +97,8 @@ elastic buffer pointers                    core, tx           Gray pointers, dat
 R_RDY received                             rx, core           4-bit Gray count
 R_RDY released                             rx, tx             4-bit Gray count
 frames ended on the wire                   tx, core           4-bit Gray count
-tick count                                 time, rx and core  24-bit Gray count
+tick count                                 time, rx and core  24-bit Gray count, no reset on
+                                                              the rx side
 cycle start and its tick                   time, core         toggle with held data
 sync-frame arrival                         rx, time           toggle handshake with held data
 one-step time request and value            tx, time, tx       toggle handshake with held data
@@ -107,8 +108,8 @@ root gate enables                          time, core and tx  ``sync_cell`` on t
 stop requests and acknowledges             time, each domain  ``sync_cell`` each way
 ingress writer freeze at a core stop       core, rx, core     ``sync_cell`` each way
 frame open in the ingress writer, and a    rx, core           ``sync_cell`` each, counted only
-frame cut by an rx stop at the freeze                         while the writer is frozen or
-                                                              ``rx_clk`` is stopped
+frame cut by an rx stop whose ``RX_LOST``                     while the writer is frozen or
+count no answer can show yet                                  ``rx_clk`` is stopped
 link reset levels (LR, LRR, Idle seen,     rx, time, tx,      ``sync_cell``, one level changed
 room for the credit, hold, link up)        core               at a time
 ``por_n``, ``port_en``, ``rx_los``         pins, time         ``sync_cell``
