@@ -30,7 +30,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	check-views-sdc check-abstract check-top-metal test-views test-check-views-sdc test-check-abstract \
 	test-check-top-metal check-floorplan test-check-floorplan signoff integration-tables test-integration-tables \
 	signoff-1.0 signoff-all clean FORCE
-all: far rev2
+all: rev2
 
 # CONTENT STAMPS
 

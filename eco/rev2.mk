@@ -2,12 +2,15 @@
 
 # Release 2.0 has the function of release 1.3, with the changes of releases 1.1 and 1.3 in
 # synthesized logic, and clock gates that synthesis infers from the register enables. Its copy
-# takes every patch up to release 1.3 and then the power patch, and the whole layout is built
-# again from synthesis of that copy, by the release's own rules under the flow variant rev2. The
-# outline, pins and pin order stay those of release 1.0, so the block is a drop-in for 1.3.
+# takes every patch up to release 1.3 and then its own RTL patch (eco/rev2_rtl.patch), which mends
+# six faults seen at the ports, and the whole layout is built again from synthesis of that copy,
+# by the release's own rules under the flow variant rev2. One of the mends moves the rule of the
+# core stop count for a frame that an rx stop cuts, so the copy's testbench takes that rule too
+# (eco/rev2_tb.patch). The outline, pins and pin order stay those of release 1.0, so the block is
+# a drop-in for 1.3.
 REV2_DIR = build/rev2
 REV2_SRC = $(REV2_DIR)/src
-REV2_PATCHES = eco/rtl.patch eco/tb.patch eco/far_rtl.patch eco/far_tb.patch $(wildcard eco/rev2_rtl.patch)
+REV2_PATCHES = eco/rtl.patch eco/tb.patch eco/far_rtl.patch eco/far_tb.patch eco/rev2_rtl.patch eco/rev2_tb.patch
 REV2_RTL_FILES = $(addprefix $(REV2_SRC)/,$(sort $(wildcard rtl/*.v)))
 REV2_FLOW = $(REV2_DIR)/flow
 REV2_RESULTS = $(REV2_FLOW)/results/ihp-sg13g2/fc_port/rev2
@@ -63,6 +66,7 @@ ifeq ($(FLOW_VARIANT),base)
 .PHONY: rev2 rev2-src rev2-units rev2-synth rev2-place rev2-cts rev2-grt rev2-route rev2-finish rev2-layout \
 	rev2-check-floorplan rev2-equiv-units test-rev2-unit-equiv rev2-ci-flow rev2-spare-check rev2-spared \
 	rev2-clock-check rev2-views rev2-stop-restart rev2-m1 rev2-four-state rev2-scan-shift rev2-signoff-function \
+	rev2-faults rev2-faults-netlist test-rev2-faults far-m1 far-idle \
 	rev2-signoff-early signoff-rev2 rev2-idle test-idle-power test-rev2-gate-check rev2-port-arrival test-port-arrival rev2-ci rev2-strict-antenna
 
 # PATCHED SOURCES
@@ -225,16 +229,52 @@ rev2-stop-restart: $(REV2_DIR)/fc_port.final.def
 	python3 scripts/check_bench_logs.py every-stop-fails $(REV2_DIR)/stop_restart/skew/stop_restart_*.log
 
 # The directed case of review row M1, a loss of sync inside the far window during a port disable,
-# on the release 1.3 RTL and netlist and on the 2.0 RTL and netlist, with its failing case.
+# on the 2.0 RTL and netlist, with its failing case. far-m1 runs it on the release 1.3 RTL and
+# netlist, which the 2.0 layout does not need.
 M1_RUN = $(BENCH_FILE_RUN)
 
-rev2-m1: $(REV2_DIR)/fc_port.final.def far
+rev2-m1: $(REV2_DIR)/fc_port.final.def
 	@mkdir -p $(REV2_DIR)/m1
-	$(M1_RUN) $(FAR_SRC)/rtl $(REV2_DIR)/m1/rtl_1.3 tests/bench/m1_tb.sv fc_port_m1_tb
-	$(M1_RUN) $(FAR_RESULTS)/6_final.v $(REV2_DIR)/m1/netlist_1.3 tests/bench/m1_tb.sv fc_port_m1_tb
 	$(M1_RUN) $(REV2_SRC)/rtl $(REV2_DIR)/m1/rtl_2.0 tests/bench/m1_tb.sv fc_port_m1_tb
 	$(M1_RUN) $(REV2_SPARE_RESULTS)/6_final.v $(REV2_DIR)/m1/netlist_2.0 tests/bench/m1_tb.sv fc_port_m1_tb
 	sh tests/cases/m1_skew.sh $(SIM_EXE) $(REV2_SRC)/rtl $(REV2_DIR)/m1/skew
+
+far-m1: far
+	@mkdir -p $(FAR_DIR)/m1
+	$(M1_RUN) $(FAR_SRC)/rtl $(FAR_DIR)/m1/rtl_1.3 tests/bench/m1_tb.sv fc_port_m1_tb
+	$(M1_RUN) $(FAR_RESULTS)/6_final.v $(FAR_DIR)/m1/netlist_1.3 tests/bench/m1_tb.sv fc_port_m1_tb
+
+# The directed cases of the six faults seen at the ports of release 2.0, which the copy's RTL
+# patch (eco/rev2_rtl.patch) mends, on the 2.0 RTL and netlist. Each case must fail on a copy
+# without that patch (test-rev2-faults).
+REV2_FAULT_CASES = tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:arrival_tick \
+	tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:stored_count \
+	tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:late_cut \
+	tests/bench/core_faults_tb.sv:fc_port_core_faults_tb:cut_request \
+	tests/bench/core_faults_tb.sv:fc_port_core_faults_tb:state_write \
+	tests/bench/core_faults_tb.sv:fc_port_core_faults_tb:tx_record
+REV2_FAULT_JOBS = 6
+REV2_FAULT_RUN = echo $(REV2_FAULT_CASES) | tr ' ' '\n' | tr ':' ' ' | xargs -P $(REV2_FAULT_JOBS) -L 1 sh -c \
+	'$(BENCH_FILE_RUN) $$0 $(REV2_DIR)/faults/$$1/$$4 $$2 $$3 +case=$$4'
+
+rev2-faults: $(REV2_DIR)/src.sha
+	@rm -rf $(REV2_DIR)/faults/rtl && mkdir -p $(REV2_DIR)/faults
+	$(REV2_FAULT_RUN) $(REV2_SRC)/rtl rtl
+
+rev2-faults-netlist: $(REV2_DIR)/fc_port.final.def
+	@rm -rf $(REV2_DIR)/faults/netlist && mkdir -p $(REV2_DIR)/faults
+	$(REV2_FAULT_RUN) $(REV2_SPARE_RESULTS)/6_final.v netlist
+
+# The copy's testbench takes the core stop count rule of the mends, so its stop and restart run
+# must find the frame that an rx stop cuts before edge R-2 missing from CORE_LOST without them.
+test-rev2-faults: $(REV2_DIR)/src.sha
+	sh tests/cases/port_faults.sh $(SIM_EXE) $(REV2_DIR)/faults_unmended \
+		$(filter-out eco/rev2_rtl.patch,$(REV2_PATCHES)) -- $(REV2_FAULT_CASES)
+	$(ECO_BENCH_RUNS) $(REV2_DIR)/faults_unmended/src/rtl $(REV2_SRC)/tb $(REV2_DIR)/faults_unmended/stop_restart \
+		stop_restart 3
+	@grep -q "CORE_LOST rose by 0, expected 1" $(REV2_DIR)/faults_unmended/stop_restart/stop_restart_3.log \
+		&& echo "stop_restart seed 3: the cut before edge R-2 is missed without the mends, as expected" \
+		|| { echo "FAIL: stop_restart seed 3 did not miss the cut frame without the mends"; exit 1; }
 
 rev2-four-state: $(REV2_DIR)/src.sha
 	bash tools/sim_four_state.sh $(SIM_EXE) $(REV2_SRC)/rtl $(REV2_DIR)/four_state $(REV2_SRC)/tb
@@ -247,7 +287,10 @@ rev2-scan-shift: rev2-ci-flow
 # The idle figure of release 2.0 must be at most 60% of release 1.3's, both from the sign-off's own
 # power analysis on the idle testbench's window: link up, idle words both ways, no frames, and the
 # configuration done. Each release gets a design description with that bench in place of its own.
+# Release 1.3's figure, 81.387 mW, comes from make far-idle (run r24), which needs the release 1.3
+# layout and so stays outside the 2.0 build.
 IDLE_BENCH = tests/bench/idle_tb.sv tests/bench/fc_port_bench.svh
+REV2_IDLE_REFERENCE = 81.387
 
 $(FAR_DIR)/design_idle.json: $(FAR_DIR)/src.sha scripts/idle_design.py $(IDLE_BENCH)
 	python3 scripts/idle_design.py $(FAR_DIR)/design.json --out $@
@@ -255,22 +298,26 @@ $(FAR_DIR)/design_idle.json: $(FAR_DIR)/src.sha scripts/idle_design.py $(IDLE_BE
 $(REV2_DIR)/design_idle.json: $(REV2_DIR)/src.sha scripts/idle_design.py $(IDLE_BENCH)
 	python3 scripts/idle_design.py $(REV2_DIR)/design.json --out $@
 
-rev2-idle: $(FAR_DIR)/design_idle.json $(REV2_DIR)/design_idle.json $(REV2_DIR)/fc_port.final.def far
+far-idle: $(FAR_DIR)/design_idle.json far
 	signoff run signoff/fc_port_eco3_idle.toml --only power -j $(SIGNOFF_CORES) --out build/signoff_idle13
+	python3 scripts/idle_power.py build/signoff_idle13 --max-mw 1000
+
+rev2-idle: $(REV2_DIR)/design_idle.json $(REV2_DIR)/fc_port.final.def
 	signoff run signoff/fc_port_rev2_idle.toml --only power -j $(SIGNOFF_CORES) --out build/signoff_idle_rev2
-	python3 scripts/idle_power.py build/signoff_idle_rev2 --reference build/signoff_idle13 --share 60% --breakdown
+	python3 scripts/idle_power.py build/signoff_idle_rev2 --reference-mw $(REV2_IDLE_REFERENCE) --share 60% --breakdown
 
 test-idle-power:
-	sh tests/cases/idle_power.sh build/signoff_far $(REV2_DIR)/idle_test
+	sh tests/cases/idle_power.sh build/signoff_rev2 $(REV2_DIR)/idle_test
 
 # CONTINUOUS INTEGRATION OF RELEASE 2.0
 
 # The whole layout from synthesis of the copy, with the floorplan and scan check, the early
 # sign-off of the placed layout, the flow checks at both corners and modes, the proofs of the
 # units and of the routed netlist, the spare check, the clock check's failing case on a gate, the
-# four-state runs of the copy and the scan flush of the routed netlist.
+# four-state runs of the copy, the scan flush of the routed netlist, and the directed cases of the
+# port faults on the copy's RTL with and without its mends.
 rev2-ci: rev2-check-floorplan rev2-signoff-early rev2-ci-flow test-rev2-unit-equiv rev2 test-rev2-gate-check \
-	rev2-four-state rev2-scan-shift
+	rev2-four-state rev2-scan-shift rev2-faults test-rev2-faults
 
 # The stricter copy of the kit's antenna deck (far.mk) on the 2.0 GDS, alone.
 rev2-strict-antenna: $(REV2_DIR)/fc_port.gds
@@ -307,9 +354,9 @@ rev2-port-arrival:
 test-port-arrival:
 	sh tests/cases/port_arrival.sh build/signoff_rev2 $(REV2_DIR)/arrival_test
 
-# The frozen table starts from the release 1.0 final DEF, and the M1 case and the idle reference
-# run on the release 1.3 layout, so both are built first.
-signoff-rev2: $(FLOW_DIR)/fc_port.final.def rev2 rev2-clock-check rev2-views rev2-stop-restart rev2-m1 rev2-idle
+# The frozen table starts from the release 1.0 final DEF, which is built first.
+signoff-rev2: $(FLOW_DIR)/fc_port.final.def rev2 rev2-clock-check rev2-views rev2-stop-restart rev2-m1 rev2-faults \
+	rev2-faults-netlist test-rev2-faults rev2-idle
 	signoff run $(REV2_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_rev2 $(REV2_SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory rev2-port-arrival
 

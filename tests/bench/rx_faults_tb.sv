@@ -1,0 +1,625 @@
+`timescale 1ns/1ps
+
+module fc_port_rx_faults_tb;
+`include "fc_port_bench.svh"
+
+  localparam bit [7:0] TYPE_SYNC = 8'hE8;
+
+  // RECEIVE CLOCK THAT CAN STOP
+  bit rx_held = 0;                  // no rising rx_clk edge while set
+
+  task automatic run_rx_clock(input real period, input real phase);
+    real high = $floor(period * 500.0 + 0.5) / 1000.0;
+    #(phase);
+    forever begin
+      wait (!rx_held);
+      rx_clk = 1;
+      #(high);
+      rx_clk = 0;
+      #(period - high);
+    end
+  endtask
+
+  // the phases that start_clocks gives for the same seed
+  task automatic start_clocks_held();
+    real phase[4];
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("seed=%d", seed));
+    rng = seed * 32'h9E3779B9 + 32'h7F4A7C15;
+    if (rng == 0) rng = 1;
+    void'(rand32());
+    foreach (phase[i]) phase[i] = 0.5 + (rand32() % 9000) / 1000.0;
+    fork
+      run_clock(core_clk, core_period, phase[0]);
+      run_rx_clock(rx_period, phase[1]);
+      run_clock(tx_clk, tx_period, phase[2]);
+      run_clock(time_clk, time_period, phase[3]);
+    join_none
+  endtask
+
+  // VERDICT
+  string first_failure = "";
+
+  function automatic void flag(string text);
+    if (first_failure == "") first_failure = $sformatf("%0.3f ns: %s", $realtime, text);
+    fail(text);
+  endfunction
+
+  task automatic finish_case();
+    if (errors == 0) $display("BENCH PASS");
+    else if (first_failure != "") $display("BENCH FAIL at %s (%0d failed checks)", first_failure, errors);
+    else $display("BENCH FAIL: %0d errors, the first above", errors);
+    $finish;
+  endtask
+
+  function automatic bit same_words(bit [31:0] a[$], bit [31:0] b[$]);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] != b[i]) return 0;
+    return 1;
+  endfunction
+
+  function automatic realtime edge_after(realtime edges[$], realtime t, int n);
+    int seen = 0;
+    foreach (edges[i])
+      if (edges[i] > t) begin
+        seen++;
+        if (seen == n) return edges[i];
+      end
+    return 0;
+  endfunction
+
+  // WORDS TAKEN FROM THE PCS
+  event    sof_taken;
+  event    eof_taken;
+  longint  time_rises = 0;
+  realtime time_rise_times[$];
+  longint  sof_rise = 0;
+  int      header_word = -1;        // header word expected next, -1 outside a frame
+  longint  sof_ticks[int];          // OX_ID -> time_clk rises before the edge that took its SOF
+
+  always @(posedge time_clk) begin
+    time_rises++;
+    time_rise_times.push_back($realtime);
+    if (time_rise_times.size() > 64) void'(time_rise_times.pop_front());
+  end
+
+  always @(posedge rx_clk) begin
+    if (rx_k === K_ORDERED && is_sof(rx_data)) begin
+      sof_rise = time_rises;
+      header_word = 0;
+      -> sof_taken;
+    end else if (header_word == 4) begin
+      sof_ticks[int'(rx_data[31:16])] = sof_rise;
+      header_word = -1;
+    end else if (header_word >= 0) begin
+      header_word++;
+    end
+    if (rx_k === K_ORDERED && is_eof(rx_data)) -> eof_taken;
+  end
+
+  // FRAMES ON FAB_OUT AND RECEIVE RECORDS
+  bit [63:0] out_status[int];       // OX_ID -> prefix beat
+  bit [63:0] frame_beats[$];
+  longint    record_time[int];      // OX_ID -> time of the receive record
+
+  always @(negedge core_clk) begin
+    if (fab_ready !== 1'b1) frame_beats.delete();
+    else if (fab_out_valid === 1'b1) begin
+      if (fab_out_sof === 1'b1) frame_beats.delete();
+      frame_beats.push_back(fab_out_data);
+      if (fab_out_eof === 1'b1 && frame_beats.size() >= 4 && frame_beats[2][63:56] != TYPE_CONFIG) begin
+        out_status[int'(frame_beats[3][63:48])] = frame_beats[0];
+      end
+    end
+  end
+
+  always @(negedge time_clk)
+    if (sync_rec_valid === 1'b1 && sync_rec_tx === 1'b0) record_time[int'(sync_rec_id)] = sync_rec_time;
+
+  // FABRIC BEATS TAKEN AND CREDITED
+  longint core_edge = 0;
+  int     in_frames = 0;            // prefix beats taken
+  int     beat_frame[$];            // beats taken and not yet credited
+  bit     beat_first[$];
+  longint first_credit_edge[int];   // frame -> edge that launched the credit of its prefix beat
+  longint last_beat_edge[int];      // frame -> edge that took its last beat
+  bit     ready_before = 0;
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    if (fab_ready === 1'b1 && fab_in_valid === 1'b1) begin
+      if (fab_in_sof === 1'b1) in_frames++;
+      beat_frame.push_back(in_frames);
+      beat_first.push_back(fab_in_sof === 1'b1);
+      if (fab_in_eof === 1'b1) last_beat_edge[in_frames] = core_edge;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    bit ready;
+    ready = (fab_ready === 1'b1);
+    if (ready && !ready_before) begin
+      beat_frame.delete();
+      beat_first.delete();
+    end
+    if (ready && fab_in_credit === 1'b1 && beat_frame.size() > 0) begin
+      if (beat_first[0]) first_credit_edge[beat_frame[0]] = core_edge;
+      void'(beat_frame.pop_front());
+      void'(beat_first.pop_front());
+    end
+    ready_before = ready;
+  end
+
+  // LINK AFTER A RESET
+  task automatic relink();
+    int ups = link_ups;
+    realtime start = $realtime;
+    far_deaf = 0;
+    while (link_ups == ups && $realtime - start < 30000.0) @(negedge tx_clk);
+    wait_link();
+  endtask
+
+  // =========================================================================
+  // ARRIVAL TICK AFTER A RESET
+  // =========================================================================
+  bit streaming = 0;
+  int next_serial = 1000;
+  int stream_vl_first = 1;
+  int stream_vl_count = 8;
+  int stream_gap = 6;
+  int vl_of[int];
+
+  // minimum frames, sync and data frames in turn
+  function automatic void push_stream_frame();
+    bit [31:0] words[$];
+    int serial = next_serial++;
+    vl_of[serial] = stream_vl_first + serial % stream_vl_count;
+    far_frame(vl_of[serial], serial, 0, words);
+    if (serial % 2 == 0) words[2][31:24] = TYPE_SYNC;
+    far_words.push_back(SOFI3);
+    far_kinds.push_back(K_ORDERED);
+    foreach (words[i]) begin
+      far_words.push_back(words[i]);
+      far_kinds.push_back(4'b0000);
+    end
+    far_words.push_back(crc_word(words));
+    far_kinds.push_back(4'b0000);
+    far_words.push_back(EOFT);
+    far_kinds.push_back(K_ORDERED);
+    repeat (stream_gap) begin
+      far_words.push_back(IDLE_WORD);
+      far_kinds.push_back(K_ORDERED);
+    end
+  endfunction
+
+  always @(negedge rx_clk) if (streaming && far_words.size() <= 2) push_stream_frame();
+
+  task automatic stop_stream();
+    streaming = 0;
+    while (far_words.size() > 0) @(negedge rx_clk);
+  endtask
+
+  // ARRIVAL TICK AGAINST THE SOF EDGE
+  // The lag from the time_clk edges before a SOF edge to the tick that the SOF takes is not
+  // specified, because the tick is synchronized into the rx domain. It is measured on frames
+  // far from any reset after each power-on, and a frame taken just after a reset must show
+  // the same lag.
+  int     lag_low = 0;
+  int     lag_high = -1;
+  longint record_base = 0;          // local time less 10 ns for each tick
+  bit [23:0] policed_ticks[int];    // OX_ID -> LAST_TICK of its VL
+
+  function automatic int tick_lag(int serial, bit [23:0] tick);
+    bit [23:0] diff = tick - 24'(sof_ticks[serial]);
+    return int'($signed(diff));
+  endfunction
+
+  function automatic string expected_ticks(int serial);
+    return $sformatf("%06h to %06h", 24'(sof_ticks[serial] + lag_low), 24'(sof_ticks[serial] + lag_high));
+  endfunction
+
+  function automatic void check_tick(int serial, bit [23:0] tick, string where);
+    int lag = tick_lag(serial, tick);
+    if (lag < lag_low || lag > lag_high)
+      flag($sformatf("frame %0d %s: arrival tick %06h, expected %s from its SOF edge", serial, where, tick, expected_ticks(serial)));
+  endfunction
+
+  // With no correction the record is the local time at the arrival tick.
+  function automatic void check_record(int serial);
+    longint since = record_time[serial] - record_base;
+    int lag;
+    if (since % 10 != 0) begin
+      flag($sformatf("record of sync frame %0d: time %0d ns is not on a tick", serial, record_time[serial]));
+      return;
+    end
+    lag = tick_lag(serial, 24'(since / 10));
+    if (lag < lag_low || lag > lag_high)
+      flag($sformatf("record of sync frame %0d: time %0d ns, the local time at tick %06h, expected %s from its SOF edge",
+                     serial, record_time[serial], 24'(since / 10), expected_ticks(serial)));
+  endfunction
+
+  // A frame every 16 words moves the SOF edge by 0.56 ns against time_clk, so 40 frames
+  // cover every phase twice.
+  task automatic calibrate();
+    int first = next_serial;
+    int frames = 0;
+    int records = 0;
+    bit based = 0;
+    stream_vl_first = 1;
+    stream_vl_count = 8;
+    stream_gap = 7;
+    streaming = 1;
+    while (next_serial < first + 40) @(negedge rx_clk);
+    stop_stream();
+    stream_gap = 6;
+    #(1500.0);
+    lag_low = 1 << 30;
+    lag_high = -(1 << 30);
+    for (int s = first; s < first + 40; s++) begin
+      int lag;
+      if (!out_status.exists(s) || !sof_ticks.exists(s)) continue;
+      frames++;
+      lag = tick_lag(s, out_status[s][47:24]);
+      if (lag < lag_low) lag_low = lag;
+      if (lag > lag_high) lag_high = lag;
+      if (record_time.exists(s)) begin
+        longint base = record_time[s] - 10 * longint'(out_status[s][47:24]);
+        records++;
+        if (!based) record_base = base;
+        else if (base != record_base)
+          flag($sformatf("record of sync frame %0d is %0d ns off the local time at its arrival tick", s, base - record_base));
+        based = 1;
+      end
+    end
+    if (frames < 36 || records < 16)
+      flag($sformatf("%0d of 40 frames and %0d records seen while measuring the tick lag", frames, records));
+    note($sformatf("arrival tick %0d to %0d from the time_clk edges counted before the SOF edge over %0d frames, local time %0d ns at tick 0",
+                   lag_low, lag_high, frames, record_base));
+  endtask
+
+  task automatic rx_los_episode(input int delay);
+    int first = next_serial;
+    int errors_at = errors;
+    int taken = 0;
+    int first_taken = -1;
+    longint los_rise;
+    stream_vl_first = 1;
+    stream_vl_count = 8;
+    far_deaf = 1;
+    streaming = 1;
+    repeat (3) @(sof_taken);
+    repeat (delay + 1) @(negedge time_clk);
+    rx_los = 1;
+    los_rise = time_rises;
+    repeat (10) @(negedge time_clk);
+    rx_los = 0;
+    #(2500.0);
+    stop_stream();
+    relink();
+    #(1000.0);
+
+    // FRAMES OF THE EPISODE
+    for (int s = first; s < next_serial; s++) begin
+      if (!sof_ticks.exists(s)) continue;
+      if (out_status.exists(s)) begin
+        check_tick(s, out_status[s][47:24], "on fab_out");
+        if (sof_ticks[s] > los_rise) begin
+          taken++;
+          if (first_taken < 0) first_taken = s;
+        end
+      end
+      if (record_time.exists(s)) check_record(s);
+    end
+    if (first_taken < 0) flag("no frame taken after the rx reset");
+    else
+      note($sformatf("rx_los %0d time_clk cycles after a SOF: first frame after the rx reset %0d (%s), SOF %0d cycles after rx_los, arrival tick %06h (%s), %0d frames after the reset",
+                     delay, first_taken, first_taken % 2 == 0 ? "sync" : "data", sof_ticks[first_taken] - los_rise,
+                     out_status[first_taken][47:24], expected_ticks(first_taken), taken));
+    $display("episode rx_los delay %0d: %s", delay, errors == errors_at ? "PASS" : "FAIL");
+  endtask
+
+  task automatic read_policed_ticks(input int first, input int last);
+    bit [63:0] cmds[$], answers[$];
+    policed_ticks.delete();
+    for (int s = first; s <= last; s++) begin
+      cmds.push_back(cmd_read(2, 2 * vl_of[s]));
+      cmds.push_back(cmd_read(2, 2 * vl_of[s] + 1));
+    end
+    cfg_exchange(cmds, answers);
+    for (int s = first; s <= last; s++) begin
+      bit [63:0] low = answers[2 * (s - first)];
+      bit [63:0] high = answers[2 * (s - first) + 1];
+      bit [63:0] state = {high[31:0], low[31:0]};
+      if (low[62] || high[62]) flag($sformatf("POL_STATE read of VL %0d answered with error", vl_of[s]));
+      else if (state[63:48] == 1) policed_ticks[s] = state[47:24];
+      else if (state[63:48] > 1) flag($sformatf("VL %0d shows %0d drops, one frame was sent to it", vl_of[s], state[63:48]));
+    end
+  endtask
+
+  // Frames on disabled VLs are dropped by policing, which leaves their arrival tick in POL_STATE.
+  task automatic power_on_episode(input int delay);
+    int first = next_serial;
+    int errors_at = errors;
+    int last;
+    int first_taken = -1;
+    longint on_rise;
+    stream_vl_first = 100;
+    stream_vl_count = 100;
+    far_deaf = 1;
+    streaming = 1;
+    repeat (3) @(sof_taken);
+    repeat (delay + 1) @(negedge time_clk);
+    tx_armed = 0;
+    power_on();
+    on_rise = time_rises;
+    #(4000.0);
+    stop_stream();
+    last = next_serial - 1;
+    relink();
+    open_vls(1, 8);
+    read_policed_ticks(first, last);
+    calibrate();
+
+    // FRAMES AFTER THE POWER-ON
+    for (int s = first; s <= last; s++) begin
+      if (!sof_ticks.exists(s) || sof_ticks[s] <= on_rise) continue;
+      if (policed_ticks.exists(s)) begin
+        check_tick(s, policed_ticks[s], "in POL_STATE");
+        if (first_taken < 0) first_taken = s;
+      end
+      if (record_time.exists(s)) check_record(s);
+    end
+    if (first_taken < 0) flag("no frame taken after the power-on");
+    else
+      note($sformatf("por_n %0d time_clk cycles after a SOF: first frame after the power-on %0d (%s), SOF %0d cycles after por_n rose, arrival tick %06h (%s)",
+                     delay, first_taken, first_taken % 2 == 0 ? "sync" : "data", sof_ticks[first_taken] - on_rise,
+                     policed_ticks[first_taken], expected_ticks(first_taken)));
+    $display("episode power-on delay %0d: %s", delay, errors == errors_at ? "PASS" : "FAIL");
+  endtask
+
+  task automatic run_arrival_tick();
+    calibrate();
+    for (int delay = 0; delay < 32; delay++) rx_los_episode(delay);
+    for (int delay = 0; delay < 16; delay++) power_on_episode(delay);
+  endtask
+
+  // =========================================================================
+  // FRAME STORED AS RX_CLK STOPS
+  // =========================================================================
+  task automatic read_rx_counts(output bit [31:0] frames, output bit [31:0] lost);
+    bit [63:0] cmds[$], answers[$];
+    cmds.push_back(cmd_read(4, 0));
+    cmds.push_back(cmd_read(4, 7));
+    cfg_exchange(cmds, answers);
+    if (answers[0][62] || answers[1][62]) flag("read of RX_FRAMES and RX_LOST answered with error");
+    frames = answers[0][31:0];
+    lost = answers[1][31:0];
+  endtask
+
+  task automatic stored_count_step(input int stop_after);
+    bit [31:0] words[$];
+    bit [31:0] frames_before, lost_before, frames_after, lost_after;
+    int serial = next_serial++;
+    int delivered_at = out_data_frames;
+    int errors_at = errors;
+    int delivered;
+    bit intact, stored, dropped;
+    string outcome;
+    read_rx_counts(frames_before, lost_before);
+    far_frame(1, serial, 8, words);
+    fork
+      far_send(words);
+    join_none
+
+    // LOSS OF SYNC AND CLOCK STOP
+    @(eof_taken);
+    rx_los = 1;
+    repeat (stop_after) @(posedge rx_clk);
+    rx_held = 1;
+    repeat (100) @(negedge time_clk);
+    rx_held = 0;
+    repeat (10) @(negedge time_clk);
+    rx_los = 0;
+    relink();
+    #(1000.0);
+
+    // COUNTS AND DELIVERY
+    // The commit takes at most six core cycles from the EOF word at rx_data, so it has happened
+    // by the fourth rx_clk edge after the edge that took the EOF. A frame whose clock stopped
+    // before that edge may instead be lost with the rx reset, counted in RX_LOST and not
+    // delivered. Either way it is counted exactly once.
+    read_rx_counts(frames_after, lost_after);
+    delivered = out_data_frames - delivered_at;
+    intact = delivered == 1 && same_words(out_last_words, words) && out_last_prefix[11:0] == 12'(4 * words.size());
+    stored = frames_after - frames_before == 1 && lost_after == lost_before && intact;
+    dropped = frames_after == frames_before && lost_after - lost_before == 1 && delivered == 0;
+    outcome = $sformatf("RX_FRAMES +%0d, RX_LOST +%0d, %0d delivered%s", frames_after - frames_before,
+                        lost_after - lost_before, delivered, delivered == 1 && !intact ? " and changed" : "");
+    if (stop_after >= 4 && !stored)
+      flag($sformatf("clock stop %0d edges after the EOF: %s, expected RX_FRAMES +1, RX_LOST +0, 1 delivered", stop_after, outcome));
+    else if (!stored && !dropped)
+      flag($sformatf("clock stop %0d edges after the EOF: %s, expected the frame stored or counted lost", stop_after, outcome));
+    $display("step clock stop %0d edges after the EOF: %s: %s", stop_after, outcome, errors == errors_at ? "PASS" : "FAIL");
+  endtask
+
+  task automatic run_stored_count();
+    for (int stop_after = 0; stop_after <= 14; stop_after++) stored_count_step(stop_after);
+  endtask
+
+  // =========================================================================
+  // FRAME CUT BY LOSS OF SYNC JUST BEFORE A PORT DISABLE
+  // =========================================================================
+  bit        polling = 0;
+  bit        poll_shown = 0;        // an answer without error came back
+  bit [31:0] poll_lost;             // RX_LOST in the latest such answer
+  int        poll_frame = 0;        // fabric frame of the open request, 0 for none
+  int        poll_answers = 0;
+  int        poll_errors = 0;
+
+  function automatic void cfg_request(input bit [63:0] cmds[$], output bit [31:0] words[$]);
+    words.delete();
+    words.push_back({8'h00, 24'hFFFC01});
+    words.push_back({8'h00, 24'h020001});
+    words.push_back({TYPE_CONFIG, 24'h290000});
+    words.push_back({8'h01, 24'h000000});
+    words.push_back({cfg_ox_id, 16'hFFFF});
+    words.push_back(32'd0);
+    foreach (cmds[i]) begin
+      words.push_back(cmds[i][63:32]);
+      words.push_back(cmds[i][31:0]);
+    end
+  endfunction
+
+  // RX_LOST read back to back until fab_ready falls. A read while rx is in reset is answered
+  // with error, which is allowed and shows nothing.
+  task automatic poll_rx_lost();
+    bit [63:0] cmds[$];
+    bit [31:0] words[$];
+    int falls = ready_falls;
+    cmds.push_back(cmd_read(4, 7));
+    poll_shown = 0;
+    poll_answers = 0;
+    poll_errors = 0;
+    while (ready_falls == falls) begin
+      while (cfg_waiting || xbar_data.size() > 0) @(negedge core_clk);
+      cfg_waiting = 1;
+      cfg_answered = 0;
+      cfg_ox_id = 16'(cfg_serial++);
+      cfg_request(cmds, words);
+      poll_frame = in_frames + 1;
+      xbar_queue(words, 0);
+      while (!cfg_answered && ready_falls == falls) @(negedge core_clk);
+      if (cfg_answered) begin
+        poll_frame = 0;
+        poll_answers++;
+        if (cfg_answer[0][62]) poll_errors++;
+        else begin
+          poll_shown = 1;
+          poll_lost = cfg_answer[0][31:0];
+        end
+      end
+      cfg_waiting = 0;
+    end
+
+    // a request not yet offered is dropped with the rest
+    xbar_data.delete();
+    xbar_be.delete();
+    xbar_sof.delete();
+    xbar_eof.delete();
+    xbar_qid.delete();
+    polling = 0;
+  endtask
+
+  // A request open at the stop is in CORE_LOST once its prefix beat was credited by edge F-1
+  // or its last beat was taken, and the crossbar drops any other.
+  function automatic int open_request_lost();
+    if (poll_frame == 0) return 0;
+    return first_credit_edge.exists(poll_frame) || last_beat_edge.exists(poll_frame);
+  endfunction
+
+  task automatic late_cut_step(input int lead, input int low, input bit poll);
+    bit [63:0] cmds[$], answers[$];
+    bit [31:0] words[$];
+    bit [31:0] core_before, lost_before, core_after, lost_after, shown;
+    int serial = next_serial++;
+    int errors_at = errors;
+    int request_lost;
+    realtime los_at, cut_edge, r_edge;
+    int cut_to_r = 0;
+
+    // COUNTS BEFORE
+    cmds.push_back(cmd_read(6, 4));
+    cmds.push_back(cmd_read(4, 7));
+    cfg_exchange(cmds, answers);
+    if (answers[0][62] || answers[1][62]) flag("read of CORE_LOST and RX_LOST answered with error");
+    core_before = answers[0][31:0];
+    lost_before = answers[1][31:0];
+
+    // MAXIMUM FRAME, LOSS OF SYNC AND PORT DISABLE
+    far_frame(1, serial, 528, words);
+    fork
+      far_send(words);
+    join_none
+    @(sof_taken);
+    #(2000.0);
+    poll_frame = 0;
+    if (poll) begin
+      polling = 1;
+      fork
+        poll_rx_lost();
+      join_none
+    end
+    #(500.0);
+    @(negedge time_clk);
+    rx_los = 1;
+    los_at = $realtime;
+    repeat (lead) @(negedge time_clk);
+    port_en = 0;
+    repeat (low) @(negedge time_clk);
+    port_en = 1;
+
+    // The cut is the third rx_clk edge after the third time_clk edge that samples rx_los.
+    cut_edge = edge_after(rx_rises, edge_after(time_rise_times, los_at, 3), 3);
+    r_edge = edge_after(rx_rises, ready_fall_edge - core_period, 2);
+    foreach (rx_rises[i]) if (rx_rises[i] > cut_edge && rx_rises[i] <= r_edge) cut_to_r++;
+    foreach (rx_rises[i]) if (rx_rises[i] > r_edge && rx_rises[i] <= cut_edge) cut_to_r--;
+
+    repeat (20) @(negedge time_clk);
+    rx_los = 0;
+    while (polling) @(negedge core_clk);
+    request_lost = open_request_lost();
+    while (fab_ready !== 1'b1) @(negedge core_clk);
+    while (far_words.size() > 0) @(negedge rx_clk);
+    relink();
+    #(1000.0);
+
+    // COUNTS AFTER THE RESTART
+    cmds.delete();
+    cmds.push_back(cmd_read(6, 4));
+    cmds.push_back(cmd_read(4, 7));
+    cfg_exchange(cmds, answers);
+    if (answers[0][62] || answers[1][62]) flag("read of CORE_LOST and RX_LOST answered with error");
+    core_after = answers[0][31:0];
+    lost_after = answers[1][31:0];
+
+    // The one frame lost is shown once: in the last RX_LOST answered before fab_ready fell, in
+    // CORE_LOST less an open request, or in RX_LOST after the restart.
+    shown = poll_shown ? poll_lost - lost_before : 0;
+    if (shown + (core_after - core_before - request_lost) + lost_after != 1)
+      flag($sformatf("lead %0d, low %0d, %s: 1 frame lost, RX_LOST before F shows %0d, CORE_LOST +%0d (%0d of it a request), RX_LOST %0d after the restart",
+                     lead, low, poll ? "polled" : "not polled", shown, core_after - core_before, request_lost, lost_after));
+    $display("step lead %0d, low %0d, %s: cut at R%s, RX_LOST before F %0d (%0d answers, %0d with error), CORE_LOST +%0d (request %0d), RX_LOST after %0d: %s",
+             lead, low, poll ? "polled" : "not polled", cut_to_r > 0 ? $sformatf("-%0d", cut_to_r) : $sformatf("+%0d", -cut_to_r), shown, poll_answers, poll_errors, core_after - core_before,
+             request_lost, lost_after, errors == errors_at ? "PASS" : "FAIL");
+  endtask
+
+  task automatic run_late_cut();
+    for (int poll = 0; poll < 2; poll++)
+      for (int lead = 1; lead <= 6; lead++)
+        for (int low = 10; low <= 30; low++) late_cut_step(lead, low, poll);
+  endtask
+
+  // =========================================================================
+  // RUN
+  // =========================================================================
+  initial begin
+    string name;
+    name = "";
+    void'($value$plusargs("case=%s", name));
+    watchdog_us = 20000.0;
+    start_clocks_held();
+    $display("fc_port_rx_faults_tb: case %s, seed %0d, core %0.3f ns", name, seed, core_period);
+    start_watchdog();
+    power_on();
+    wait_link();
+    open_vls(1, 8);
+    case (name)
+      "arrival_tick": run_arrival_tick();
+      "stored_count": run_stored_count();
+      "late_cut": run_late_cut();
+      default: flag($sformatf("unknown case '%s'", name));
+    endcase
+    finish_case();
+  end
+
+endmodule
