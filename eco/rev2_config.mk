@@ -12,14 +12,19 @@ export POST_FLOORPLAN_TCL = $(FC_ROOT)/eco/rev2_floorplan.tcl
 # are moved there before the tree is built (eco/rev2_pre_cts.tcl).
 export PRE_CTS_TCL = $(FC_ROOT)/eco/rev2_pre_cts.tcl
 
+# Every level of the tree above the register nets is routed with the non-default rule. With the
+# rule on half the levels, an upper core net that spans two macro rows came out of routing with
+# 0.32 pF and a 0.28 ns slew at its leaves, so the policer's gated banks behind it arrived 0.2 ns
+# later than the tree's estimate and the core skew was 0.626 ns; with every level wide it is
+# 0.513 ns (run record of release 2.0).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35 -max_slew 0.20 -repair_clock_nets -apply_ndr full $(FC_CTS_TOOL_ARGS)
 
-
-# With the core gated, the core tree reaches its latest sink about 0.3 ns later than release 1.3's,
-# while the rx, tx and time trees stay as before, so in shift the rx branch of the scan trunk needs
-# two buffers ahead of its mux and the others none: with none anywhere the rx sinks came 0.17 ns
-# before the first core sink and the scan skew was 0.718 ns (run record of release 2.0). A buffer
-# ahead of the tx mux would stand on FB3.
-export FC_SCAN_STAGES = core 0 rx 2 tx 0 time 0
+# With the core gated, the core tree in shift spans 2.03 to 2.55 ns at the slow corner, the rx
+# tree reaches 2.54 ns through the trunk alone and the time tree starts at 1.90 ns, so the time
+# branch of the scan trunk gets two buffers ahead of its mux, 0.1 ns each, and the others none.
+# With two ahead of the rx mux instead, the rx sinks reached 2.74 ns and the scan skew was
+# 0.84 ns (run record of release 2.0). A buffer ahead of the tx mux would stand on FB3.
+export FC_SCAN_STAGES = core 0 rx 0 tx 0 time 2
 
 # PINS
 
