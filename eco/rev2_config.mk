@@ -26,6 +26,14 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35 -max_slew 0.20 -repair_
 # 0.84 ns (run record of release 2.0). A buffer ahead of the tx mux would stand on FB3.
 export FC_SCAN_STAGES = core 0 rx 0 tx 0 time 2
 
+# ROUTED REPAIR
+
+# The sign-off times the slow corner with maximum RC and the kit's via resistances, which took a
+# cfg_unit address decode path, whose weak gates drive up to 130 fF with slews over 1 ns, from
+# +0.493 ns in the flow to -0.004 ns (run record of release 2.0). Setup is therefore repaired to
+# 0.55 ns on the routed wires, not 0.3 ns; the sign-off then read +0.339 ns.
+export FC_ROUTED_SETUP_MARGIN = 0.55
+
 # PINS
 
 # Every pin where release 1.0 put it (eco/rev2_pins.tcl).
