@@ -111,11 +111,11 @@ L1        The frame on the wire at a core stop can be  low       The count is ta
 L2        A discarded or configuration frame in the    low       Stated as counted while it waits whole in    ``stop_restart``: a stop with a configuration frame and a frame to queue 31 in the beat buffer
           crossbar beat buffer at a core stop counts             the beat buffer, that is while its first
           in ``CORE_LOST``                                       beat has no credit by F-1
-E1        An rx stop that cuts the open frame one      high      A cut at edge R-2, R-1 or R is held in the   ``stop_restart`` (rx stop meeting a core stop)
+E1        An rx stop that cuts the open frame one      high      A cut at edge R-2, R-1 or R is held in the   ``stop_restart`` (rx stop meeting a core stop); ``late_cut`` (release 2.0)
           ``rx_clk`` edge before the freeze counts it            receive side and counted in ``CORE_LOST``
-          in ``RX_LOST`` alone, which the core reset             too; a cut at R-3 or earlier reaches
-          then clears, so the frame is counted                   ``RX_LOST`` by edge F-1
-          nowhere
+          in ``RX_LOST`` alone, which the core reset             too. Release 2.0 holds every cut until
+          then clears, so the frame is counted                   six edges after the rx restart, since a
+          nowhere                                                read of ``RX_LOST`` fails until then
 E2        Frames that the far end sends from edge R    medium    Stated: the frozen or reset receive side     ``stop_restart`` (release 1.3: frames sent in every core stop and counted exactly)
           until the link reset after the restart are             takes no frame, so none is counted or
           neither counted nor delivered                          delivered. While ``rx_clk`` runs, a count
@@ -202,11 +202,12 @@ G1        Synthesized alone, ``time_base`` took the    medium    The registers t
           gates of ``lead_q`` and ``time_high_q``, so            and the time domain is left ungated
           the crossing ended at a clock gate enable
 G2        The tree builder put a buffer of its own     high      Each gate is placed among its flops before   clock check on the routed 2.0 layout
-          behind 1,210 of 1,222 gates, so gated                  the tree, the tree is built of buffers       (slow, typical and fast, both modes)
-          flops were one or two levels deeper than               alone, the rx, tx and time domains stay
-          ungated ones: core skew 0.826 ns, time                 ungated, and the scan trunk is balanced
-          0.686 ns, scan insertion 3.210 ns and skew             again; the buffer behind a gate stays,
-          1.092 ns in ``shift``                                  since the kit's gate has one drive strength
+          behind 1,210 of 1,222 gates, so gated                  the tree, its levels above the register      (slow, typical and fast, both modes)
+          flops were one or two levels deeper than               nets are routed wide, the rx, tx and time
+          ungated ones: core skew 0.826 ns, time                 domains stay ungated, and the scan trunk is
+          0.686 ns, scan insertion 3.210 ns and skew             balanced again; the buffer behind a gate
+          1.092 ns in ``shift``                                  stays, since the kit's gate has one drive
+                                                                 strength
 G3        The mean core arrival at the ``fab_`` port   high      open: the port registers keep their enable   ``scripts/check_port_arrival.py`` on the
           registers rose to 2.125, 1.370 and 0.928 ns            multiplexer, but the tree balances them to   2.0 sign-off, listed in ``signoff/pending``
           (slow, typical, fast), 0.15 to 0.34 ns past            the gated banks one buffer deeper, so the

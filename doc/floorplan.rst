@@ -311,11 +311,14 @@ those of release 1.0, and the pins take exactly the places of the release 1.0 bu
 * The kit's gate has one drive strength, too weak for the tree's slew aim, so the tree builder
   puts a buffer behind nearly every gate, and a gated bank is one level deeper than an ungated
   leaf. The tree balances the other core sinks to that depth.
-* The tree is built of buffers alone. Where it used an inverter pair behind a gate, that bank
-  came up to 0.2 ns later than those behind a buffer.
+* Every level of the tree above the register nets is routed with the non-default rule
+  (``-apply_ndr full`` in ``eco/rev2_config.mk``). With the rule on half the levels, one upper
+  core net that spans two macro rows came out of routing with a 0.28 ns slew at its leaves, and
+  the gated banks behind it arrived 0.2 ns later than the tree's estimate.
 * In ``shift`` every gate is open through ``scan_en``, so the scan clock reaches every flop
-  through the same cells as in ``func``. The deeper core tree now balances the scan trunk
-  without buffers ahead of any root mux (``FC_SCAN_STAGES``).
+  through the same cells as in ``func``. The core tree in ``shift`` starts at 2.04 ns at the slow
+  corner and the time tree at 1.90 ns through the trunk alone, so two buffers ahead of the time
+  mux hold it back (``FC_SCAN_STAGES``), and the scan skew equals the core's own.
 
 The rx, tx and time trees stay ungated. With gates there, the time tree's gated banks came up
 to 0.68 ns after its ungated ones, and in ``shift`` the gated tx tree reached 2.98 ns against
