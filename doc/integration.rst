@@ -315,35 +315,62 @@ release 1.2. The floorplan notes, section Far count in metal, give the mapping.
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of the block, built from synthesis (run r24), with the function of
-release 1.3 and clock gates in the core that synthesis infers from the register enables
-(*Block specification*, Clock gating). It is a drop-in for release 1.3: the outline, the pins,
-their order, layers and shapes are those of release 1.0, which every release 1.x keeps, and its
-LEF has the pins and outline of release 1.3's. The register map, the port behaviour and the
-rules of the *Interface and register specification* are those of release 1.3. The tables above
-are those of release 2.0, and its views are in ``views/2.0``.
+Release 2.0 is a new layout of the block, built from synthesis (runs r24 and r25), with the
+function of release 1.3, six faults at the ports mended, and clock gates in the core that
+synthesis infers from the register enables (*Block specification*, Clock gating). It is a drop-in
+for release 1.3: the outline, the pins, their order, layers and shapes are those of release 1.0,
+which every release 1.x keeps, and its LEF has the pins and outline of release 1.3's. The register
+map and the ports are those of release 1.3. The tables above are those of release 2.0, and its
+views are in ``views/2.0``.
 
-* Power: 64.3 mW on the workload at the typical corner, against 94.0 mW in release 1.3, and 46.0
+The mends change these rules of the *Interface and register specification*, which the chip's
+software and the crossbar see:
+
+* A frame taken in the first ``rx_clk`` cycles after an rx reset or power-on carries the tick of
+  its SOF, where release 1.3 gave tick 0 (Resets).
+* A frame stored in the ingress buffer, or dropped there for lack of room, as ``rx_clk`` stops is
+  counted in ``RX_FRAMES`` or ``RX_OVERFLOWS`` once the clock runs again (Resets).
+* A configuration request cut by a SOF gets no answer if its answer had not started, and
+  otherwise an answer ended at once, with an error beat for every command not received, so that
+  its beats match its ``LENGTH``. A cut request is not counted in ``CFG_FRAMES``, and no frame to
+  the crossbar waits on it (Frames from the crossbar).
+* A ``POL_STATE`` write that meets a decision of its VL stands, and the next decision reads it
+  (Requests that meet).
+* A frame that an rx stop cuts is counted in ``CORE_LOST`` as well when the port disable comes
+  before a read of ``RX_LOST`` can show it, which holds for every rx stop that lasts past edge R
+  (Core stop count). Software that reads ``RX_LOST`` before a port disable and ``CORE_LOST`` after
+  it sees each such loss once. Where the rx working half left its reset seven or eight
+  ``rx_clk`` edges before R, some clock phases leave the loss in ``RX_LOST`` alone, which the core
+  reset clears.
+* A sync frame whose time has been asked for always leaves with its SOF, so every transmit
+  record has its frame. At a transmit stop such a frame ends with EOFa and counts in ``TX_LOST``,
+  not in ``TX_ABANDONED``, and at a link reset its SOF and EOFa go before the first LR or LRR
+  (Transmit, Resets).
+
+The layout:
+
+* Power: 64.2 mW on the workload at the typical corner, against 94.0 mW in release 1.3, and 45.9
   mW idle (link up, idle words both ways, no frames), against 81.4 mW. By kind on the workload:
-  registers 29.7 mW (56.9), core clock tree 10.5 mW (14.7), rx, tx and time trees 4.1 mW (4.3),
-  clock gates 2.1 mW (0.0), SRAMs 14.7 mW (14.7) and other logic 3.2 mW (3.4). The workload
-  current falls from 78.3 to 53.6 mA a block. The power varies more with traffic than before: an
-  idle port now draws 72% of a loaded one, against 87%.
+  registers 29.5 mW (56.9), core clock tree 10.5 mW (14.7), rx, tx and time trees 4.2 mW (4.3),
+  clock gates 2.1 mW (0.0), SRAMs 14.7 mW (14.7) and other logic 3.3 mW (3.4). The workload
+  current falls from 78.3 to 53.5 mA a block. The power varies more with traffic than before: an
+  idle port now draws 71% of a loaded one, against 87%.
 * Clock arrival at the crossbar ports: the mean core clock arrival at the ``fab_`` port
-  registers is 1.973, 1.278 and 0.872 ns at the slow, typical and fast corners, 0.184, 0.134 and
-  0.091 ns later than release 1.3's. That is over the 0.1 ns at which the chip's crossbar budgets
-  would need no change at the slow and typical corners (``signoff/pending``, ``port_arrival``).
-  A chip that drops 2.0 in for 1.3 must delay the crossbar's core clock by that much, or take the
-  difference out of the crossbar's 5.1 ns budgets on both sides, and check its hold to the
-  block's inputs with the earlier crossbar clock.
+  registers is 2.241, 1.434 and 0.971 ns at the slow, typical and fast corners, 0.452, 0.291 and
+  0.190 ns later than release 1.3's. That is over the 0.1 ns at which the chip's crossbar budgets
+  would need no change, at every corner (``signoff/pending``, ``port_arrival``). A chip that drops
+  2.0 in for 1.3 must delay the crossbar's core clock by that much, or take the difference out of
+  the crossbar's 5.1 ns budgets on both sides, and check its hold to the block's inputs with the
+  earlier crossbar clock. Every one of the 167 port registers lies within 0.109 ns of that mean
+  at the slow corner.
 * Timing models: the Liberty models of ``views/2.0`` are written from the 2.0 layout as before,
   one corner a session. Their arcs at the crossbar ports follow the later core tree, and the
-  view constraints name ``u_fabric_in.entry_q[3][35]`` as the core reference register.
-* Scan: the chains are stitched afresh in the same eight domains and strips, with 1,875 flops in
-  each core chain and 959, 553 and 798 in the rx, tx and time chains (table Scan chains above).
-  The test program must take the core chains' new lengths. In ``shift`` every local gate is open
-  through ``scan_en``, so shift needs nothing new from the tester; in a capture cycle the gates
-  follow their functional enables.
+  view constraints name ``u_sched_walk.active_count_q[6]`` as the core reference register.
+* Scan: the chains are stitched afresh in the same eight domains and strips, with 1,877 or 1,878
+  flops in each core chain and 960, 553 and 798 in the rx, tx and time chains (table Scan chains
+  above). The test program must take the chains' new lengths. In ``shift`` every local gate is
+  open through ``scan_en``, so shift needs nothing new from the tester; in a capture cycle the
+  gates follow their functional enables.
 * Spares: release 2.0 has its own 31 clusters of the release 1.2 mix, none used, in places of
   its own layout. The spare table of Release 1.2 and the far count table of Release 1.3 do not
   describe release 2.0; a later metal-only fix of 2.0 starts from its final database.

@@ -41,3 +41,9 @@ r23,2026-12-26,release,0.093,,,,0.000,0.091,0,0,1356678,82694,65.6,clean checkou
 r24,2026-12-26,route,0.302,2.649,1.425,1.289,0.000,0.102,0,0,,,64.0,release 2.0 attempt 1: core units synthesized apart with 1825 inferred gates of 4 bits or more in every domain; flow timing; core skew 0.451 and time 0.684 ns; scan 1.018 ns skew and 2.891 ns insertion
 r24,2026-12-26,route,,,,,,,,,,,,release 2.0 attempt 3: 1222 gates of 4 to 8 bits; core skew 0.826 time 0.686 scan 1.092 ns; 53.8 mW workload 33.3 mW idle by the sign-off power analysis; reviewed (G1 to G4)
 r24,2026-12-26,signoff,0.212,,,,0.000,0.069,0,0,1288235,71821,64.3,release 2.0 attempt 13: core gated only (912 gates 6488 bits) with the release 1.0 pins; 64.27 mW workload 46.05 mW idle; clock check 0.590 ns core and scan; port arrival +0.184/+0.134/+0.091 ns open; working-tree sign-off 31 checks pass and record had no row yet
+r25,2026-12-26,route,0.306,,,,0.000,0.124,0,0,,,64.0,release 2.0 with the six port mends (eco/rev2_rtl.patch): flow timing; clock check core skew 0.626 ns; shift rx insertion 2.736 ns and scan skew 0.850 ns
+r25,2026-12-26,route,0.350,,,,0.000,0.128,0,0,,,64.0,every tree level above the register nets on the non-default rule: core skew 0.513 ns; shift rx 2.738 ns and scan skew 0.841 ns
+r25,2026-12-26,route,0.350,,,,0.000,0.128,0,0,,,64.0,scan trunk with two buffers ahead of the time mux and none ahead of rx: clock check passes; core and scan skew 0.517 ns
+r25,2026-12-26,signoff,-0.004,,,,-0.004,,0,,,,,whole working-tree sign-off stopped after its slack check failed: cfg_unit address decode path +0.493 ns in the flow and -0.004 ns at maximum RC
+r25,2026-12-26,route,0.355,,,,0.000,0.132,0,0,,,64.0,routed setup repair to 0.55 ns: partial sign-off (slack electrical) passes with setup +0.339 hold +0.105 shift hold +0.077
+r25,2026-12-27,signoff,0.339,,,,0.000,0.077,0,0,1293156,72118,64.4,make signoff in a separate clone at e5bc400: SIGNOFF PASS fc_port_rev2 (31 checks; record written); 64.2 mW workload 45.9 mW idle; IR 0.059%; clock check core and scan skew 0.511 ns; port arrival +0.452/+0.291/+0.190 ns open
