@@ -14,14 +14,14 @@ adds spare cells to the release 1.1 layout (run r22), with its views in ``views/
 Release 1.2 below gives them and the way a metal-only ECO uses them. Release 1.3 makes the
 first such ECO on the release 1.2 layout (run r23), with its views in ``views/1.3``, and
 Release 1.3 below says what it changes. Release 2.0 is a new layout of the block built from
-synthesis with clock gates (run r24), a drop-in for release 1.3, with its views in ``views/2.0``,
-and Release 2.0 below says what it changes.
+synthesis with clock gates (run r24) and rebuilt with six faults at the ports mended (run r25), a
+drop-in for release 1.3, with its views in ``views/2.0``, and Release 2.0 below says what it
+changes.
 
 Every figure names the run it comes from. The tables are written by scripts from the final
 DEF and from the whole sign-off of that DEF (``make integration-tables RUN=name``), so they
-follow the layout. The tables below are those of run r24, the release 2.0 layout at the
-specified outline (die 2697.60 x 1934.04 um), whose working-tree sign-off passed every check but
-the record of its figures.
+follow the layout. The tables below are those of run r25, the signed-off release 2.0 layout at
+the specified outline (die 2697.60 x 1934.04 um).
 
 Crossbar
 --------
@@ -70,7 +70,7 @@ Sign-off times the block flat at the slow (1.08 V, 125 C), typical (1.20 V, 25 C
 .. include:: generated/boundary_timing.rst
 
 * The crossbar budgets (5.1 ns in and out) count from the block's mean core clock arrival at
-  its registers, 1.973 ns slow, 1.278 ns typical and 0.872 ns fast in run r24 (1.789, 1.143 and
+  its registers, 2.241 ns slow, 1.434 ns typical and 0.971 ns fast in run r25 (1.789, 1.143 and
   0.781 ns in release 1.3, run r23). The chip's core
   clock tree must therefore give the crossbar's registers the same arrival, that is the
   arrival at this block's ``core_clk`` pin plus the mean arrival above, within the crossbar's
@@ -110,22 +110,22 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, 106 for ``VDD`` and 106 for ``VSS`` in run
-r24 (table above). Inside the block the straps feed Metal5 straps and the Metal1 rails. The
+r25 (table above). Inside the block the straps feed Metal5 straps and the Metal1 rails. The
 block draws nothing on TopMetal2 (no wire above Metal5 for signals, none above TopMetal1 for
 supplies), and its abstract leaves TopMetal2 open.
 
 .. include:: generated/power.rst
 
 *Block specification*, Power grid, gives each rail a static drop of at most 2.5% (30 mV of
-1.2 V) at the typical corner, fed at the TopMetal1 pins. The block used 0.044% of it in run r24
-(0.055% in release 1.3), which leaves 2.456% (29.5 mV) for the chip's grid, so the chip must
+1.2 V) at the typical corner, fed at the TopMetal1 pins. The block used 0.059% of it in run r25
+(0.055% in release 1.3), which leaves 2.441% (29.3 mV) for the chip's grid, so the chip must
 provide the following on TopMetal2:
 
 * straps across the block for ``VDD`` and ``VSS`` that cross every TopMetal1 strap of their net
   and join it with TopVia2. The block's drop was computed with all 106 strap pins of each rail
   held at the supply, so a strap left unjoined voids that figure.
-* a drop of at most 29.5 mV per rail from the chip's supply to the TopMetal1 pins of every copy
-  at the workload current (53.6 mA a block in run r24, about 0.43 A for eight copies; 78.3 mA
+* a drop of at most 29.3 mV per rail from the chip's supply to the TopMetal1 pins of every copy
+  at the workload current (53.5 mA a block in run r25, about 0.43 A for eight copies; 78.3 mA
   in release 1.3), or a smaller share if the chip keeps part of the 2.5% for its bumps and pads.
 
 The drop is static. Dynamic drop, glitch power and the current at peak activity were not
