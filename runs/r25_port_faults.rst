@@ -196,6 +196,11 @@ request after its answer has started. The directed case ``cut_request`` fails on
 2.0 RTL with that change (the answer stays open and the link frames stay held), but the sign-off
 counts only its own testbench.
 
+``signoff run signoff/fc_port_rev2.toml --release`` on that result ended ``SIGNOFF PASS
+fc_port_rev2: 32 passed; not applicable: levels, faults`` in 59 minutes, its record check equal
+to the rows just written. It left the kit's extra rules out, as it does for a release of over
+10,000 cells; they passed in the run before.
+
 What stays open or unchecked:
 
 * The port arrival grew from +0.184 ns (run r24) to +0.452 ns at the slow corner: the whole core

@@ -47,3 +47,4 @@ r25,2026-12-26,route,0.350,,,,0.000,0.128,0,0,,,64.0,scan trunk with two buffers
 r25,2026-12-26,signoff,-0.004,,,,-0.004,,0,,,,,whole working-tree sign-off stopped after its slack check failed: cfg_unit address decode path +0.493 ns in the flow and -0.004 ns at maximum RC
 r25,2026-12-26,route,0.355,,,,0.000,0.132,0,0,,,64.0,routed setup repair to 0.55 ns: partial sign-off (slack electrical) passes with setup +0.339 hold +0.105 shift hold +0.077
 r25,2026-12-27,signoff,0.339,,,,0.000,0.077,0,0,1293156,72118,64.4,make signoff in a separate clone at e5bc400: SIGNOFF PASS fc_port_rev2 (31 checks; record written); 64.2 mW workload 45.9 mW idle; IR 0.059%; clock check core and scan skew 0.511 ns; port arrival +0.452/+0.291/+0.190 ns open
+r25,2026-12-27,release,0.339,,,,0.000,0.077,0,0,1293156,72118,64.4,signoff --release on the e5bc400 clone's result: SIGNOFF PASS fc_port_rev2 (32 checks; record equal; extra rules left out of a release over 10000 cells)
