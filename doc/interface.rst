@@ -576,7 +576,8 @@ ends takes the current tick.
 
 Except at power-on, a running domain is first made idle, then reset: the reset
 controller asks the domain to stop, the domain drops its SRAM enables and port outputs
-in one clock cycle and acknowledges, then its reset is asserted and its root clock gate
+in one clock cycle (tx: after the SOF and EOFa of a sync frame whose time was asked for)
+and acknowledges, then its reset is asserted and its root clock gate
 (core, tx) is closed. A domain whose clock has stopped (rx) is reset after 64
 ``time_clk`` cycles without an acknowledge. Restart opens the gate, waits 16 cycles,
 releases the domain's reset, then releases the partner halves, then runs a link reset.

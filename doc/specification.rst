@@ -101,7 +101,7 @@ tick count                                 time, rx and core  24-bit Gray count,
                                                               the rx side
 cycle start and its tick                   time, core         toggle with held data
 sync-frame arrival                         rx, time           toggle handshake with held data
-one-step time request and value            tx, time, tx       toggle handshake with held data
+one-step time request and value            tx, time, tx       four-phase handshake with held data
 configuration reads and writes             core, rx/tx/time   toggle handshake with held data
 domain resets                              time, each domain  ``reset_sync``
 root gate enables                          time, core and tx  ``sync_cell`` on the ungated clock
