@@ -111,11 +111,11 @@ L1        The frame on the wire at a core stop can be  low       The count is ta
 L2        A discarded or configuration frame in the    low       Stated as counted while it waits whole in    ``stop_restart``: a stop with a configuration frame and a frame to queue 31 in the beat buffer
           crossbar beat buffer at a core stop counts             the beat buffer, that is while its first
           in ``CORE_LOST``                                       beat has no credit by F-1
-E1        An rx stop that cuts the open frame one      high      A cut at edge R-2, R-1 or R is held in the   ``stop_restart`` (rx stop meeting a core stop); ``late_cut`` (release 2.0)
+E1        An rx stop that cuts the open frame one      high      A cut at edge R-2, R-1 or R is held in the   ``stop_restart`` (rx stop meeting a core stop); ``late_cut`` and ``read_cut`` (release 2.0)
           ``rx_clk`` edge before the freeze counts it            receive side and counted in ``CORE_LOST``
-          in ``RX_LOST`` alone, which the core reset             too. Release 2.0 holds every cut until
-          then clears, so the frame is counted                   six edges after the rx restart, since a
-          nowhere                                                read of ``RX_LOST`` fails until then
+          in ``RX_LOST`` alone, which the core reset             too. Release 2.0 counts every cut there
+          then clears, so the frame is counted                   until an answer of a read of ``RX_LOST``
+          nowhere                                                taken after it has left on ``fab_out``
 E2        Frames that the far end sends from edge R    medium    Stated: the frozen or reset receive side     ``stop_restart`` (release 1.3: frames sent in every core stop and counted exactly)
           until the link reset after the restart are             takes no frame, so none is counted or
           neither counted nor delivered                          delivered. While ``rx_clk`` runs, a count

@@ -336,12 +336,10 @@ software and the crossbar see:
   the crossbar waits on it (Frames from the crossbar).
 * A ``POL_STATE`` write that meets a decision of its VL stands, and the next decision reads it
   (Requests that meet).
-* A frame that an rx stop cuts is counted in ``CORE_LOST`` as well when the port disable comes
-  before a read of ``RX_LOST`` can show it, which holds for every rx stop that lasts past edge R
-  (Core stop count). Software that reads ``RX_LOST`` before a port disable and ``CORE_LOST`` after
-  it sees each such loss once. Where the rx working half left its reset seven or eight
-  ``rx_clk`` edges before R, some clock phases leave the loss in ``RX_LOST`` alone, which the core
-  reset clears.
+* A frame that an rx stop cuts is counted in ``CORE_LOST`` as well at a port disable, unless an
+  answer to a read of ``RX_LOST`` taken after the cut has left on ``fab_out`` before it (Core stop
+  count). Software that reads ``RX_LOST`` before a port disable and ``CORE_LOST`` after it sees
+  each such loss once.
 * A sync frame whose time has been asked for always leaves with its SOF, so every transmit
   record has its frame. At a transmit stop such a frame ends with EOFa and counts in ``TX_LOST``,
   not in ``TX_ABANDONED``, and at a link reset its SOF and EOFa go before the first LR or LRR

@@ -585,9 +585,10 @@ releases the domain's reset, then releases the partner halves, then runs a link 
 What each reset does alone:
 
 * rx: frames committed to the ingress buffer are kept and later delivered. The frame
-  being received is lost and counted in ``RX_LOST``, and also in ``CORE_LOST`` when a port
-  disable comes before an answer can show that count (see Core stop count). This includes a frame whose SOF the
-  block has taken when ``rx_clk`` stops, which is counted once the clock runs again. The
+  being received is lost and counted in ``RX_LOST``, and also in ``CORE_LOST`` at a port
+  disable that comes before an answer has shown that count (see Core stop count). This
+  includes a frame whose SOF the block has taken when ``rx_clk`` stops, which is counted
+  once the clock runs again. The
   block takes receive words only at rising edges of ``rx_clk``, so a SOF that the PCS
   presents after the last rising edge before the clock stops is not taken and not counted.
   The rx counters are kept. A frame stored in the ingress buffer, or dropped there for
@@ -676,18 +677,18 @@ stop. The frame open at its stop and a frame whose EOF word was taken at one of 
 three edges may then be counted or not, and a restart in the last few core cycles before
 edge F+32 can leave one of them out.
 
-An rx stop that meets a core stop cuts the open frame at the third rising ``rx_clk`` edge
-after the third ``time_clk`` edge that samples ``rx_los`` high. ``RX_LOST`` rises at the
-next ``rx_clk`` edge. A read of space 4 ends with the error bit from two core cycles after
-the rx stop begins until the rx working half leaves its reset, at rising ``rx_clk`` edge W,
-and the first read after that is answered at edge W+3 at the earliest. An answer leaves on
-``fab_out`` by edge F-1 only if it was read at edge R-4 or earlier. The frame that the rx
-stop cuts is therefore counted here as well when edge R comes no later than edge W+6, which
-includes every rx stop that has not ended by edge R, and in ``RX_LOST`` alone when R comes
-later. The core reset clears ``RX_LOST``. When W is R-8 or R-7, an answer can show that
-count only in some phases of the clocks, and the frame is then counted in ``RX_LOST`` alone.
-A cut after edge R does not happen, since the frozen receive side keeps the frame open and
-it is counted as the frame still arriving.
+Every frame that an rx stop or a reset of the rx working half cuts counts in ``RX_LOST``.
+These are the frame open in the ingress buffer and a frame whose SOF word the block took before
+the reset but that had not reached the ingress buffer. Such a frame counts here as well, unless an
+answer to a read of ``RX_LOST`` that the receive side took after the count rose has sent its last
+beat on ``fab_out`` by edge F-1. An answer that ends with the error bit shows nothing. The core
+reset clears ``RX_LOST``, so software that reads ``RX_LOST`` before a port disable and
+``CORE_LOST`` after it sees each such frame once, whatever the timing of the stops and reads. The
+core keeps the number of cuts not yet shown in 8 bits, which wrap after 256 cuts with no such
+answer between them. An rx stop that meets a core stop cuts the open frame at the third rising
+``rx_clk`` edge after the third ``time_clk`` edge that samples ``rx_los`` high, and ``RX_LOST``
+rises at the next ``rx_clk`` edge. A cut after edge R does not happen, since the frozen receive
+side keeps the frame open and it is counted as the frame still arriving.
 
 The rule is exact at the RTL. In silicon the synchronizers of ``port_en`` and of the stop
 into the receive side can resolve one cycle later when two edges nearly meet, which moves
@@ -718,8 +719,8 @@ a bad CRC counts too. No other word counts.
   where a second stop falls after the far end's side of a link reset has completed and before
   the block's side has, so that the far end holds new credit in the same window.
 * A loss of sync inside the window resets the rx working half, and a SOF word that the PCS still
-  presents then counts here, not in ``RX_LOST``. Outside a core stop's window nothing is counted
-  in ``CORE_LOST`` for a loss of sync, and ``RX_LOST`` counts as before.
+  presents then counts here, not in ``RX_LOST``. Outside a core stop's window such a SOF word
+  counts in ``RX_LOST`` alone.
 * The window opens at the first rx_clk edge after edge R. If rx_clk makes no edge after edge R
   until the core reset, the window of that stop does not open: the SOF words at edges R-2 to R are
   lost without a count, and those that the PCS presents while the rx working half is still in

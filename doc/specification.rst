@@ -107,9 +107,10 @@ domain resets                              time, each domain  ``reset_sync``
 root gate enables                          time, core and tx  ``sync_cell`` on the ungated clock
 stop requests and acknowledges             time, each domain  ``sync_cell`` each way
 ingress writer freeze at a core stop       core, rx, core     ``sync_cell`` each way
-frame open in the ingress writer, and a    rx, core           ``sync_cell`` each, counted only
-frame cut by an rx stop whose ``RX_LOST``                     while the writer is frozen or
-count no answer can show yet                                  ``rx_clk`` is stopped
+frame open in the ingress writer           rx, core           ``sync_cell``, counted only while
+                                                              the writer is frozen or ``rx_clk``
+                                                              is stopped
+frames cut on the receive side             rx, core           8-bit Gray count
 link reset levels (LR, LRR, Idle seen,     rx, time, tx,      ``sync_cell``, one level changed
 room for the credit, hold, link up)        core               at a time
 ``por_n``, ``port_en``, ``rx_los``         pins, time         ``sync_cell``

@@ -2,15 +2,16 @@
 
 # Release 2.0 has the function of release 1.3, with the changes of releases 1.1 and 1.3 in
 # synthesized logic, and clock gates that synthesis infers from the register enables. Its copy
-# takes every patch up to release 1.3 and then its own RTL patch (eco/rev2_rtl.patch), which mends
-# six faults seen at the ports, and the whole layout is built again from synthesis of that copy,
-# by the release's own rules under the flow variant rev2. One of the mends moves the rule of the
-# core stop count for a frame that an rx stop cuts, so the copy's testbench takes that rule too
-# (eco/rev2_tb.patch). The outline, pins and pin order stay those of release 1.0, so the block is
-# a drop-in for 1.3.
+# takes every patch up to release 1.3 and then its own RTL patches (eco/rev2_rtl.patch and
+# eco/rev2_cut_rtl.patch), which mend six faults seen at the ports, and the whole layout is built
+# again from synthesis of that copy, by the release's own rules under the flow variant rev2. One
+# of the mends moves the rule of the core stop count for a frame that an rx stop cuts, so the
+# copy's testbench takes that rule too (eco/rev2_tb.patch). The outline, pins and pin order stay
+# those of release 1.0, so the block is a drop-in for 1.3.
 REV2_DIR = build/rev2
 REV2_SRC = $(REV2_DIR)/src
-REV2_PATCHES = eco/rtl.patch eco/tb.patch eco/far_rtl.patch eco/far_tb.patch eco/rev2_rtl.patch eco/rev2_tb.patch
+REV2_PATCHES = eco/rtl.patch eco/tb.patch eco/far_rtl.patch eco/far_tb.patch eco/rev2_rtl.patch eco/rev2_cut_rtl.patch \
+	eco/rev2_tb.patch
 REV2_RTL_FILES = $(addprefix $(REV2_SRC)/,$(sort $(wildcard rtl/*.v)))
 REV2_FLOW = $(REV2_DIR)/flow
 REV2_RESULTS = $(REV2_FLOW)/results/ihp-sg13g2/fc_port/rev2
@@ -32,15 +33,15 @@ REV2_FLOW_INPUTS = eco/rev2_config.mk eco/rev2_floorplan.tcl eco/rev2_pre_cts.tc
 # after the rest of the core tree. The rx, tx and time domains are left ungated, since
 # their gated trees missed the skew, slew and scan insertion limits (run record of release 2.0),
 # so rx_frame, tx_frame, time_base and rst_ctrl are synthesized with the top as before.
-INGRESS_RX_REGISTERS = commit_count_q commit_gray_q commit_line_q commit_lines_q commit_pending_q cut_age_q \
-	cut_held_q end_delay_q end_event_q free_lines_q freed_q freeze_ack_q lost_q offset_q open_q overflow_event_q \
+INGRESS_RX_REGISTERS = commit_count_q commit_gray_q commit_line_q commit_lines_q commit_pending_q \
+	end_delay_q end_event_q free_lines_q freed_q freeze_ack_q lost_q offset_q open_q overflow_event_q \
 	overflow_q owed_q room_ok_q rrdy_count_q rrdy_gray_q running_q stop_ack_q stored_q write_addr_q \
 	write_data_even_q write_data_odd_q write_enable_q writing_q
 REV2_EMPTY :=
 REV2_COMMA := ,
 REV2_LIST = $(subst $(REV2_EMPTY) $(REV2_EMPTY),$(REV2_COMMA),$(strip $(1)))
 REV2_UNITS = buf_mgr/NUM_QUEUES=20/clk:7.843/- \
-	cfg_unit/NUM_QUEUES=20/clk:7.843/rsp_data_q \
+	cfg_unit/NUM_QUEUES=20/clk:7.843/answer_cuts_q,rsp_data_q \
 	fabric_in/NUM_QUEUES=20/clk:7.843/credit_q,in_data_q,in_eof_q,in_qid_q,in_sof_q,in_be_q,in_valid_q \
 	fabric_out/-/clk:7.843/be_q,data_q,eof_q,qid_q,ready_q,sof_q,valid_q \
 	ingress_buf/-/core_clk:7.843,rx_clk:9.410/$(call REV2_LIST,$(INGRESS_RX_REGISTERS) fifo_data_q) \
@@ -250,10 +251,11 @@ far-m1: far
 REV2_FAULT_CASES = tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:arrival_tick \
 	tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:stored_count \
 	tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:late_cut \
+	tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:read_cut \
 	tests/bench/core_faults_tb.sv:fc_port_core_faults_tb:cut_request \
 	tests/bench/core_faults_tb.sv:fc_port_core_faults_tb:state_write \
 	tests/bench/core_faults_tb.sv:fc_port_core_faults_tb:tx_record
-REV2_FAULT_JOBS = 6
+REV2_FAULT_JOBS = 7
 REV2_FAULT_RUN = echo $(REV2_FAULT_CASES) | tr ' ' '\n' | tr ':' ' ' | xargs -P $(REV2_FAULT_JOBS) -L 1 sh -c \
 	'$(BENCH_FILE_RUN) $$0 $(REV2_DIR)/faults/$$1/$$4 $$2 $$3 +case=$$4'
 
@@ -267,9 +269,15 @@ rev2-faults-netlist: $(REV2_DIR)/fc_port.final.def
 
 # The copy's testbench takes the core stop count rule of the mends, so its stop and restart run
 # must find the frame that an rx stop cuts before edge R-2 missing from CORE_LOST without them.
+# The cut counted until an answer shows it (eco/rev2_cut_rtl.patch) replaces a hold that ended at
+# a fixed edge after the rx restart, and read_cut must fail with that hold alone.
+REV2_MENDS = eco/rev2_rtl.patch eco/rev2_cut_rtl.patch
+
 test-rev2-faults: $(REV2_DIR)/src.sha
 	sh tests/cases/port_faults.sh $(SIM_EXE) $(REV2_DIR)/faults_unmended \
-		$(filter-out eco/rev2_rtl.patch,$(REV2_PATCHES)) -- $(REV2_FAULT_CASES)
+		$(filter-out $(REV2_MENDS),$(REV2_PATCHES)) -- $(REV2_FAULT_CASES)
+	sh tests/cases/port_faults.sh $(SIM_EXE) $(REV2_DIR)/faults_timed_hold \
+		$(filter-out eco/rev2_cut_rtl.patch,$(REV2_PATCHES)) -- tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:read_cut
 	$(ECO_BENCH_RUNS) $(REV2_DIR)/faults_unmended/src/rtl $(REV2_SRC)/tb $(REV2_DIR)/faults_unmended/stop_restart \
 		stop_restart 3
 	@grep -q "CORE_LOST rose by 0, expected 1" $(REV2_DIR)/faults_unmended/stop_restart/stop_restart_3.log \

@@ -87,7 +87,7 @@ reason = "port enable, an asynchronous pin, enters the time domain through a syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_unit.link_reset_q", "u_cfg_unit.rx_req_q", "u_cfg_unit.stop_ack_q", "u_cfg_unit.time_req_q", "u_cfg_unit.tx_req_q", "u_ingress_buf.commit_gray_q", "u_ingress_buf.freed_gray_q", "u_ingress_buf.room_ok_q", "u_ingress_buf.rrdy_gray_q", "u_ingress_buf.stop_ack_q", "u_rst_ctrl.core_clk_en_q", "u_rst_ctrl.core_stop_q", "u_rst_ctrl.eb_flush_q", "u_rst_ctrl.eb_rd_flush_q", "u_rst_ctrl.link_up_q", "u_rst_ctrl.rx_in_reset_q", "u_rst_ctrl.rx_link_hold_q", "u_rst_ctrl.rx_stop_q", "u_rst_ctrl.tx_clk_en_q", "u_rst_ctrl.tx_in_reset_q", "u_rst_ctrl.tx_link_hold_q", "u_rst_ctrl.tx_send_lr_q", "u_rst_ctrl.tx_send_lrr_q", "u_rst_ctrl.tx_stop_q", "u_rx_frame.alive_q[3]", "u_rx_frame.cfg_ack_q", "u_rx_frame.rrdy_gray_q", "u_rx_frame.seen_idle_q", "u_rx_frame.seen_lr_q", "u_rx_frame.seen_lrr_q", "u_rx_frame.ts_req_q", "u_time_base.cfg_ack_q", "u_time_base.cyc_toggle_q", "u_time_base.rx_ack_q", "u_time_base.tick_gray_q", "u_time_base.tx_ack_q", "u_tx_feed.wr_gray_q", "u_tx_frame.cfg_ack_q", "u_tx_frame.cut_q", "u_tx_frame.eof_gray_q", "u_tx_frame.read_gray_q", "u_tx_frame.stop_ack_q", "u_tx_frame.ts_req_q"]
+from = ["u_cfg_unit.link_reset_q", "u_cfg_unit.rx_req_q", "u_cfg_unit.stop_ack_q", "u_cfg_unit.time_req_q", "u_cfg_unit.tx_req_q", "u_ingress_buf.commit_gray_q", "u_ingress_buf.freed_gray_q", "u_ingress_buf.room_ok_q", "u_ingress_buf.rrdy_gray_q", "u_ingress_buf.stop_ack_q", "u_rst_ctrl.core_clk_en_q", "u_rst_ctrl.core_stop_q", "u_rst_ctrl.eb_flush_q", "u_rst_ctrl.eb_rd_flush_q", "u_rst_ctrl.link_up_q", "u_rst_ctrl.rx_in_reset_q", "u_rst_ctrl.rx_link_hold_q", "u_rst_ctrl.rx_stop_q", "u_rst_ctrl.tx_clk_en_q", "u_rst_ctrl.tx_in_reset_q", "u_rst_ctrl.tx_link_hold_q", "u_rst_ctrl.tx_send_lr_q", "u_rst_ctrl.tx_send_lrr_q", "u_rst_ctrl.tx_stop_q", "u_rx_frame.alive_q[3]", "u_rx_frame.cfg_ack_q", "u_rx_frame.cut_gray_q", "u_rx_frame.rrdy_gray_q", "u_rx_frame.seen_idle_q", "u_rx_frame.seen_lr_q", "u_rx_frame.seen_lrr_q", "u_rx_frame.ts_req_q", "u_time_base.cfg_ack_q", "u_time_base.cyc_toggle_q", "u_time_base.rx_ack_q", "u_time_base.tick_gray_q", "u_time_base.tx_ack_q", "u_tx_feed.wr_gray_q", "u_tx_frame.cfg_ack_q", "u_tx_frame.cut_q", "u_tx_frame.eof_gray_q", "u_tx_frame.read_gray_q", "u_tx_frame.stop_ack_q", "u_tx_frame.ts_req_q"]
 reason = "single-bit levels, toggles and Gray counts that step once per source cycle, each through a two-flop sync_cell in the receiving domain"
 
 [[crossing]]
@@ -165,13 +165,13 @@ reason = "frame counts held with the core stop acknowledge level, taken one cycl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sync_core_stop.sync_q", "u_ingress_buf.freeze_ack_q", "u_ingress_buf.open_q", "u_ingress_buf.cut_held_q"]
-reason = "the freeze of the ingress writer at a core stop, its acknowledge, and the open and cut flags that the core counts once the acknowledge has settled, each a level through a two-flop sync_cell"
+from = ["u_sync_core_stop.sync_q", "u_ingress_buf.freeze_ack_q", "u_ingress_buf.open_q"]
+reason = "the freeze of the ingress writer at a core stop, its acknowledge, and the open flag that the core counts once the acknowledge has settled, each a level through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_frame.cfg_rdata_q", "u_time_base.cfg_rdata_q", "u_tx_frame.cfg_rdata_q"]
-to = ["u_cfg_unit.rsp_data_q"]
+from = ["u_rx_frame.cfg_rdata_q", "u_rx_frame.cfg_cuts_q", "u_time_base.cfg_rdata_q", "u_tx_frame.cfg_rdata_q"]
+to = ["u_cfg_unit.rsp_data_q", "u_cfg_unit.answer_cuts_q"]
 reason = "held data of a toggle handshake, taken only after the toggle has passed its sync_cell, and stable until the acknowledge returns"
 
 # The far count of release 1.3 is synthesized logic in release 2.0, under its RTL names.

@@ -512,13 +512,26 @@ module fc_port_rx_faults_tb;
 
   // A request open at the stop is in CORE_LOST once its prefix beat was credited by edge F-1
   // or its last beat was taken, and the crossbar drops any other.
-  function automatic int open_request_lost();
-    if (poll_frame == 0) return 0;
-    return first_credit_edge.exists(poll_frame) || last_beat_edge.exists(poll_frame);
+  function automatic int request_counted(int frame);
+    return first_credit_edge.exists(frame) || last_beat_edge.exists(frame);
   endfunction
 
-  task automatic late_cut_step(input int lead, input int low, input bit poll);
+  function automatic int open_request_lost();
+    if (poll_frame == 0) return 0;
+    return request_counted(poll_frame);
+  endfunction
+
+  task automatic read_lost_counts(output bit [31:0] core_lost, output bit [31:0] rx_lost);
     bit [63:0] cmds[$], answers[$];
+    cmds.push_back(cmd_read(6, 4));
+    cmds.push_back(cmd_read(4, 7));
+    cfg_exchange(cmds, answers);
+    if (answers[0][62] || answers[1][62]) flag("read of CORE_LOST and RX_LOST answered with error");
+    core_lost = answers[0][31:0];
+    rx_lost = answers[1][31:0];
+  endtask
+
+  task automatic late_cut_step(input int lead, input int low, input bit poll);
     bit [31:0] words[$];
     bit [31:0] core_before, lost_before, core_after, lost_after, shown;
     int serial = next_serial++;
@@ -528,12 +541,7 @@ module fc_port_rx_faults_tb;
     int cut_to_r = 0;
 
     // COUNTS BEFORE
-    cmds.push_back(cmd_read(6, 4));
-    cmds.push_back(cmd_read(4, 7));
-    cfg_exchange(cmds, answers);
-    if (answers[0][62] || answers[1][62]) flag("read of CORE_LOST and RX_LOST answered with error");
-    core_before = answers[0][31:0];
-    lost_before = answers[1][31:0];
+    read_lost_counts(core_before, lost_before);
 
     // MAXIMUM FRAME, LOSS OF SYNC AND PORT DISABLE
     far_frame(1, serial, 528, words);
@@ -574,13 +582,7 @@ module fc_port_rx_faults_tb;
     #(1000.0);
 
     // COUNTS AFTER THE RESTART
-    cmds.delete();
-    cmds.push_back(cmd_read(6, 4));
-    cmds.push_back(cmd_read(4, 7));
-    cfg_exchange(cmds, answers);
-    if (answers[0][62] || answers[1][62]) flag("read of CORE_LOST and RX_LOST answered with error");
-    core_after = answers[0][31:0];
-    lost_after = answers[1][31:0];
+    read_lost_counts(core_after, lost_after);
 
     // The one frame lost is shown once: in the last RX_LOST answered before fab_ready fell, in
     // CORE_LOST less an open request, or in RX_LOST after the restart.
@@ -597,6 +599,148 @@ module fc_port_rx_faults_tb;
     for (int poll = 0; poll < 2; poll++)
       for (int lead = 1; lead <= 6; lead++)
         for (int low = 10; low <= 30; low++) late_cut_step(lead, low, poll);
+  endtask
+
+  // =========================================================================
+  // FRAME CUT BY A SHORT LOSS OF SYNC, PORT DISABLED AS RX RESTARTS
+  // =========================================================================
+  int read_frames[$];               // fabric frames of the RX_LOST reads not yet answered
+  int read_restarted = 0;           // answers without error after one with error
+  int read_nowhere = 0;
+  int read_twice = 0;
+
+  function automatic int requests_lost();
+    int count = 0;
+    foreach (read_frames[i]) count += request_counted(read_frames[i]);
+    return count;
+  endfunction
+
+  // Keeps depth single reads of RX_LOST in flight until fab_ready falls, and posts the next as
+  // soon as an answer has left. Answers come back in request order, so cfg_ox_id is held at
+  // the oldest open read for the crossbar model to match.
+  task automatic keep_reads_open(input int depth);
+    bit [63:0] cmds[$];
+    bit [31:0] words[$];
+    bit [15:0] ids[$];
+    int falls = ready_falls;
+    int frame = in_frames;
+    realtime start = $realtime;
+    cmds.push_back(cmd_read(4, 7));
+    poll_shown = 0;
+    poll_answers = 0;
+    poll_errors = 0;
+    read_restarted = 0;
+    read_frames.delete();
+    while (cfg_waiting) @(negedge core_clk);
+    cfg_waiting = 1;
+    cfg_answered = 0;
+    while (ready_falls == falls && $realtime - start < 20000.0) begin
+      while (ids.size() < depth) begin
+        cfg_ox_id = 16'(cfg_serial++);
+        cfg_request(cmds, words);
+        xbar_queue(words, 0);
+        ids.push_back(cfg_ox_id);
+        read_frames.push_back(++frame);
+      end
+      cfg_ox_id = ids[0];
+      @(negedge core_clk);
+      if (cfg_answered) begin
+        cfg_answered = 0;
+        void'(ids.pop_front());
+        void'(read_frames.pop_front());
+        poll_answers++;
+        if (cfg_answer[0][62]) poll_errors++;
+        else begin
+          if (poll_errors > 0) read_restarted++;
+          poll_shown = 1;
+          poll_lost = cfg_answer[0][31:0];
+        end
+      end
+    end
+
+    // reads not yet offered are dropped with the rest
+    xbar_data.delete();
+    xbar_be.delete();
+    xbar_sof.delete();
+    xbar_eof.delete();
+    xbar_qid.delete();
+    cfg_waiting = 0;
+    polling = 0;
+  endtask
+
+  task automatic read_cut_step(input int delay, input int high, input int low, input int depth);
+    bit [31:0] words[$];
+    bit [31:0] core_before, lost_before, core_after, lost_after;
+    int serial = next_serial++;
+    int errors_at = errors;
+    int falls = ready_falls;
+    int shown, core_rise, request_lost, total;
+    string setting = $sformatf("port_en %0d after rx_los, rx_los %0d, port_en low %0d, %0d in flight", delay, high, low, depth);
+
+    // COUNTS BEFORE
+    read_lost_counts(core_before, lost_before);
+
+    // MAXIMUM FRAME AND READS IN FLIGHT
+    // The far end stays deaf to LR until relink, so that it sends nothing after the frame.
+    far_frame(1, serial, 528, words);
+    far_deaf = 1;
+    fork
+      far_send(words);
+    join_none
+    @(sof_taken);
+    #(2000.0);
+    polling = 1;
+    fork
+      keep_reads_open(depth);
+    join_none
+    #(500.0);
+
+    // SHORT LOSS OF SYNC AND PORT DISABLE
+    @(negedge time_clk);
+    rx_los = 1;
+    repeat (high) @(negedge time_clk);
+    rx_los = 0;
+    repeat (delay - high) @(negedge time_clk);
+    port_en = 0;
+    repeat (low) @(negedge time_clk);
+    port_en = 1;
+    if (ready_falls == falls) flag($sformatf("%s: fab_ready did not fall at the port disable", setting));
+    while (polling) @(negedge core_clk);
+    request_lost = requests_lost();
+    while (far_words.size() > 0) @(negedge rx_clk);
+    relink();
+    #(1000.0);
+
+    // COUNTS AFTER THE RESTART
+    read_lost_counts(core_after, lost_after);
+
+    // The cut frame is shown once: in the last RX_LOST answered before fab_ready fell, in
+    // CORE_LOST less the open reads, or in RX_LOST after the restart.
+    shown = poll_shown ? int'(poll_lost - lost_before) : 0;
+    core_rise = int'(core_after - core_before);
+    total = shown + core_rise - request_lost + int'(lost_after);
+    if (total == 0) read_nowhere++;
+    if (total == 2) read_twice++;
+    if (total != 1)
+      flag($sformatf("%s: frame counted %s, RX_LOST before F shows %0d, CORE_LOST +%0d (%0d of it reads), RX_LOST %0d after the restart",
+                     setting, total == 0 ? "nowhere" : total == 2 ? "twice" : $sformatf("%0d times", total),
+                     shown, core_rise, request_lost, lost_after));
+    $display("step %s: RX_LOST before F %0d (%0d answers, %0d with error, %0d after rx restarted), CORE_LOST +%0d (reads %0d), RX_LOST after %0d: %s",
+             setting, shown, poll_answers, poll_errors, read_restarted, core_rise, request_lost, lost_after,
+             errors == errors_at ? "PASS" : "FAIL");
+  endtask
+
+  // Every port_en delay with one and with two reads in flight. The rx_los and port_en lengths
+  // step with the delay, and the port_en step of 5 is prime to 21, so every length is met at
+  // either depth.
+  task automatic run_read_cut();
+    int stops = 0;
+    for (int depth = 1; depth <= 2; depth++)
+      for (int delay = 86; delay <= 111; delay++) begin
+        read_cut_step(delay, 8 + (delay + depth) % 5, 10 + (5 * delay + 3 * depth) % 21, depth);
+        stops++;
+      end
+    note($sformatf("%0d stops: frame counted nowhere in %0d, twice in %0d", stops, read_nowhere, read_twice));
   endtask
 
   // =========================================================================
@@ -617,6 +761,7 @@ module fc_port_rx_faults_tb;
       "arrival_tick": run_arrival_tick();
       "stored_count": run_stored_count();
       "late_cut": run_late_cut();
+      "read_cut": run_read_cut();
       default: flag($sformatf("unknown case '%s'", name));
     endcase
     finish_case();

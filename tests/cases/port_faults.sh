@@ -1,6 +1,6 @@
 #!/bin/sh
 # Usage: sh tests/cases/port_faults.sh SIMULATOR WORK_DIR PATCH... -- CASE...
-# Builds a copy of the RTL with the given patches (every patch of release 2.0 but its RTL mends)
+# Builds a copy of the RTL with the given patches (every patch of release 2.0 but one or more of its mends)
 # and runs each directed case of the port faults on it. A CASE is FILE:TOP:NAME. Every case must
 # end in BENCH FAIL on that copy, since each shows a fault that the mends remove; a case that
 # passes there, or a run that ends without a bench verdict, fails this check.
