@@ -16,8 +16,8 @@ REV2_RTL_FILES = $(addprefix $(REV2_SRC)/,$(sort $(wildcard rtl/*.v)))
 REV2_FLOW = $(REV2_DIR)/flow
 REV2_RESULTS = $(REV2_FLOW)/results/ihp-sg13g2/fc_port/rev2
 REV2_SIGNOFF_CONFIG = signoff/fc_port_rev2.toml
-REV2_FLOW_INPUTS = eco/rev2_config.mk eco/rev2_floorplan.tcl eco/rev2_pre_cts.tcl eco/rev2_pins.tcl \
-	$(RESULTS)/3_2_place_iop.tcl
+REV2_FLOW_INPUTS = eco/rev2_config.mk eco/rev2_floorplan.tcl eco/rev2_pre_cts.tcl eco/rev2_post_cts.tcl \
+	eco/rev2_pins.tcl tools/rev2_route_repair.tcl $(RESULTS)/3_2_place_iop.tcl
 
 # UNITS
 

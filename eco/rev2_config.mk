@@ -12,6 +12,11 @@ export POST_FLOORPLAN_TCL = $(FC_ROOT)/eco/rev2_floorplan.tcl
 # are moved there before the tree is built (eco/rev2_pre_cts.tcl).
 export PRE_CTS_TCL = $(FC_ROOT)/eco/rev2_pre_cts.tcl
 
+# Tree cells whose loads all stand in one region are moved into it before the tree's timing is
+# repaired (eco/rev2_post_cts.tcl), since the legalizer had put the time tree's leaves up to 340 um
+# outside the time window.
+export POST_CTS_TCL = $(FC_ROOT)/eco/rev2_post_cts.tcl
+
 # Every level of the tree above the register nets is routed with the non-default rule. With the
 # rule on half the levels, an upper core net that spans two macro rows came out of routing with
 # 0.32 pF and a 0.28 ns slew at its leaves, so the policer's gated banks behind it arrived 0.2 ns
@@ -33,6 +38,11 @@ export FC_SCAN_STAGES = core 0 rx 0 tx 0 time 2
 # +0.493 ns in the flow to -0.004 ns (run record of release 2.0). Setup is therefore repaired to
 # 0.55 ns on the routed wires, not 0.3 ns; the sign-off then read +0.339 ns.
 export FC_ROUTED_SETUP_MARGIN = 0.55
+
+# The routed repair prices most nets quickly, and left a repair buffer of its own on a 2.1 mm net
+# at 315 fF in the sign-off against a 300 fF limit, so a last round checks the limits on exactly
+# extracted wires (run record of release 2.0).
+export POST_DETAIL_ROUTE_TCL = $(FC_ROOT)/tools/rev2_route_repair.tcl
 
 # PINS
 
