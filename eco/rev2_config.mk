@@ -24,12 +24,14 @@ export POST_CTS_TCL = $(FC_ROOT)/eco/rev2_post_cts.tcl
 # 0.513 ns (run record of release 2.0).
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35 -max_slew 0.20 -repair_clock_nets -apply_ndr full $(FC_CTS_TOOL_ARGS)
 
-# With the core gated, the core tree in shift spans 2.03 to 2.55 ns at the slow corner, the rx
-# tree reaches 2.54 ns through the trunk alone and the time tree starts at 1.90 ns, so the time
-# branch of the scan trunk gets two buffers ahead of its mux, 0.1 ns each, and the others none.
-# With two ahead of the rx mux instead, the rx sinks reached 2.74 ns and the scan skew was
-# 0.84 ns (run record of release 2.0). A buffer ahead of the tx mux would stand on FB3.
-export FC_SCAN_STAGES = core 0 rx 0 tx 0 time 2
+# With the core gated, the core tree in shift spans about 1.9 to 2.5 ns at the slow corner and the
+# rx tree reaches 2.44 ns through the trunk alone, while the time tree started at 1.90 ns in the
+# first 2.0 layout, so the time branch of the scan trunk gets two buffers ahead of its mux, 0.1 ns
+# each, and the rx branch none. With two ahead of the rx mux instead, the rx sinks reached 2.74 ns and the scan skew
+# was 0.84 ns. Where the placer puts the tx mux clear of FB3, at the west end of the transmit band,
+# the tx branch runs there direct rather than through the west channel, and its sinks started at
+# 1.82 ns for a scan skew of 0.66 ns, so it gets two buffers as well (run record of release 2.0).
+export FC_SCAN_STAGES = core 0 rx 0 tx 2 time 2
 
 # ROUTED REPAIR
 
