@@ -316,9 +316,13 @@ those of release 1.0, and the pins take exactly the places of the release 1.0 bu
   core net that spans two macro rows came out of routing with a 0.28 ns slew at its leaves, and
   the gated banks behind it arrived 0.2 ns later than the tree's estimate.
 * In ``shift`` every gate is open through ``scan_en``, so the scan clock reaches every flop
-  through the same cells as in ``func``. The core tree in ``shift`` starts at 2.04 ns at the slow
-  corner and the time tree at 1.90 ns through the trunk alone, so two buffers ahead of the time
-  mux hold it back (``FC_SCAN_STAGES``), and the scan skew equals the core's own.
+  through the same cells as in ``func``. Two buffers ahead of the time mux and two ahead of the
+  tx mux hold those trees back (``FC_SCAN_STAGES``), and the scan skew equals the core's own
+  (0.538 ns at the slow corner, core sinks 1.94 to 2.47 ns, run r26). In the 2.0 layout the tx
+  mux stands clear of FB3, so its branch leaves the trunk right at the mux.
+* A tree cell whose loads all stand in one region is moved into that region after the tree is
+  built (``eco/rev2_post_cts.tcl``), since the legalizer keeps non-members out of a region and
+  had left the time tree's leaves up to 340 um outside the time window.
 
 The rx, tx and time trees stay ungated. With gates there, the time tree's gated banks came up
 to 0.68 ns after its ungated ones, and in ``shift`` the gated tx tree reached 2.98 ns against

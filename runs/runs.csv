@@ -48,3 +48,8 @@ r25,2026-12-26,signoff,-0.004,,,,-0.004,,0,,,,,whole working-tree sign-off stopp
 r25,2026-12-26,route,0.355,,,,0.000,0.132,0,0,,,64.0,routed setup repair to 0.55 ns: partial sign-off (slack electrical) passes with setup +0.339 hold +0.105 shift hold +0.077
 r25,2026-12-27,signoff,0.339,,,,0.000,0.077,0,0,1293156,72118,64.4,make signoff in a separate clone at e5bc400: SIGNOFF PASS fc_port_rev2 (31 checks; record written); 64.2 mW workload 45.9 mW idle; IR 0.059%; clock check core and scan skew 0.511 ns; port arrival +0.452/+0.291/+0.190 ns open
 r25,2026-12-27,release,0.339,,,,0.000,0.077,0,0,1293156,72118,64.4,signoff --release on the e5bc400 clone's result: SIGNOFF PASS fc_port_rev2 (32 checks; record equal; extra rules left out of a release over 10000 cells)
+r26,2026-12-27,route,0.350,,,,0.000,0.096,0,0,,,,first layout of the cut-count mend (partial sign-off): scan_in[5] without a port buffer; typical clock pin slew 187.7 ps on the time tree
+r26,2026-12-27,route,0.083,,,,0.000,0.078,0,0,,,,port buffer restored before the tree: a routed-repair buf_1 drives a 2.1 mm net at 315 fF (limit 300); time tree slew 193.8 ps
+r26,2026-12-27,route,0.158,,,,0.000,0.098,0,0,,,,tree cells moved into the region of their loads and a last routed round on exact wires: slack clocks electrical crossings pass; clock check scan skew 0.655 ns
+r26,2026-12-27,route,0.187,,,,0.000,0.084,0,0,,,,two hold-back buffers on the tx scan branch: clock check passes with core and scan skew 0.538 ns; port arrival +0.403/+0.262/+0.169 ns
+r26,2026-12-27,signoff,0.187,,,,0.000,0.084,0,0,1302560,72668,64.0,make signoff in the working tree at aa1935d: SIGNOFF PASS fc_port_rev2 (31 checks; record written); 64.9 mW workload 46.6 mW idle; IR 0.030%; port arrival +0.403/+0.262/+0.169 ns open
