@@ -158,6 +158,12 @@ mutants caught                     27 of 30      27 of 30
 line / branch coverage (%)         96.6 / 94.0   96.7 / 94.0
 =================================  ============  ============
 
+``signoff run signoff/fc_port_rev2.toml --release`` on that result ended ``SIGNOFF PASS
+fc_port_rev2: 32 passed; not applicable: levels, faults`` in 1 hour 20 minutes, with a CI run on a
+clean clone of commit ``d6f0ca9`` beside it (``CI PASS`` in 31 minutes 36 seconds). Its record
+check found the figures equal to the rows just written. It left the kit's extra rules out, as it
+does for a release of over 10,000 cells; they passed in the run before.
+
 The surviving mutants are those of run r25 (4, 5 and 14). Mutant 14 is now printed with the
 clock net named after a synchronizer of the new count, ``u_cfg_unit.g_cut[0].u_sync_cut.clk``,
 inverted at an SRAM clock pin; the change is the same.

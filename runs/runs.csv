@@ -53,3 +53,4 @@ r26,2026-12-27,route,0.083,,,,0.000,0.078,0,0,,,,port buffer restored before the
 r26,2026-12-27,route,0.158,,,,0.000,0.098,0,0,,,,tree cells moved into the region of their loads and a last routed round on exact wires: slack clocks electrical crossings pass; clock check scan skew 0.655 ns
 r26,2026-12-27,route,0.187,,,,0.000,0.084,0,0,,,,two hold-back buffers on the tx scan branch: clock check passes with core and scan skew 0.538 ns; port arrival +0.403/+0.262/+0.169 ns
 r26,2026-12-27,signoff,0.187,,,,0.000,0.084,0,0,1302560,72668,64.0,make signoff in the working tree at aa1935d: SIGNOFF PASS fc_port_rev2 (31 checks; record written); 64.9 mW workload 46.6 mW idle; IR 0.030%; port arrival +0.403/+0.262/+0.169 ns open
+r26,2026-12-27,release,0.187,,,,0.000,0.084,0,0,1302560,72668,64.0,signoff --release on the working-tree result: SIGNOFF PASS fc_port_rev2 (32 checks; record equal; extra rules left out of a release over 10000 cells)
