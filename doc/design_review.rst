@@ -13,7 +13,9 @@ spare cell plan of release 1.2, given only the requirements, the specification a
 review of the release 1.3 change (the frames sent during a core stop), given the requirements,
 the specification change, the RTL patch and the mapping onto spare cells. Rows G1 onwards come
 from a review of the clock gating plan of release 2.0, given the requirements, the specification
-and the plan as the first 2.0 layout built it.
+and the plan as the first 2.0 layout built it. Rows S1 onwards come from a review of the release
+2.0 count of SOF words taken while the rx working half is in reset, given the requirements, the
+specification change and the RTL patch, and rows S1 and S2 were seen in simulation.
 
 ========  ===========================================  ========  ===========================================  =====================
 Case      Failing case                                 Severity  Fix                                          Covered by
@@ -111,11 +113,12 @@ L1        The frame on the wire at a core stop can be  low       The count is ta
 L2        A discarded or configuration frame in the    low       Stated as counted while it waits whole in    ``stop_restart``: a stop with a configuration frame and a frame to queue 31 in the beat buffer
           crossbar beat buffer at a core stop counts             the beat buffer, that is while its first
           in ``CORE_LOST``                                       beat has no credit by F-1
-E1        An rx stop that cuts the open frame one      high      A cut at edge R-2, R-1 or R is held in the   ``stop_restart`` (rx stop meeting a core stop); ``late_cut`` and ``read_cut`` (release 2.0)
+E1        An rx stop that cuts the open frame one      high      A cut at edge R-2, R-1 or R is held in the   ``stop_restart`` (rx stop meeting a core stop); ``late_cut``, ``read_cut`` and ``reset_sof`` (release 2.0)
           ``rx_clk`` edge before the freeze counts it            receive side and counted in ``CORE_LOST``
-          in ``RX_LOST`` alone, which the core reset             too. Release 2.0 counts every cut there
-          then clears, so the frame is counted                   until an answer of a read of ``RX_LOST``
-          nowhere                                                taken after it has left on ``fab_out``
+          in ``RX_LOST`` alone, which the core reset             too. Release 2.0 counts every frame of
+          then clears, so the frame is counted                   ``RX_LOST`` there until an answer of a read
+          nowhere                                                of ``RX_LOST`` taken after it has left on
+                                                                 ``fab_out``
 E2        Frames that the far end sends from edge R    medium    Stated: the frozen or reset receive side     ``stop_restart`` (release 1.3: frames sent in every core stop and counted exactly)
           until the link reset after the restart are             takes no frame, so none is counted or
           neither counted nor delivered                          delivered. While ``rx_clk`` runs, a count
@@ -217,4 +220,29 @@ G4        The release 1.2 spare plan placed into the   medium    The 2.0 plan ke
           2.0 layout leaves rx and tx cells 930 and              reach, and places every rx cluster
           760 um from a spare flop of their region               farthest first, since the far count that
           (limits 500 and 560 um)                                three of them stood beside is now logic
+S1        A SOF word taken at edge R-2 or R-1 while a  high      The SOF cut and the far count judge each     ``far_edge`` (SOF from R-4 to R+9)
+          loss of sync holds the rx working half in              word at the same edge, three edges after it
+          reset counted in RX_LOST, and so in the                is taken, with the same window, so a word
+          core's count, and in the count of frames               counts in one of them
+          sent during the stop: twice in CORE_LOST
+S2        A SOF word taken at the edge that releases   high      A word counts only if the decode did not     ``release_sof`` (SOF at the release edge
+          the rx working half was received and also              pass it on, which the SOF cut reads from     and the two after it)
+          counted in RX_LOST, so a port disable                  the decode's own output
+          counted a delivered frame in CORE_LOST
+S3        A SOF word taken in the reset counts three   low       Stated in Core stop count with the other     wording
+          rx_clk edges later, and where a cut in the             limits of a stopped rx_clk
+          ingress buffer counts at the same edge the
+          core's count takes the second step an edge
+          later, so an rx_clk that stops in those
+          edges and stays stopped until the core
+          reset leaves the frame out
+S4        A far end that keeps sending into a long     medium    Stated: a far end that keeps to its credit   wording
+          reset of the rx working half wraps the                 sends at most three frames into one reset,
+          core's 8-bit count of frames not yet shown             so the wrap needs 86 resets with no answer
+                                                                 between them
+S5        A SOF word counted by the far count between  low       open: found by reasoning, not simulated;     open
+          the time_clk edge that adds the count to               the window would have to stay open for the
+          CORE_LOST and the clear of the count is                far count's lag
+          lost, if a loss of sync resets the rx
+          working half just as the link comes up
 ========  ===========================================  ========  ===========================================  =====================

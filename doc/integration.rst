@@ -336,10 +336,11 @@ software and the crossbar see:
   the crossbar waits on it (Frames from the crossbar).
 * A ``POL_STATE`` write that meets a decision of its VL stands, and the next decision reads it
   (Requests that meet).
-* A frame that an rx stop cuts is counted in ``CORE_LOST`` as well at a port disable, unless an
-  answer to a read of ``RX_LOST`` taken after the cut has left on ``fab_out`` before it (Core stop
-  count). Software that reads ``RX_LOST`` before a port disable and ``CORE_LOST`` after it sees
-  each such loss once.
+* Every frame counted in ``RX_LOST``, a frame that an rx stop cuts or a SOF word taken while the
+  rx working half is in reset, is counted in ``CORE_LOST`` as well at a port disable, unless an
+  answer to a read of ``RX_LOST`` taken after the count rose has left on ``fab_out`` before it
+  (Core stop count). Software that reads ``RX_LOST`` before a port disable and ``CORE_LOST``
+  after it sees each such loss once.
 * A sync frame whose time has been asked for always leaves with its SOF, so every transmit
   record has its frame. At a transmit stop such a frame ends with EOFa and counts in ``TX_LOST``,
   not in ``TX_ABANDONED``, and at a link reset its SOF and EOFa go before the first LR or LRR

@@ -498,7 +498,8 @@ count of each domain ([7:0] rx, [15:8] tx, [23:16] core); read and write: 8
 ``CORE_LOST`` has its address, width and reset in every release. Release 2.0 counts every
 frame of the Core stop count, the frames that the far end sends during the stop included, and
 adds those in a second step of each stop, one cycle after the link comes up. Release 1.3 does
-the same, but counts a frame cut by an rx stop only when the cut falls at edge R-2 to R.
+the same, but counts a frame cut by an rx stop only when the cut falls at edge R-2 to R, and no
+frame whose SOF word was taken while the rx working half was in reset before edge R-2.
 Releases 1.1 and
 1.2 count every frame of the Core stop count of release 1.3 but those that the far end sends,
 and 1.2 changes no register. Release 1.0
@@ -588,7 +589,7 @@ What each reset does alone:
   being received is lost and counted in ``RX_LOST``, and also in ``CORE_LOST`` at a port
   disable that comes before an answer has shown that count (see Core stop count). This
   includes a frame whose SOF the block has taken when ``rx_clk`` stops, which is counted
-  once the clock runs again. The
+  at the third rising edge after the clock runs again. The
   block takes receive words only at rising edges of ``rx_clk``, so a SOF that the PCS
   presents after the last rising edge before the clock stops is not taken and not counted.
   The rx counters are kept. A frame stored in the ingress buffer, or dropped there for
@@ -677,18 +678,25 @@ stop. The frame open at its stop and a frame whose EOF word was taken at one of 
 three edges may then be counted or not, and a restart in the last few core cycles before
 edge F+32 can leave one of them out.
 
-Every frame that an rx stop or a reset of the rx working half cuts counts in ``RX_LOST``.
-These are the frame open in the ingress buffer and a frame whose SOF word the block took before
-the reset but that had not reached the ingress buffer. Such a frame counts here as well, unless an
-answer to a read of ``RX_LOST`` that the receive side took after the count rose has sent its last
-beat on ``fab_out`` by edge F-1. An answer that ends with the error bit shows nothing. The core
-reset clears ``RX_LOST``, so software that reads ``RX_LOST`` before a port disable and
-``CORE_LOST`` after it sees each such frame once, whatever the timing of the stops and reads. The
-core keeps the number of cuts not yet shown in 8 bits, which wrap after 256 cuts with no such
-answer between them. An rx stop that meets a core stop cuts the open frame at the third rising
-``rx_clk`` edge after the third ``time_clk`` edge that samples ``rx_los`` high, and ``RX_LOST``
-rises at the next ``rx_clk`` edge. A cut after edge R does not happen, since the frozen receive
-side keeps the frame open and it is counted as the frame still arriving.
+Every frame counted in ``RX_LOST`` counts here as well, unless an answer to a read of
+``RX_LOST`` that the receive side took after the count rose has sent its last beat on ``fab_out``
+by edge F-1. These are the frames that an rx stop or a reset of the rx working half cuts (the
+frame open in the ingress buffer and a frame whose SOF word the block took before the reset but
+that had not reached the ingress buffer), and the frames whose SOF word the block takes while the
+rx working half is in reset outside a core stop's window. An answer that ends with the error bit
+shows nothing. The core reset clears ``RX_LOST``, so software that reads ``RX_LOST`` before a
+port disable and ``CORE_LOST`` after it sees each such frame once, whatever the timing of the
+stops and reads. The core keeps the number of such frames not yet shown in 8 bits, which
+wraps after 256 frames with no such answer between them. A far end that keeps to its credit
+sends at most three frames into one reset of the rx working half. A SOF word counts in
+``RX_LOST`` at the third rising ``rx_clk`` edge after it was taken, and where a cut in the
+ingress buffer counts at the same edge, the core's count takes the second step one edge later.
+An ``rx_clk`` that stops before either edge and stays stopped until the core reset leaves that
+frame out. An rx stop that meets a core stop
+cuts the open frame at the third rising ``rx_clk`` edge after the third ``time_clk`` edge that
+samples ``rx_los`` high, and ``RX_LOST`` rises at the next ``rx_clk`` edge. A cut after edge R
+does not happen, since the frozen receive side keeps the frame open and it is counted as the
+frame still arriving.
 
 The rule is exact at the RTL. In silicon the synchronizers of ``port_en`` and of the stop
 into the receive side can resolve one cycle later when two edges nearly meet, which moves
@@ -720,7 +728,9 @@ a bad CRC counts too. No other word counts.
   the block's side has, so that the far end holds new credit in the same window.
 * A loss of sync inside the window resets the rx working half, and a SOF word that the PCS still
   presents then counts here, not in ``RX_LOST``. Outside a core stop's window such a SOF word
-  counts in ``RX_LOST`` alone.
+  counts in ``RX_LOST``, and in ``CORE_LOST`` as Core stop count says. Both counts judge a word
+  at the third rising ``rx_clk`` edge after it is taken, so with the rx working half in reset
+  the words taken from edge R-2 on count here and those taken before count in ``RX_LOST``.
 * The window opens at the first rx_clk edge after edge R. If rx_clk makes no edge after edge R
   until the core reset, the window of that stop does not open: the SOF words at edges R-2 to R are
   lost without a count, and those that the PCS presents while the rx working half is still in

@@ -2,16 +2,16 @@
 
 # Release 2.0 has the function of release 1.3, with the changes of releases 1.1 and 1.3 in
 # synthesized logic, and clock gates that synthesis infers from the register enables. Its copy
-# takes every patch up to release 1.3 and then its own RTL patches (eco/rev2_rtl.patch and
-# eco/rev2_cut_rtl.patch), which mend six faults seen at the ports, and the whole layout is built
-# again from synthesis of that copy, by the release's own rules under the flow variant rev2. One
-# of the mends moves the rule of the core stop count for a frame that an rx stop cuts, so the
-# copy's testbench takes that rule too (eco/rev2_tb.patch). The outline, pins and pin order stay
-# those of release 1.0, so the block is a drop-in for 1.3.
+# takes every patch up to release 1.3 and then its own RTL patches (eco/rev2_rtl.patch,
+# eco/rev2_cut_rtl.patch and eco/rev2_sof_rtl.patch), which mend six faults seen at the ports,
+# and the whole layout is built again from synthesis of that copy, by the release's own rules
+# under the flow variant rev2. One of the mends moves the rule of the core stop count for a frame
+# counted in RX_LOST, so the copy's testbench takes that rule too (eco/rev2_tb.patch). The
+# outline, pins and pin order stay those of release 1.0, so the block is a drop-in for 1.3.
 REV2_DIR = build/rev2
 REV2_SRC = $(REV2_DIR)/src
 REV2_PATCHES = eco/rtl.patch eco/tb.patch eco/far_rtl.patch eco/far_tb.patch eco/rev2_rtl.patch eco/rev2_cut_rtl.patch \
-	eco/rev2_tb.patch
+	eco/rev2_sof_rtl.patch eco/rev2_tb.patch
 REV2_RTL_FILES = $(addprefix $(REV2_SRC)/,$(sort $(wildcard rtl/*.v)))
 REV2_FLOW = $(REV2_DIR)/flow
 REV2_RESULTS = $(REV2_FLOW)/results/ihp-sg13g2/fc_port/rev2
@@ -246,22 +246,30 @@ far-m1: far
 	$(M1_RUN) $(FAR_RESULTS)/6_final.v $(FAR_DIR)/m1/netlist_1.3 tests/bench/m1_tb.sv fc_port_m1_tb
 
 # The directed cases of the six faults seen at the ports of release 2.0, which the copy's RTL
-# patch (eco/rev2_rtl.patch) mends, on the 2.0 RTL and netlist. Each case must fail on a copy
-# without that patch (test-rev2-faults).
+# patches mend, on the 2.0 RTL and netlist. Each case must fail on a copy without those patches
+# (test-rev2-faults).
 REV2_FAULT_CASES = tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:arrival_tick \
 	tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:stored_count \
 	tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:late_cut \
 	tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:read_cut \
+	tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:reset_sof \
+	tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:far_edge \
 	tests/bench/core_faults_tb.sv:fc_port_core_faults_tb:cut_request \
 	tests/bench/core_faults_tb.sv:fc_port_core_faults_tb:state_write \
 	tests/bench/core_faults_tb.sv:fc_port_core_faults_tb:tx_record
-REV2_FAULT_JOBS = 7
+REV2_FAULT_JOBS = 9
+
+# release_sof finds the release edge of the rx working half at its reset synchronizer, which the
+# netlist does not keep by name, so it runs on the RTL alone.
+REV2_RTL_FAULT_CASES = tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:release_sof
 REV2_FAULT_RUN = echo $(REV2_FAULT_CASES) | tr ' ' '\n' | tr ':' ' ' | xargs -P $(REV2_FAULT_JOBS) -L 1 sh -c \
 	'$(BENCH_FILE_RUN) $$0 $(REV2_DIR)/faults/$$1/$$4 $$2 $$3 +case=$$4'
 
 rev2-faults: $(REV2_DIR)/src.sha
 	@rm -rf $(REV2_DIR)/faults/rtl && mkdir -p $(REV2_DIR)/faults
 	$(REV2_FAULT_RUN) $(REV2_SRC)/rtl rtl
+	$(BENCH_FILE_RUN) $(REV2_SRC)/rtl $(REV2_DIR)/faults/rtl/release_sof tests/bench/rx_faults_tb.sv \
+		fc_port_rx_faults_tb +case=release_sof
 
 rev2-faults-netlist: $(REV2_DIR)/fc_port.final.def
 	@rm -rf $(REV2_DIR)/faults/netlist && mkdir -p $(REV2_DIR)/faults
@@ -270,14 +278,20 @@ rev2-faults-netlist: $(REV2_DIR)/fc_port.final.def
 # The copy's testbench takes the core stop count rule of the mends, so its stop and restart run
 # must find the frame that an rx stop cuts before edge R-2 missing from CORE_LOST without them.
 # The cut counted until an answer shows it (eco/rev2_cut_rtl.patch) replaces a hold that ended at
-# a fixed edge after the rx restart, and read_cut must fail with that hold alone.
-REV2_MENDS = eco/rev2_rtl.patch eco/rev2_cut_rtl.patch
+# a fixed edge after the rx restart, and read_cut must fail with that hold alone. That count covers
+# a SOF word taken in the rx reset only with eco/rev2_sof_rtl.patch, and reset_sof, far_edge
+# and release_sof must fail without it.
+REV2_MENDS = eco/rev2_rtl.patch eco/rev2_cut_rtl.patch eco/rev2_sof_rtl.patch
 
 test-rev2-faults: $(REV2_DIR)/src.sha
 	sh tests/cases/port_faults.sh $(SIM_EXE) $(REV2_DIR)/faults_unmended \
 		$(filter-out $(REV2_MENDS),$(REV2_PATCHES)) -- $(REV2_FAULT_CASES)
 	sh tests/cases/port_faults.sh $(SIM_EXE) $(REV2_DIR)/faults_timed_hold \
-		$(filter-out eco/rev2_cut_rtl.patch,$(REV2_PATCHES)) -- tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:read_cut
+		$(filter-out eco/rev2_cut_rtl.patch eco/rev2_sof_rtl.patch,$(REV2_PATCHES)) \
+		-- tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:read_cut
+	sh tests/cases/port_faults.sh $(SIM_EXE) $(REV2_DIR)/faults_cuts_only \
+		$(filter-out eco/rev2_sof_rtl.patch,$(REV2_PATCHES)) -- tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:reset_sof \
+		tests/bench/rx_faults_tb.sv:fc_port_rx_faults_tb:far_edge $(REV2_RTL_FAULT_CASES)
 	$(ECO_BENCH_RUNS) $(REV2_DIR)/faults_unmended/src/rtl $(REV2_SRC)/tb $(REV2_DIR)/faults_unmended/stop_restart \
 		stop_restart 3
 	@grep -q "CORE_LOST rose by 0, expected 1" $(REV2_DIR)/faults_unmended/stop_restart/stop_restart_3.log \

@@ -744,6 +744,350 @@ module fc_port_rx_faults_tb;
   endtask
 
   // =========================================================================
+  // SOF TAKEN WHILE RX IS IN RESET, PORT DISABLED LATER
+  // =========================================================================
+  int      sof_nowhere = 0;
+  int      sof_twice = 0;
+  int      sof_shown = 0;           // stops with the frame in an RX_LOST answer before F
+  longint  sof_core_edge = 0;       // core_clk edges counted at the latest SOF edge
+  bit      error_after_sof = 0;     // error answer to a read taken whole after the SOF
+
+  always @(sof_taken) sof_core_edge = core_edge;
+
+  // Answers come back in request order, so each belongs to the oldest open read. The reads are
+  // sampled at the rising edge, clear of the updates that keep_reads_open makes at the falling
+  // edge, and the first wait lets it clear its counts.
+  task automatic watch_reset_answers();
+    int answers, errors_seen, oldest;
+    @(posedge core_clk);
+    answers = poll_answers;
+    errors_seen = poll_errors;
+    while (polling) begin
+      oldest = read_frames.size() > 0 ? read_frames[0] : 0;
+      @(posedge core_clk);
+      if (poll_answers != answers) begin
+        if (poll_errors != errors_seen && last_beat_edge.exists(oldest) && last_beat_edge[oldest] > sof_core_edge)
+          error_after_sof = 1;
+        answers = poll_answers;
+        errors_seen = poll_errors;
+      end
+    end
+  endtask
+
+  task automatic reset_sof_step(input int delay, input int high, input int start, input int payload,
+                                input int low, input int depth);
+    bit [31:0] words[$];
+    bit [31:0] core_before, lost_before, core_after, lost_after;
+    int serial = next_serial++;
+    int errors_at = errors;
+    int falls = ready_falls;
+    int delivered_at = out_data_frames;
+    int shown, core_rise, request_lost, total, sof_after;
+    longint los_rise;
+    bit delivered;
+    string setting = $sformatf("port_en %0d after rx_los, rx_los %0d, SOF %0d after its fall, payload %0d, port_en low %0d, %0d in flight",
+                               delay, high, start, payload, low, depth);
+
+    // COUNTS BEFORE
+    // The core reset of the previous stop closed every VL.
+    open_vls(1, 2);
+    read_lost_counts(core_before, lost_before);
+
+    // READS IN FLIGHT
+    far_frame(1, serial, payload, words);
+    far_deaf = 1;
+    sof_core_edge = 64'h7FFF_FFFF_FFFF_FFFF;  // no SOF yet
+    error_after_sof = 0;
+    polling = 1;
+    fork
+      keep_reads_open(depth);
+      watch_reset_answers();
+    join_none
+    #(500.0);
+
+    // SHORT LOSS OF SYNC, FRAME IN THE RX RESET
+    @(negedge time_clk);
+    rx_los = 1;
+    los_rise = time_rises;
+    repeat (high) @(negedge time_clk);
+    rx_los = 0;
+    repeat (start) @(negedge time_clk);
+    fork
+      far_send(words);
+    join_none
+
+    // PORT DISABLE
+    repeat (delay - high - start) @(negedge time_clk);
+    port_en = 0;
+    repeat (low) @(negedge time_clk);
+    port_en = 1;
+    if (ready_falls == falls) flag($sformatf("%s: fab_ready did not fall at the port disable", setting));
+    while (polling) @(negedge core_clk);
+    request_lost = requests_lost();
+    while (far_words.size() > 0) @(negedge rx_clk);
+    relink();
+    #(1000.0);
+
+    // COUNTS AFTER THE RESTART
+    read_lost_counts(core_after, lost_after);
+
+    // SOF INSIDE THE RX RESET
+    // At the shorter delays a frame received normally is not yet delivered at the stop and
+    // counts in CORE_LOST, so delivery alone does not show the reset. An error answer to a read
+    // taken whole after the SOF edge does, and so does RX_LOST shown before the stop.
+    delivered = out_status.exists(serial) || out_data_frames != delivered_at;
+    sof_after = sof_ticks.exists(serial) ? int'(sof_ticks[serial] - los_rise) : -1;
+    if (sof_after < high + start || sof_after > high + start + 1)
+      flag($sformatf("%s: SOF taken %0d time_clk cycles after rx_los rose", setting, sof_after));
+    if (delivered) flag($sformatf("%s: frame delivered on fab_out", setting));
+
+    // The frame is shown once: in the last RX_LOST answered before fab_ready fell, in
+    // CORE_LOST less the open reads, or in RX_LOST after the restart.
+    shown = poll_shown ? int'(poll_lost - lost_before) : 0;
+    core_rise = int'(core_after - core_before);
+    total = shown + core_rise - request_lost + int'(lost_after);
+    if (!error_after_sof && shown != 1)
+      flag($sformatf("%s: no read after the SOF edge answered with error and RX_LOST before F shows %0d", setting, shown));
+    if (shown == 1) sof_shown++;
+    if (total == 0) sof_nowhere++;
+    if (total == 2) sof_twice++;
+    if (total != 1)
+      flag($sformatf("%s: frame counted %s, RX_LOST before F shows %0d, CORE_LOST +%0d (%0d of it reads), RX_LOST %0d after the restart",
+                     setting, total == 0 ? "nowhere" : total == 2 ? "twice" : $sformatf("%0d times", total),
+                     shown, core_rise, request_lost, lost_after));
+    $display("step %s: SOF %0d after rx_los, %s, RX_LOST before F %0d (%0d answers, %0d with error, %0d after rx restarted), CORE_LOST +%0d (reads %0d), RX_LOST after %0d: %s",
+             setting, sof_after, error_after_sof ? "error answer after it" : "no error answer after it",
+             shown, poll_answers, poll_errors, read_restarted, core_rise, request_lost, lost_after,
+             errors == errors_at ? "PASS" : "FAIL");
+  endtask
+
+  // Each depth takes every other port_en delay, so the two cover 45 to 100 between them and
+  // then 101 to 116. Only in the second range can rx leave its reset before fab_ready falls, so
+  // that an RX_LOST answer shows the frame before the stop and CORE_LOST must leave it out. The
+  // rx_los length, SOF start, payload and port_en low time step with the delay over periods of
+  // 5, 6, 9 and 21 stops.
+  task automatic run_reset_sof();
+    bit [63:0] cmds[$], answers[$];
+    int first_delay[2] = '{45, 101};
+    int last_delay[2] = '{100, 116};
+    int stops = 0;
+
+    // VLs 3 to 8 closed
+    for (int v = 3; v <= 8; v++) begin
+      cmds.push_back(cmd_write(1, 2 * v, 0));
+      cmds.push_back(cmd_write(1, 2 * v + 1, 0));
+    end
+    cfg_exchange(cmds, answers);
+    foreach (answers[i]) if (answers[i][62]) flag("POL_PARAM write answered with error");
+
+    foreach (first_delay[range])
+      for (int depth = 1; depth <= 2; depth++)
+        for (int delay = first_delay[range] + depth - 1; delay <= last_delay[range]; delay += 2) begin
+          int step = (delay - 45) / 2;
+          reset_sof_step(delay, 8 + (step + depth) % 5, 10 + (step + 3 * depth) % 6, (4 * step + depth) % 9,
+                         10 + (5 * step + 3 * depth) % 21, depth);
+          stops++;
+        end
+    note($sformatf("%0d stops: frame counted nowhere in %0d, twice in %0d, shown by RX_LOST before the stop in %0d",
+                   stops, sof_nowhere, sof_twice, sof_shown));
+
+    // Without a stop that shows the frame early, the CORE_LOST exception goes untested.
+    if (sof_shown == 0) flag("no stop showed the frame in an RX_LOST answer before fab_ready fell");
+  endtask
+
+  // =========================================================================
+  // SOF NEAR EDGE R WHILE RX IS IN RESET
+  // =========================================================================
+  realtime sof_time = 0;            // latest SOF edge
+
+  always @(sof_taken) sof_time = $realtime;
+
+  // rx_clk edges from one edge to another, negative when the second comes first
+  function automatic int rx_edges(realtime from, realtime to);
+    int count = 0;
+    foreach (rx_rises[i]) begin
+      if (rx_rises[i] > from && rx_rises[i] <= to) count++;
+      if (rx_rises[i] > to && rx_rises[i] <= from) count--;
+    end
+    return count;
+  endfunction
+
+  function automatic string r_name(int position);
+    if (position == 0) return "R";
+    return $sformatf("R%s%0d", position > 0 ? "+" : "", position);
+  endfunction
+
+  // Edge R of a port disable at the given time, from F as the core stop count defines it and
+  // the clocks running on.
+  function automatic realtime predicted_r(realtime disable_at);
+    realtime sample = time_rise_times[$];
+    realtime f = core_rise_last;
+    realtime r = rx_rises[$];
+    while (sample <= disable_at) sample += time_period;
+    sample += 2 * time_period;
+    while (f <= sample) f += core_period;
+    f += 2 * core_period;
+    while (r <= f - core_period) r += rx_period;
+    return r + rx_period;
+  endfunction
+
+  task automatic far_edge_step(input int target, output int position);
+    bit [31:0] words[$];
+    bit [31:0] core_before, lost_before, core_after, lost_after;
+    int serial = next_serial++;
+    int errors_at = errors;
+    int falls = ready_falls;
+    int core_rise;
+    realtime send_at;
+    bit taken;
+
+    // COUNTS BEFORE
+    open_vls(1, 2);
+    read_lost_counts(core_before, lost_before);
+
+    // LOSS OF SYNC, PORT DISABLE AND SOF
+    // The SOF is queued at the rx_clk edge before its target, and the far end drives it at the
+    // falling edge between the two.
+    far_frame(1, serial, 0, words);
+    far_deaf = 1;
+    sof_time = 0;
+    @(negedge time_clk);
+    rx_los = 1;
+    repeat (28) @(negedge time_clk);
+    send_at = predicted_r($realtime + 2 * time_period) + (target - 1) * rx_period;
+    fork
+      begin
+        do @(posedge rx_clk); while ($realtime < send_at - 1.0);
+        far_send(words);
+      end
+    join_none
+    repeat (2) @(negedge time_clk);
+    port_en = 0;
+    repeat (40) @(negedge time_clk);
+    port_en = 1;
+    if (ready_falls == falls) flag($sformatf("%s: fab_ready did not fall at the port disable", r_name(target)));
+    taken = sof_time > 0;
+    position = rx_edges(edge_after(rx_rises, ready_fall_edge - core_period, 2), sof_time);
+    repeat (40) @(negedge time_clk);
+    rx_los = 0;
+    while (far_words.size() > 0) @(negedge rx_clk);
+    relink();
+    #(1000.0);
+
+    // COUNTS AFTER THE RESTART
+    read_lost_counts(core_after, lost_after);
+    core_rise = int'(core_after - core_before);
+    if (!taken) flag($sformatf("%s: no SOF taken while port_en was low", r_name(target)));
+    else if (position != target) note($sformatf("SOF aimed at %s taken at %s", r_name(target), r_name(position)));
+    if (out_status.exists(serial)) flag($sformatf("SOF at %s: frame delivered on fab_out", r_name(position)));
+    if (core_rise != 1 || lost_after != 0)
+      flag($sformatf("SOF at %s: CORE_LOST +%0d and RX_LOST %0d after the restart, expected +1 and 0",
+                     r_name(position), core_rise, lost_after));
+    $display("step SOF at %s: CORE_LOST +%0d, RX_LOST after %0d: %s", r_name(position), core_rise, lost_after,
+             errors == errors_at ? "PASS" : "FAIL");
+  endtask
+
+  // A position missed by the prediction is tried once more.
+  task automatic run_far_edge();
+    int hits[int];
+    int steps = 0;
+    string missed = "";
+    for (int target = -4; target <= 9; target++)
+      for (int attempt = 0; attempt < 2 && !hits.exists(target); attempt++) begin
+        int position;
+        far_edge_step(target, position);
+        hits[position] = 1;
+        steps++;
+      end
+    for (int p = -4; p <= 9; p++) if (!hits.exists(p)) missed = {missed, " ", r_name(p)};
+    note($sformatf("%0d stops for the SOF positions %s to %s", steps, r_name(-4), r_name(9)));
+    if (missed != "") flag($sformatf("no SOF taken at%s", missed));
+  endtask
+
+  // =========================================================================
+  // SOF AT THE RELEASE OF THE RX RESET
+  // =========================================================================
+  // No port shows the edge that releases the rx working half, so it is taken from the first flop
+  // of the rx reset synchronizer, which rises one edge ahead. The bind has no target in a flat
+  // netlist, so the other cases still run there.
+  bit   release_probed = 0;         // set by the probe at time 0
+  event release_ahead;              // the next rx_clk edge releases the rx working half
+
+  bind dut.u_rx_rst_sync rx_release_probe u_release_probe (.first_flop(g_sync.meta_q));
+
+  task automatic release_sof_step(input int after, input bit stop);
+    bit [31:0] words[$];
+    bit [31:0] frames_before, lost_before, core_before, frames_after, lost_after, core_after, lost_unused;
+    int serial = next_serial++;
+    int errors_at = errors;
+    int position, core_rise, lost_rise;
+    realtime ahead_at;
+    bit delivered, stored;
+    string setting = $sformatf("SOF %0d after the release%s", after, stop ? ", port disabled" : "");
+
+    // COUNTS BEFORE
+    // The core reset of the previous stop closed every VL.
+    open_vls(1, 2);
+    read_rx_counts(frames_before, lost_before);
+    read_lost_counts(core_before, lost_unused);
+
+    // SHORT LOSS OF SYNC, SOF AT THE RELEASE
+    far_frame(1, serial, 2, words);
+    far_deaf = 1;
+    sof_time = 0;
+    @(negedge time_clk);
+    rx_los = 1;
+    repeat (10) @(negedge time_clk);
+    rx_los = 0;
+    @(release_ahead);
+    ahead_at = $realtime;
+    repeat (after) @(posedge rx_clk);
+    far_send(words);
+    position = rx_edges(ahead_at, sof_time) - 1;
+    relink();
+    #(2000.0);
+    delivered = out_status.exists(serial);
+
+    // COUNTS AFTER
+    // Before a port disable RX_LOST is not read, so that a count of the frame shows in CORE_LOST.
+    // The core reset clears RX_FRAMES, so there only the delivery shows the frame stored.
+    if (stop) begin
+      @(negedge time_clk);
+      port_en = 0;
+      repeat (20) @(negedge time_clk);
+      port_en = 1;
+      relink();
+      #(1000.0);
+      read_lost_counts(core_after, lost_after);
+      lost_rise = int'(lost_after);
+      stored = 1;
+    end else begin
+      read_rx_counts(frames_after, lost_after);
+      read_lost_counts(core_after, lost_unused);
+      lost_rise = int'(lost_after - lost_before);
+      stored = frames_after - frames_before == 1;
+    end
+    core_rise = int'(core_after - core_before);
+
+    // The frame is received, so it is delivered and counted nowhere.
+    if (sof_time == 0 || position != after) flag($sformatf("%s: SOF taken at release edge +%0d", setting, position));
+    if (!delivered || !stored) flag($sformatf("%s: frame %s", setting, delivered ? "not counted in RX_FRAMES" : "not delivered"));
+    if (lost_rise != 0 || core_rise != 0)
+      flag($sformatf("%s: RX_LOST +%0d%s, CORE_LOST +%0d", setting, lost_rise, stop ? " after the restart" : "", core_rise));
+    $display("step %s: SOF at release edge +%0d, %0d delivered, RX_LOST +%0d, CORE_LOST +%0d: %s", setting, position,
+             delivered, lost_rise, core_rise, errors == errors_at ? "PASS" : "FAIL");
+  endtask
+
+  task automatic run_release_sof();
+    if (!release_probed) begin
+      flag("no probe on the rx reset synchronizer, the case needs the RTL");
+      return;
+    end
+    for (int stop = 0; stop <= 1; stop++)
+      for (int after = 0; after <= 2; after++) release_sof_step(after, stop);
+  endtask
+
+  // =========================================================================
   // RUN
   // =========================================================================
   initial begin
@@ -762,9 +1106,17 @@ module fc_port_rx_faults_tb;
       "stored_count": run_stored_count();
       "late_cut": run_late_cut();
       "read_cut": run_read_cut();
+      "reset_sof": run_reset_sof();
+      "far_edge": run_far_edge();
+      "release_sof": run_release_sof();
       default: flag($sformatf("unknown case '%s'", name));
     endcase
     finish_case();
   end
 
+endmodule
+
+module rx_release_probe (input logic first_flop);
+  initial fc_port_rx_faults_tb.release_probed = 1;
+  always @(posedge first_flop) -> fc_port_rx_faults_tb.release_ahead;
 endmodule
