@@ -305,9 +305,15 @@ those of release 1.0, and the pins take exactly the places of the release 1.0 bu
 
 * Each gate holds a bank of 4 to 8 flops and stands below the core root mux and root gate, so a
   core stop shuts every local gate's clock as well.
-* Before the tree is built, each gate is moved to the centre of its flops and the rows are
-  legalized again (``eco/rev2_pre_cts.tcl``). The placer had left gates up to a few hundred um
-  from their banks, where it pulled them towards their enable logic.
+* Before the tree is built, a bank that the placer put on both sides of a macro row is joined
+  on one side: its smaller part moves beside the larger (``eco/rev2_pre_cts.tcl``). No wire
+  below Metal5 crosses an SRAM and Metal5 runs east and west, so a leaf net reaches across a row
+  only round its end or through a gap, which the tree builder does not see. In the first layouts
+  of the SOF count such leaf nets reached their far flops with up to 0.35 ns of slew at the
+  typical corner, and 25 flops moved in the final one (run r27).
+* Each gate is then moved to the centre of its flops and the rows are legalized again. The
+  placer had left gates up to a few hundred um from their banks, where it pulled them towards
+  their enable logic.
 * The kit's gate has one drive strength, too weak for the tree's slew aim, so the tree builder
   puts a buffer behind nearly every gate, and a gated bank is one level deeper than an ungated
   leaf. The tree balances the other core sinks to that depth.
@@ -316,13 +322,18 @@ those of release 1.0, and the pins take exactly the places of the release 1.0 bu
   core net that spans two macro rows came out of routing with a 0.28 ns slew at its leaves, and
   the gated banks behind it arrived 0.2 ns later than the tree's estimate.
 * In ``shift`` every gate is open through ``scan_en``, so the scan clock reaches every flop
-  through the same cells as in ``func``. Two buffers ahead of the time mux and two ahead of the
-  tx mux hold those trees back (``FC_SCAN_STAGES``), and the scan skew equals the core's own
-  (0.538 ns at the slow corner, core sinks 1.94 to 2.47 ns, run r26). In the 2.0 layout the tx
-  mux stands clear of FB3, so its branch leaves the trunk right at the mux.
-* A tree cell whose loads all stand in one region is moved into that region after the tree is
-  built (``eco/rev2_post_cts.tcl``), since the legalizer keeps non-members out of a region and
-  had left the time tree's leaves up to 340 um outside the time window.
+  through the same cells as in ``func``. Two buffers ahead of the time and rx muxes and one ahead
+  of the tx mux hold those trees back (``FC_SCAN_STAGES``), and the scan skew equals the core's
+  own (0.545 ns at the slow corner, core sinks 1.93 to 2.47 ns, run r27). In the 2.0 layout the
+  rx and tx muxes stand clear of the macros, so their branches leave the trunk right at the mux.
+* After the tree is built, a flop that a leaf reaches across a macro row moves to a leaf of the
+  same tree on its own side, or to a copy of the nearest such leaf on the same net
+  (``eco/rev2_post_cts.tcl``). The tree builder groups flops by straight distance, and one leaf
+  of the core tree had taken an ingress flop 257 um away across a row, at 0.32 ns of slew at the
+  typical corner. In run r27 seven flops moved, three of them to new leaves.
+* A tree cell whose loads all stand in one region is then moved into that region, since the
+  legalizer keeps non-members out of a region and had left the time tree's leaves up to 340 um
+  outside the time window.
 
 The rx, tx and time trees stay ungated. With gates there, the time tree's gated banks came up
 to 0.68 ns after its ungated ones, and in ``shift`` the gated tx tree reached 2.98 ns against

@@ -31,7 +31,10 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35 -max_slew 0.20 -repair_
 # was 0.84 ns. Where the placer puts the tx mux clear of FB3, at the west end of the transmit band,
 # the tx branch runs there direct rather than through the west channel, and its sinks started at
 # 1.82 ns for a scan skew of 0.66 ns, so it gets two buffers as well (run record of release 2.0).
-export FC_SCAN_STAGES = core 0 rx 0 tx 2 time 2
+# In the layouts of run r27 the rx sinks started first: at 1.79 ns with no buffer, where the
+# tx sinks behind two ended last at 2.48 ns (scan skew 0.68 ns), and at 1.84 ns with one, where
+# the core's ended at 2.44 ns (0.61 ns), so rx takes two buffers and tx one.
+export FC_SCAN_STAGES = core 0 rx 2 tx 1 time 2
 
 # ROUTED REPAIR
 

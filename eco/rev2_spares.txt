@@ -5,7 +5,9 @@
 # its own logic, and the 2.0 layout places rx registers from the west edge to the buffer band, so
 # every rx cluster goes farthest first. It also puts tx Gray registers beside the core's
 # synchronizers above row U, 650 um round the macros from the nearest of three tx clusters, so tx
-# takes a fourth cluster from the top core line, which keeps the core within its reach.
+# takes a fourth cluster from the top core line, which keeps the core within its reach. That
+# cluster goes beside the read pointer's Gray registers, since farthest first had left the buffers
+# round them 565 um from a tx spare flop (run r27).
 #
 # Read by the spare stage (eco/spare.tcl) and the spare check (scripts/check_spares.py). The
 # derivation of every figure is in the floorplan notes, section Spare cells.
@@ -25,7 +27,7 @@ line 966 5
 line 1361 5
 line 1608 4
 domain rx 5
-domain tx 4
+domain tx 4 u_tx_frame.read_gray_q 1
 domain time 3
 group sg13g2_sdfrbpq_1 sg13g2_mux2_1
 group sg13g2_sdfrbpq_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_buf_4
