@@ -214,8 +214,8 @@ G2        The tree builder put a buffer of its own     high      Each gate is pl
 G3        The mean core arrival at the ``fab_`` port   high      open: the port registers keep their enable   ``scripts/check_port_arrival.py`` on the
           registers rose to 2.125, 1.370 and 0.928 ns            multiplexer, but the tree balances them to   2.0 sign-off, listed in ``signoff/pending``
           (slow, typical, fast), 0.15 to 0.34 ns past            the gated banks one buffer deeper, so the
-          release 1.3, so the chip's crossbar budgets            arrival stays 0.169 to 0.403 ns late on
-          would no longer hold                                   the mended layout (run r26)
+          release 1.3, so the chip's crossbar budgets            arrival stays 0.166 to 0.347 ns late on
+          would no longer hold                                   the mended layout (run r27)
 G4        The release 1.2 spare plan placed into the   medium    The 2.0 plan keeps count, mix, lines and     spare check on the final 2.0 layout
           2.0 layout leaves rx and tx cells 930 and              reach, and places every rx cluster
           760 um from a spare flop of their region               farthest first, since the far count that

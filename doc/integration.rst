@@ -15,12 +15,12 @@ Release 1.2 below gives them and the way a metal-only ECO uses them. Release 1.3
 first such ECO on the release 1.2 layout (run r23), with its views in ``views/1.3``, and
 Release 1.3 below says what it changes. Release 2.0 is a new layout of the block built from
 synthesis with clock gates (run r24) and rebuilt with six faults at the ports mended (runs r25
-and r26), a drop-in for release 1.3, with its views in ``views/2.0``, and Release 2.0 below says what it
+to r27), a drop-in for release 1.3, with its views in ``views/2.0``, and Release 2.0 below says what it
 changes.
 
 Every figure names the run it comes from. The tables are written by scripts from the final
 DEF and from the whole sign-off of that DEF (``make integration-tables RUN=name``), so they
-follow the layout. The tables below are those of run r26, the signed-off release 2.0 layout at
+follow the layout. The tables below are those of run r27, the signed-off release 2.0 layout at
 the specified outline (die 2697.60 x 1934.04 um).
 
 Crossbar
@@ -70,7 +70,7 @@ Sign-off times the block flat at the slow (1.08 V, 125 C), typical (1.20 V, 25 C
 .. include:: generated/boundary_timing.rst
 
 * The crossbar budgets (5.1 ns in and out) count from the block's mean core clock arrival at
-  its registers, 2.193 ns slow, 1.405 ns typical and 0.950 ns fast in run r26 (1.789, 1.143 and
+  its registers, 2.137 ns slow, 1.382 ns typical and 0.947 ns fast in run r27 (1.789, 1.143 and
   0.781 ns in release 1.3, run r23). The chip's core
   clock tree must therefore give the crossbar's registers the same arrival, that is the
   arrival at this block's ``core_clk`` pin plus the mean arrival above, within the crossbar's
@@ -110,22 +110,22 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, 106 for ``VDD`` and 106 for ``VSS`` in run
-r26 (table above). Inside the block the straps feed Metal5 straps and the Metal1 rails. The
+r27 (table above). Inside the block the straps feed Metal5 straps and the Metal1 rails. The
 block draws nothing on TopMetal2 (no wire above Metal5 for signals, none above TopMetal1 for
 supplies), and its abstract leaves TopMetal2 open.
 
 .. include:: generated/power.rst
 
 *Block specification*, Power grid, gives each rail a static drop of at most 2.5% (30 mV of
-1.2 V) at the typical corner, fed at the TopMetal1 pins. The block used 0.030% of it in run r26
-(0.055% in release 1.3), which leaves 2.470% (29.6 mV) for the chip's grid, so the chip must
+1.2 V) at the typical corner, fed at the TopMetal1 pins. The block used 0.033% of it in run r27
+(0.055% in release 1.3), which leaves 2.467% (29.6 mV) for the chip's grid, so the chip must
 provide the following on TopMetal2:
 
 * straps across the block for ``VDD`` and ``VSS`` that cross every TopMetal1 strap of their net
   and join it with TopVia2. The block's drop was computed with all 106 strap pins of each rail
   held at the supply, so a strap left unjoined voids that figure.
 * a drop of at most 29.6 mV per rail from the chip's supply to the TopMetal1 pins of every copy
-  at the workload current (54.1 mA a block in run r26, about 0.43 A for eight copies; 78.3 mA
+  at the workload current (53.8 mA a block in run r27, about 0.43 A for eight copies; 78.3 mA
   in release 1.3), or a smaller share if the chip keeps part of the 2.5% for its bumps and pads.
 
 The drop is static. Dynamic drop, glitch power and the current at peak activity were not
@@ -315,7 +315,7 @@ release 1.2. The floorplan notes, section Far count in metal, give the mapping.
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of the block, built from synthesis (runs r24 to r26), with the
+Release 2.0 is a new layout of the block, built from synthesis (runs r24 to r27), with the
 function of release 1.3, six faults at the ports mended, and clock gates in the core that
 synthesis infers from the register enables (*Block specification*, Clock gating). It is a drop-in
 for release 1.3: the outline, the pins, their order, layers and shapes are those of release 1.0,
@@ -348,23 +348,23 @@ software and the crossbar see:
 
 The layout:
 
-* Power: 64.9 mW on the workload at the typical corner, against 94.0 mW in release 1.3, and 46.6
+* Power: 64.6 mW on the workload at the typical corner, against 94.0 mW in release 1.3, and 46.4
   mW idle (link up, idle words both ways, no frames), against 81.4 mW. By kind on the workload:
-  registers 30.3 mW (56.9), core clock tree 10.9 mW (14.7), rx, tx and time trees 3.6 mW (4.3),
-  clock gates 2.1 mW (0.0), SRAMs 14.7 mW (14.7) and other logic 3.4 mW (3.4). The workload
-  current falls from 78.3 to 54.1 mA a block. The power varies more with traffic than before: an
-  idle port now draws 72% of a loaded one, against 87%.
+  registers 30.3 mW (56.9), clock network with its gates 16.4 mW (19.0), SRAMs 14.7 mW (14.7) and
+  other logic 3.2 mW (3.4). The workload current falls from 78.3 to 53.8 mA a block. The power
+  varies more with traffic than before: an idle port now draws 72% of a loaded one, against 87%
+  (run r27).
 * Clock arrival at the crossbar ports: the mean core clock arrival at the ``fab_`` port
-  registers is 2.193, 1.405 and 0.950 ns at the slow, typical and fast corners, 0.403, 0.262 and
-  0.169 ns later than release 1.3's. That is over the 0.1 ns at which the chip's crossbar budgets
+  registers is 2.137, 1.382 and 0.947 ns at the slow, typical and fast corners, 0.347, 0.239 and
+  0.166 ns later than release 1.3's. That is over the 0.1 ns at which the chip's crossbar budgets
   would need no change, at every corner (``signoff/pending``, ``port_arrival``). A chip that drops
   2.0 in for 1.3 must delay the crossbar's core clock by that much, or take the difference out of
   the crossbar's 5.1 ns budgets on both sides, and check its hold to the block's inputs with the
-  earlier crossbar clock. Every register on a port path lies within 0.140 ns of the mean
-  register clock arrival at every corner (the sign-off's clock check, run r26).
+  earlier crossbar clock. Every register on a port path lies within 0.164 ns of the mean
+  register clock arrival at every corner (the sign-off's clock check, run r27).
 * Timing models: the Liberty models of ``views/2.0`` are written from the 2.0 layout as before,
   one corner a session. Their arcs at the crossbar ports follow the later core tree, and the
-  view constraints name ``u_fabric_in.entry_q[1][31]`` as the core reference register.
+  view constraints name ``u_cfg_unit.time_wdata_q[17]`` as the core reference register.
 * Scan: the chains are stitched afresh in the same eight domains and strips, with 1,885 or 1,886
   flops in each core chain and 982, 553 and 798 in the rx, tx and time chains (table Scan chains
   above). The test program must take the chains' new lengths. In ``shift`` every local gate is

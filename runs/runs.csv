@@ -54,3 +54,9 @@ r26,2026-12-27,route,0.158,,,,0.000,0.098,0,0,,,,tree cells moved into the regio
 r26,2026-12-27,route,0.187,,,,0.000,0.084,0,0,,,,two hold-back buffers on the tx scan branch: clock check passes with core and scan skew 0.538 ns; port arrival +0.403/+0.262/+0.169 ns
 r26,2026-12-27,signoff,0.187,,,,0.000,0.084,0,0,1302560,72668,64.0,make signoff in the working tree at aa1935d: SIGNOFF PASS fc_port_rev2 (31 checks; record written); 64.9 mW workload 46.6 mW idle; IR 0.030%; port arrival +0.403/+0.262/+0.169 ns open
 r26,2026-12-27,release,0.187,,,,0.000,0.084,0,0,1302560,72668,64.0,signoff --release on the working-tree result: SIGNOFF PASS fc_port_rev2 (32 checks; record equal; extra rules left out of a release over 10000 cells)
+r27,2026-12-27,route,0.035,,,,0.000,0.079,0,0,,,,SOF count mend with the tx spare cluster anchored: clocks fail (353 ps typical slew at a bank split by a macro row); scan skew 0.683 ns
+r27,2026-12-27,route,0.112,,,,0.000,0.059,0,0,,,,gated banks joined across macro rows before the tree: slack clocks electrical crossings pass; clock check scan skew 0.608 ns
+r27,2026-12-27,route,0.405,,,,0.000,0.036,0,0,,,,two rx hold-back buffers and flops moved off leaves across a row (no distance bound): 260 ps typical slew at a flop on a far buf_1 leaf
+r27,2026-12-27,route,0.187,,,,0.000,0.064,0,0,,,,flops moved to a leaf within 80 um or a copied leaf: slack clocks electrical crossings and clock check pass; port arrival +0.347/+0.239/+0.166 ns
+r27,2026-12-27,signoff,0.187,,,,0.000,0.064,0,0,1302590,72823,64.6,make signoff at 7799da3: SIGNOFF PASS fc_port_rev2 (31 checks; record written); 64.6 mW workload 46.4 mW idle; IR 0.033%; port arrival +0.347/+0.239/+0.166 ns open
+r27,2026-12-27,release,0.187,,,,0.000,0.064,0,0,1302590,72823,64.6,signoff --release on the same result: SIGNOFF PASS fc_port_rev2 (32 checks; record within 2% of the r26 rows; extra rules left out of a release over 10000 cells)

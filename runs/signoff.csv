@@ -71,16 +71,16 @@ fc_port_rev2,bench_fabric_in_bits_per_cycle,64
 fc_port_rev2,bench_fabric_out_bits_per_cycle,64
 fc_port_rev2,bench_rx_line_rate_pct,100
 fc_port_rev2,bench_tx_line_rate_pct,100
-fc_port_rev2,cell_area_um2,1.30256e+06
+fc_port_rev2,cell_area_um2,1.30259e+06
 fc_port_rev2,core_area_um2,5.12109e+06
 fc_port_rev2,die_area_um2,5.21727e+06
 fc_port_rev2,excepted_endpoints,1280
 fc_port_rev2,exceptions,28
-fc_port_rev2,hold_slack_ns,0.084342
+fc_port_rev2,hold_slack_ns,0.063712
 fc_port_rev2,max_delays_ns,27.253
 fc_port_rev2,period_ns,7.843
-fc_port_rev2,power_mw,64.9017
-fc_port_rev2,setup_slack_ns,0.187184
-fc_port_rev2,synth_cells,48728
-fc_port_rev2,timed_endpoints,61758
-fc_port_rev2,wire_length_um,5.84123e+06
+fc_port_rev2,power_mw,64.6056
+fc_port_rev2,setup_slack_ns,0.186525
+fc_port_rev2,synth_cells,48809
+fc_port_rev2,timed_endpoints,61755
+fc_port_rev2,wire_length_um,5.87636e+06
