@@ -255,19 +255,21 @@ ci-flow: route
 # TopMetal2 check, which the chip's grid needs. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# make signoff signs off the current release, 2.0 (signoff-rev2, in eco/rev2.mk). make signoff-all
-# also signs off the release 1.0 layout, the ECO of release 1.1 (signoff-eco, in eco/eco.mk), the
-# spare layout of release 1.2 (signoff-spare, in eco/spare.mk) and the metal-only change of
-# release 1.3 (signoff-far, in eco/far.mk), and runs the checks that continuous integration ran on
-# releases 1.1 to 1.3 before release 2.0 (ci-releases). The sign-offs run two at a time, each with
-# SIGNOFF_CORES, since three at once ran out of memory on this machine's 47 GB, and release 2.0
-# alone last. Each pair builds its own layouts first; a failure stops the waves after it.
-signoff: signoff-rev2
-
-signoff-all:
+# make signoff signs off every release whose figures runs/signoff.csv records: the release 1.0
+# layout (signoff-1.0), the ECO of release 1.1 (signoff-eco, in eco/eco.mk), the spare layout of
+# release 1.2 (signoff-spare, in eco/spare.mk), the metal-only change of release 1.3 (signoff-far,
+# in eco/far.mk) and release 2.0 (signoff-rev2, in eco/rev2.mk), which signs off the current
+# release alone. The sign-offs run two at a time, each with SIGNOFF_CORES, since three at once ran
+# out of memory on this machine's 47 GB, and release 2.0 alone last. Each wave is a make of its own
+# with two jobs, whatever -j the call gives, and builds its own layouts first; a failure stops the
+# waves after it. make signoff-all then also runs the checks that continuous integration ran on
+# releases 1.1 to 1.3 before release 2.0 (ci-releases).
+signoff:
 	$(MAKE) --no-print-directory -j2 signoff-1.0 signoff-eco
 	$(MAKE) --no-print-directory -j2 signoff-spare signoff-far
-	$(MAKE) --no-print-directory signoff-rev2
+	$(MAKE) --no-print-directory -j2 signoff-rev2
+
+signoff-all: signoff
 	$(MAKE) --no-print-directory ci-releases
 
 signoff-1.0: clock-check views check-top-metal

@@ -84,6 +84,9 @@ $(REV2_DIR)/src.sha: FORCE
 
 rev2-src: $(REV2_DIR)/src.sha
 
+# The copy's RTL files are written by the rule above, so make waits for it, also under make -j.
+$(REV2_RTL_FILES): $(REV2_DIR)/src.sha ;
+
 # LAYOUT
 
 # Each stage reruns only when its inputs' content changes, as in the release's build.
