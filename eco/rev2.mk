@@ -136,6 +136,10 @@ REV2_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 REV2_SPARE_PLAN = eco/rev2_spares.txt
 REV2_SPARE_CHECK = python3 scripts/check_spares.py --plan $(REV2_SPARE_PLAN) $(addprefix --lef ,$(SPARE_LEFS) $(SPARE_MACRO_LEFS))
 
+# The routed 2.0 DEF is written by the release's rules in a make of their own (rev2-finish), so
+# the spare stage waits for that make, also under make -j.
+$(REV2_FLOW)/fc_port.final.def: rev2-finish ;
+
 $(eval $(call stamp,rev2_spare_stage,$(REV2_FLOW)/fc_port.final.def,eco/spare.tcl $(REV2_SPARE_PLAN) tools/eco_route.tcl $(REV2_FLOW_INPUTS) flow/config.mk flow/route.mk))
 
 $(REV2_SPARE_RESULTS)/5_route.odb: $(STAMPS)/rev2_spare_stage.sha
@@ -172,10 +176,8 @@ rev2-spare-check: $(REV2_DIR)/dont_touch.txt
 	@status=0; $(REV2_SPARE_CHECK) $(REV2_DIR)/fc_port.final.def --dont-touch $< > $(REV2_DIR)/spare_check.txt || status=$$?; \
 		cat $(REV2_DIR)/spare_check.txt; exit $$status
 
-# The release 2.0 layout: final database, DEF and GDS with the spares, and the spare check. The
-# spare stage is a second make, which finds the routed database that the first one left.
-rev2: rev2-finish
-	$(MAKE) --no-print-directory rev2-spared
+# The release 2.0 layout: final database, DEF and GDS with the spares, and the spare check.
+rev2: rev2-spared
 
 rev2-spared: $(REV2_DIR)/fc_port.gds rev2-spare-check
 
