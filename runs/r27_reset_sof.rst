@@ -190,3 +190,35 @@ What stays open or unchecked:
   open, found by reasoning and not simulated. Row S3 is a stated limit of a stopped ``rx_clk``.
 * Neither tree fix is checked by a test of its own: the clock check and the sign-off's slew limit
   judge their result on this layout.
+
+Clean checkout
+--------------
+
+A clean checkout of commit ``c7a2242``, with a fresh build folder, ran ``make -j3 signoff
+SIGNOFF_CORES=7`` from 20:50, with no flag, so that each sign-off's record check held its
+figures within 2% of the committed rows of ``runs/signoff.csv``. ``make signoff`` runs three
+waves, each a make with two jobs: releases 1.0 and 1.1, which rebuilt r19 and r21 from synthesis
+and ended at 22:22 (1 hour 32 minutes); releases 1.2 and 1.3, which built r22 and r23 and ended
+at 00:15 (1 hour 53 minutes); and release 2.0 alone, which built r27 from synthesis of its copy
+with its checks and simulations, then signed it off. For the first 25 minutes a CI run shared the
+machine; ``free`` read up to 44,539 of 48,327 MiB in use, and that CI run was stopped. A second CI run,
+on the same commit, passed in 29 minutes 5 seconds beside the 2.0 wave. The verdicts:
+
+::
+
+    SIGNOFF PASS fc_port: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS fc_port_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS fc_port_eco2: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS fc_port_eco3: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS fc_port_rev2: 32 passed; not applicable: levels, faults
+
+The 17 figures that each of releases 1.0 to 1.3 printed equal their committed rows to the digits
+printed, and each record check passed 19 of 19 items. Before the 2.0 sign-off the clock check
+read core and scan skew 0.545 ns at the slow corner, the spare check passed, the stop and restart
+seeds 1 to 10 missed 0 of 107 core stop checks on the 2.0 RTL and netlist, the M1 case and the
+fault cases passed on the 2.0 RTL and netlist and failed on the copies without the mends, and the
+idle figure was 46.364 mW against the bound of 48.832 mW, as in the sign-off above.
+The 17 figures of the 2.0 sign-off also equal their committed rows, and its record check passed.
+The port arrival check after it read +0.347, +0.239 and +0.166 ns against the 0.1 ns bound, the
+miss that ``signoff/pending`` lists. The 2.0 wave ran from 00:15 to 02:35 (2 hours 20 minutes),
+and the whole ``make -j3 signoff`` took 5 hours 45 minutes 18 seconds and exited 0.

@@ -60,3 +60,4 @@ r27,2026-12-27,route,0.405,,,,0.000,0.036,0,0,,,,two rx hold-back buffers and fl
 r27,2026-12-27,route,0.187,,,,0.000,0.064,0,0,,,,flops moved to a leaf within 80 um or a copied leaf: slack clocks electrical crossings and clock check pass; port arrival +0.347/+0.239/+0.166 ns
 r27,2026-12-27,signoff,0.187,,,,0.000,0.064,0,0,1302590,72823,64.6,make signoff at 7799da3: SIGNOFF PASS fc_port_rev2 (31 checks; record written); 64.6 mW workload 46.4 mW idle; IR 0.033%; port arrival +0.347/+0.239/+0.166 ns open
 r27,2026-12-27,release,0.187,,,,0.000,0.064,0,0,1302590,72823,64.6,signoff --release on the same result: SIGNOFF PASS fc_port_rev2 (32 checks; record within 2% of the r26 rows; extra rules left out of a release over 10000 cells)
+r27,2026-12-28,signoff,0.187,,,,0.000,0.064,0,0,1302590,72823,64.6,clean checkout make -j3 signoff at c7a2242: SIGNOFF PASS for all five releases (31/32/32/32/32 checks); every figure equal to its row; port arrival +0.347/+0.239/+0.166 ns open
