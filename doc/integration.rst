@@ -20,7 +20,7 @@ changes.
 
 Every figure names the run it comes from. The tables are written by scripts from the final
 DEF and from the whole sign-off of that DEF (``make integration-tables RUN=name``), so they
-follow the layout. The tables below are those of run r27, the signed-off release 2.0 layout at
+follow the layout. The tables below are those of run r27, the release 2.0 layout at
 the specified outline (die 2697.60 x 1934.04 um).
 
 Crossbar
